@@ -1,0 +1,356 @@
+Glasgow-QE design plan
+======================
+
+Glasgow-QE is the Shplonk quotient engine of a KZG proof accelerator. One
+instance computes, for up to 32 polynomials over the BN254 scalar field, the
+quotient h and the witness W described in the interface specification
+(doc/interface.rst). It is hardened once in ASAP7 as the macro
+``glasgow_qe`` and placed 32 times by abutment, in four rows of eight, on one
+clock ``clk`` of 690 ps at SS, 0.63 V, 100 C. ``qe_pair`` is the integration
+top of two abutted instances and their clock tap.
+
+Every multiply, add and subtract of field elements runs on the Montgomery
+lanes. The other units are schedulers around four memories.
+
+Arithmetic
+----------
+
+A lane computes ``mont(a, b) + c mod q`` for three fully reduced operands,
+and returns a fully reduced result. This one operation covers everything:
+
+- a product: c = 0;
+- a product and add: the division stages, ``c = a_i + t c``;
+- a subtract: ``x - y = mont(y, NEG_ONE) + x``, with ``NEG_ONE`` the Montgomery
+  form of q - 1;
+- a compare: x equals y when ``mont(y, NEG_ONE) + x`` is zero.
+
+The lane is CIOS over eight 32-bit words on one pipelined 32x32 multiplier.
+A row i makes 8 products a_j b_i, one product m = t_0 n' mod 2^32, and 8
+products m n_j, so a multiply is 8 x 17 = 136 word products. The addend's word
+c_i joins the accumulator at word 8 during row i; after the eight shifts it
+has added exactly c. The sum stays below 3q and two conditional subtracts
+reduce it.
+
+The reduction word m of row i needs t_0 after a_0 b_i is added, which is a
+multiplier latency after a_0 b_i is issued, and the products m n_j need m.
+The lane hides both with two multiplies in flight. It alternates half rows of
+its two jobs: the products a_j b_i and m of job A, then the products m n_j of
+job B, then those of job B's next row, and so on. Each job then has 8 or 9
+issue slots between a product and its first use, which covers a multiplier of
+up to 4 stages and the accumulate. With two jobs queued the multiplier issues
+a product on every cycle, so a lane finishes one multiply every 136 cycles
+and each multiply takes about 290 cycles from issue to result.
+
+``qe_pkg`` holds ``LANES`` (planned 4, accepted 1 to 5), the modulus and the
+Montgomery constants.
+
+Throughput
+----------
+
+A two-point set costs three multiplies per input coefficient: two division
+stages and one merge product. Four lanes give 4 / 136 multiplies a cycle, so
+one coefficient every 3 x 136 / 4 = 102 cycles. The bench reports this as
+``FIGURE cycles_per_coefficient`` over the steady part of a quotient pass with
+P a multiple of 4 and two-point sets.
+
+The carry of a stage is needed again by the same polynomial's next
+coefficient. A chunk interleaves four polynomials (G = 4), so one polynomial's
+coefficients are 4 x 102 = 408 cycles apart, which exceeds the lane latency of
+about 290 cycles plus the issue pipeline. Shorter groups, one-point sets and
+LANES = 5 wait for the carry and run slower but never wrong.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``qe_lane`` (x LANES)
+     - ``mont(a, b) + c``, two jobs in flight
+   * - ``qe_lane_pool``
+     - takes jobs from three clients by fixed priority onto one operand bus,
+       gives each to a lane with a free job slot, and returns results on one
+       result bus with their tags
+   * - ``qe_cmd_chain``
+     - command chain node: port registers, ingress buffer, decode,
+       enumeration, spine, credits, link initialization, command queue
+   * - ``qe_res_chain``
+     - result chain node: the same buffer, spine and credits, and slots for
+       local packets
+   * - ``qe_config``
+     - batch registers, points, pair weights, z, the two power sets, phase
+       control, coefficient halves and their ``HALF_FREE`` reports
+   * - ``qe_remainder``
+     - Newton remainders, the stage check, the linearization scalars
+   * - ``qe_divider``
+     - the division sequencer: stage and merge-product jobs of the quotient
+       pass, and the product jobs of the linearization pass
+   * - ``qe_merge``
+     - the quotient ring, window control, the division by (X - z), result
+       and status emission
+   * - ``qe_sram_256x64``, ``qe_sram_64x256``
+     - memory wrappers with registered inputs and read data
+   * - ``qe_clock_gate``, ``qe_reset_sync``
+     - clock gate and reset pipeline wrappers
+
+Memories
+--------
+
+All are kit fakeram macros with a typical view only, so their timing is an
+estimate and carries a 10% derate. Each wrapper registers the macro's inputs
+and its read data, so a read issued in cycle t returns its data in cycle
+t+3. The hold buffers of the macro inputs sit between the wrapper registers
+and the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organization
+   * - coefficient halves
+     - 8 x ``fakeram_256x64``
+     - two halves of four macros; a 256-bit coefficient is one word of the
+       four, at its chunk entry
+   * - quotient ring
+     - 4 x ``fakeram_256x64``
+     - 256 positions of h or L, entry = position mod 256; four windows of 64
+   * - state
+     - 4 x ``fakeram7_64x256``
+     - macro j belongs to point t_j. Entry p holds the claimed evaluation
+       f_p(t_j), and after setup the Newton coefficient of r_p for that point.
+       Entry 32+p holds the carry of p's stage at t_j. In the linearization
+       pass, entry 32+p of macro 0 holds c_p and of macro 1 holds
+       -c_p r_p(z).
+
+Keeping each point's values in its own macro lets a stage read its own carry
+and the previous stage's carry in the same cycle.
+
+Batch phases
+------------
+
+``qe_config`` keeps the phase. ``BATCH`` enters ``CLEAR``, in which the
+state memory is written to zero (64 cycles) and the quotient ring is cleared
+by ``qe_merge`` (256 cycles); own packets wait meanwhile. Then ``SETUP`` takes
+points, weights, masks and evaluations until ``SETUP_GO``, which enters
+``NEWTON``. After the remainders, ``QPASS`` runs the quotient chunks,
+``QCHECK`` compares every stage's remainder, ``LSCALAR`` computes the
+linearization scalars group by group, ``LPASS`` runs the linearization chunks,
+and the last ``WCOEF`` and ``BATCH_DONE`` return to ``IDLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - state memory owner
+     - leaves when
+   * - ``IDLE``
+     - none
+     - ``BATCH``
+   * - ``CLEAR``
+     - ``qe_config``
+     - state and ring cleared
+   * - ``SETUP``
+     - ``qe_config`` (evaluations)
+     - ``SETUP_GO``
+   * - ``NEWTON``
+     - ``qe_remainder``
+     - all remainders written, ``SETUP_DONE`` sent
+   * - ``QPASS``
+     - ``qe_divider``
+     - the last quotient chunk complete
+   * - ``QCHECK``
+     - ``qe_remainder``
+     - all stages compared and the last h window emitted, ``QUOTIENT_DONE``
+       sent
+   * - ``LSCALAR``
+     - ``qe_remainder``
+     - the last group's scalars written
+   * - ``LPASS``
+     - ``qe_divider``
+     - ``BATCH_DONE`` sent
+
+Remainders
+~~~~~~~~~~
+
+The remainder r_p is kept in Newton form over the points of S_p in increasing
+index, s_0 < s_1 < ... < s_(m-1). Its coefficient d_k is the divided
+difference of the claimed evaluations over s_0 .. s_k, and it is computed in
+place, in the state entries where the evaluations arrived:
+
+   for l = 1 .. m-1, for k = m-1 down to l:
+   D[s_k] = (D[s_k] - D[s_(k-1)]) * w(s_k, s_(k-l))
+
+with w(a, b) = 1 / (t_a - t_b) the pair weight. Each update is two lane jobs,
+a subtract and a product. ``qe_remainder`` runs them for up to eight
+polynomials at once, so that the lanes stay busy.
+
+The staged division of f_p leaves, as the remainder of stage k, exactly the
+divided difference of f_p over s_0 .. s_k. The check in ``QCHECK`` compares
+each with d_k. This divides f_p rather than f_p - r_p, which gives the same
+quotient, because r_p has lower degree than Z_(S_p), and the same stage
+checks, because stage k of f_p - r_p would end with the difference of the two.
+It saves subtracting r_p's monomial coefficients, which the Newton form does
+not have.
+
+Linearization scalars
+~~~~~~~~~~~~~~~~~~~~~
+
+With e_l = z - t_l: Z_T(z) is the product of e_l over T, and
+-Z_T(z) is kept in ``qe_config``. For each polynomial,
+r_p(z) = d_0 + e_(s_0) (d_1 + e_(s_1) (d_2 + e_(s_2) d_3)),
+c_p = gamma^p times the product of e_l over T \\ S_p, and
+-c_p r_p(z) is stored for the product at position 0, so that each polynomial
+subtracts its own share of the constant term and no sum is needed.
+
+Quotient pass
+~~~~~~~~~~~~~
+
+``qe_divider`` runs one engine for each stage and one for the merge product,
+for each of the four polynomials of each of the two halves. An engine issues
+the job of step s (position i = N-1-64r-s) when:
+
+- it has no job in flight, so its own carry from step s-1 is written;
+- the stage before it has written step s (stage 0 reads the coefficient);
+- the stage after it, or the merge engine after the last stage, has issued
+  step s-1, so the carry it will overwrite has been read.
+
+A stage k is idle at positions below k, and its job at position k leaves its
+remainder. The merge engine is idle at positions below m. The merge product
+of position i adds gamma^p q to h at position i - m, and is issued only when
+that position's window is in the ring (fewer than four windows ahead of the
+oldest one not yet emitted).
+
+A loaded half starts when the other half holds no unfinished chunk of the
+same group. It is complete, and reported free, when every engine has issued
+its 64 steps and every stage result is written.
+
+Linearization pass
+~~~~~~~~~~~~~~~~~~
+
+A linearization chunk issues ``mont(c_p, f) + x`` for each entry, with x =
+-c_p r_p(z) at position 0 and zero elsewhere, to be added to L at the same
+position. An h chunk issues ``mont(-Z_T(z), h) + 0``. When every chunk of a
+range has been issued and added, ``qe_merge`` divides that range of L by
+(X - z) with jobs ``mont(z, carry) + L_i``, one at a time, and emits each
+carry.
+
+Internal interfaces
+-------------------
+
+Unit ports are fixed here so that the units can be written and tested apart.
+Widths: a word ``[255:0]``, a header ``[15:0]``, a tag ``[15:0]``.
+
+Lane pool
+~~~~~~~~~
+
+Each client c (0 ``qe_remainder``, 1 ``qe_divider``, 2 ``qe_merge``) has
+``job_valid[c]``, ``job_ready[c]``, ``job_a``, ``job_b``, ``job_c`` and
+``job_tag``. A job is taken in a cycle where valid and ready are both high.
+The client holds its job until then. Priority is 2, then 1, then 0. The pool
+takes at most one job a cycle.
+
+Results come on ``result_valid``, ``result_data`` and ``result_tag`` for one
+cycle, with no back pressure. Tag bits [15:14] name the unit that takes the
+result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - [15:14]
+     - taker
+     - rest of the tag
+   * - 0
+     - ``qe_remainder``
+     - its own
+   * - 1
+     - ``qe_divider``
+     - [13] half, [12:11] slot k, [10:9] stage
+   * - 2
+     - ``qe_merge``, add into the ring
+     - [7:0] ring entry; [9:8] window mod 4
+   * - 3
+     - ``qe_merge``, division by (X - z)
+     - its own
+
+A lane is ``qe_lane`` with ``in_valid``, ``in_ready`` (a free job slot),
+``in_a``, ``in_b``, ``in_c``, ``in_tag``, and ``out_valid``, ``out_ready``,
+``out_data``, ``out_tag``; a lane holds a finished result until the pool takes
+it.
+
+Memories
+~~~~~~~~
+
+A memory port is ``ce``, ``we``, ``addr``, ``wdata`` and, three cycles after a
+read, ``rdata``. The top multiplexes the owners onto each memory:
+
+- coefficient half h: ``qe_config`` writes while the half fills, and
+  ``qe_divider`` reads while it processes;
+- state macro j (four ports, one a macro, 6-bit address): by phase, as in the
+  table above;
+- quotient ring: ``qe_merge`` alone.
+
+Between units
+~~~~~~~~~~~~~
+
+- ``qe_cmd_chain`` to ``qe_config``: ``own_valid``, ``own_ready``,
+  ``own_header``, ``own_payload`` from the command queue.
+- ``qe_config`` to the others: ``phase``, ``batch_p``, ``batch_nt``,
+  ``batch_nb``, the masks (32 x 4 bits), the points, the pair weights, z,
+  ``neg_zt``, the power sets, and for each half its state, kind, group and
+  range.
+- ``qe_divider`` to ``qe_config``: ``half_done[1:0]``, a pulse when a half's
+  chunk is complete; to ``qe_merge``: ``acc_issue`` with the window of each
+  accumulate job issued, and ``range_issued``, the number of ranges whose
+  every accumulate job has been issued.
+- ``qe_merge`` to ``qe_divider``: ``window_emitted``, the number of windows
+  emitted, which limits the accumulate jobs.
+- Status requests to ``qe_merge``, which emits them and the coefficient
+  packets through ``qe_res_chain``: each source has ``status_valid``,
+  ``status_ready``, ``status_code`` and ``status_payload[31:0]``.
+
+Reset and clocks
+----------------
+
+``rst`` passes a port register at the pin and one register in each unit
+(``qe_reset_sync``), so every register sees it two cycles later. Registers
+that hold only data have no reset. Register banks that load rarely (points,
+weights, powers, z, operand registers of the lanes) are clock gated through
+``qe_clock_gate``, an ICG cell with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is 1.25 times as tall as wide, sized from the first synthesis at
+62% utilization of cells and macros over the core. A chain band runs east to
+west through the middle of the die and holds both spines, the port registers,
+the ingress buffers and the decode. The coefficient macros stand in two
+columns at the west, the lanes and the divider in the centre, the state
+macros in one column east of the lanes with pins facing west, and the merge
+and quotient macros at the east edge. The floorplan script derives the
+outline and the macro places from the synthesized area and asserts that the
+macro stacks fit.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - ingress entries K
+     - 8
+     - credit loop of about 12 cycles at one packet every 2 cycles
+   * - link initialization delay
+     - 16 cycles
+     - neighbors leave a row reset within a few cycles
+   * - group size G
+     - 4
+     - 4 x 102 cycles exceeds the lane latency
+   * - lane latency
+     - about 290 cycles
+     - two jobs of 136 word products, plus the multiplier and reduction
