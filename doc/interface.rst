@@ -275,11 +275,11 @@ The row source drives a batch as follows.
    N/64 - 1 and group g in increasing order, one quotient chunk, each sent only
    against a ``HALF_FREE`` report. The instance emits h as it completes, 64
    ``HCOEF`` packets for each range, then ``QUOTIENT_DONE``.
-#. ``Z`` at any time after ``BATCH``.
+#. ``Z`` at any time after ``BATCH`` and before the first ``LPOWER``.
 #. After ``QUOTIENT_DONE``: four ``LPOWER`` packets of group 0. The instance
    reports ``LPOWER_FREE`` when it has used them, and the source then sends the
-   next group's four. After the last group the instance reports ``HALF_FREE``
-   for each half.
+   next group's four. The last group is reported too, and then the instance
+   reports ``HALF_FREE`` for each half.
 #. The linearization pass: for each range r, one linearization chunk for each
    group, then one h chunk of that range, each against a ``HALF_FREE``
    report. The instance emits W as it completes, then ``BATCH_DONE``.
@@ -309,8 +309,12 @@ waits at the head of the ingress buffer and stalls the chain behind it; the row
 source avoids this by sending a chunk only against a report.
 
 A half is reported free only after the last multiply that reads its
-coefficients or its powers has been issued, so that the next chunk's powers
-can never reach a product of the last one.
+coefficients or its powers has been issued and every stage result of its
+chunk is written, so that the next chunk's powers can never reach a product
+of the last one. Each pass opens with one ``HALF_FREE`` report for each half,
+and every chunk's half is reported when it is free again, the last chunks of
+a pass included. A chunk is complete after its 256 (or 64) ``COEF`` packets;
+the row source sends each entry once.
 
 Quotient pass
 ~~~~~~~~~~~~~
@@ -482,7 +486,11 @@ Collisions and order
 - ``BATCH``, ``POINT``, ``MASK`` and ``EVAL`` during a batch's passes change
   what the batch computes; the row source sends them only before
   ``SETUP_GO``. ``BATCH`` itself waits until the previous batch has ended.
-- ``BATCH`` clears every evaluation to zero. ``SETUP_GO`` before all
+- ``BATCH`` clears every evaluation to zero. Points, weights, masks and z
+  keep their values until they are written again.
+- An ``EVAL`` at a point outside the polynomial's mask is stored and never
+  read. Mask bits at or above NT, h-chunk entries of 64 or more, and entries of
+  a chunk sent twice are not allowed. ``SETUP_GO`` before all
   evaluations of a mask have arrived takes the missing ones as zero.
 - ``LPOWER`` packets of the next group that arrive before ``LPOWER_FREE`` wait
   at the head of the ingress buffer until the current group's powers are used.

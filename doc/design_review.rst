@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it. Every finding below was shown with a
+failing case and changed the plan. The last column names the bench run or
+flow run that covers the finding and its outcome so far. Bench runs are named
+by their ``+test`` argument (tb/README.rst).
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Credits counted over a command buffer and an egress buffer: the
+       upstream holds 8 credits for 4 + 4 entries, a stalled coefficient half
+       fills the command buffer, and packets are lost behind a spine that
+       never stalls. Two entries freed in one cycle lose a pulse.
+     - One ingress buffer of K entries per chain, one credit per entry, launch
+       only with a downstream credit, at most one pulse a cycle with a count
+       of unsent pulses.
+     - ``chain``: forwarding while the own consumer stalls, two entries freed
+       in one cycle, 8 back-to-back packets; the downstream model asserts
+       that its buffer never overflows.
+   * - R2
+     - high
+     - One instance reset alone: its credit counter goes to zero and the
+       downstream never announces again, or the upstream keeps stale credits
+       and overruns it after an announcement.
+     - Link initialization after reset; credits announced only on receiving
+       it; neighbors leave a row reset fewer cycles apart than its delay;
+       credits of dropped packets stay lost until a row reset.
+     - ``reset_mid``, ``reset_min``.
+   * - R3
+     - high
+     - z arrives right after the last quotient chunk and the linearization
+       scalars overwrite carries still in use; a new batch starts while the
+       last L window is read.
+     - Phase barriers: scalars only after every stage is checked and the last
+       h window has left; a new ``BATCH`` waits until the previous batch has
+       ended.
+     - ``barrier``.
+   * - R4
+     - high
+     - A group of one polynomial, one-point sets or five lanes bring one
+       polynomial's coefficients closer together than the carry loop, and a
+       stale carry gives a wrong quotient.
+     - Issue rules per stage engine: a stage issues only with its own carry
+       written and the next stage's read of the old carry done.
+     - ``shapes``, ``single``. The five-lane and one-lane builds are not run
+       yet.
+   * - R5
+     - medium
+     - The row's east end returns no credits, so a fourth enumeration stops
+       the chain; a long result-chain stall lets a spill overwrite an h window
+       not yet emitted.
+     - The east terminator returns a credit for each packet; accumulate jobs
+       into a window issue only while the window is in the ring.
+     - ``chain`` (three re-enumerations), ``stall`` (30,000 cycles).
+   * - R6
+     - high
+     - With h streamed after all f_p, no L coefficient completes until h
+       arrives, and for N = 512 the ring fills and the pass deadlocks.
+     - Range-major order in both passes; each linearization range ends with
+       the same range of h.
+     - ``single`` (N = 1,024).
+   * - R7
+     - medium
+     - An enumeration packet followed in the next cycle by one for the new
+       number is decoded against the old number.
+     - The number is held beside the west decode and loaded as the
+       enumeration packet leaves the port register.
+     - ``chain``.
+   * - R8
+     - medium
+     - The merge needs gamma^p for 32 polynomials with no storage;
+       recomputing them costs a fourth multiply per coefficient.
+     - The four powers of each group arrive with its chunk, into the power
+       set of the chunk's half.
+     - ``workload``: FIGURE cycles_per_coefficient against 408 / LANES.
+   * - R9
+     - high
+     - Two 64x256 macros stack to 93.6 um against 94.5 um on each side of a
+       35 um band in a 224 um outline, with no room for halos.
+     - The outline must hold the stacks with halos; the band narrows across
+       the state column; the floorplan script asserts the fit.
+     - The floorplan stage and the floorplan check.
+   * - R10
+     - high
+     - At FF, a port register 30 ps early in one instance against one 30 ps
+       late in its neighbor fails hold across the boundary.
+     - Minimum port delays from the neighbor's fastest launch; RVT port
+       registers; matching tree levels; hold delay on each input.
+     - ``qe_pair`` sign-off and the flat pair timing, not run yet.
+   * - R11
+     - medium
+     - An RVT clock tree to the northeast corner is estimated at 435 ps
+       against the 380 ps cap.
+     - LVT tree and gates, no SLVT; the cap is checked at the first tree run.
+     - The insertion-window check, not run yet.
+   * - R12
+     - medium
+     - Half of 556 pins on M6 within 35 um needs 556 M6 tracks, against about
+       450 left by the straps.
+     - Pins over about 80 um of edge, 60:40 on M4 and M6; M6 straps stop
+       short of the pin columns.
+     - Pin placement with a track count per layer, and the twin-pin check.
+   * - R13
+     - medium
+     - The macros' 50 ps hold, from a typical-only view at FF, fails 1,944
+       inputs by about 18 ps from a wrapper register.
+     - One or two hold buffers per macro input, in the channels beside the
+       macros.
+     - ``glasgow_qe`` sign-off hold at FF, not run yet.
+   * - R14
+     - medium
+     - An own packet waiting for a free coefficient half holds back all
+       traffic behind it for up to 26,000 cycles.
+     - A ``HALF_FREE`` report for each freed half; the row source sends a
+       chunk only against one.
+     - Every batch run sends chunks only against reports; ``chain`` runs
+       forwarded traffic behind own traffic.
+   * - R15
+     - medium
+     - Buffers sized for the quotient pass starve the linearization pass,
+       which needs a packet every 4.4 cycles on a row of eight.
+     - K = 8, so each link sustains one packet every two cycles.
+     - ``chain``: the link rate is measured.
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R16
+     - high
+     - With K = 6, the downstream returns two pulses for freed entries before
+       the link-initialization packet from a freshly reset instance arrives,
+       then announces the same two entries again. The instance holds four
+       credits for two entries and overruns the downstream.
+     - The receiver of ``LINK_INIT`` drops its unsent pulses and stays silent
+       for six cycles before it announces; the sender ignores credit pulses
+       from its reset until four cycles after it sent ``LINK_INIT``.
+     - ``reset_mid`` (the downstream blocked with entries occupied).
+   * - R17
+     - high
+     - The linearization needs gamma^p for up to 32 polynomials while the
+       quotient pass still runs, with room for two sets of four and no flow
+       control; the fifth power overwrites one in use or blocks the row.
+     - ``LPOWER`` packets come in groups of four, each group only against an
+       ``LPOWER_FREE`` report, and the first after ``QUOTIENT_DONE``; an early
+       one waits at the head.
+     - Every batch run.
+   * - R18
+     - high
+     - A half is reported free when its last coefficient is read, while that
+       coefficient's merge product still waits for a lane; the next chunk's
+       powers overwrite the power set and the product uses the wrong power.
+     - A half is reported free only when every job that reads its
+       coefficients or powers has been issued and every stage result is
+       written.
+     - ``workload`` with the source answering each report at once.
+   * - R19
+     - high
+     - Both claimed evaluations of a two-point set are too high by one, so the
+       dividend is Z q - 1: the first stage ends at -1 and the second
+       exactly. A check of the last stage alone passes a false opening.
+     - Every stage's remainder is compared with the Newton coefficient of the
+       claimed evaluations; a mismatch in any stage marks the polynomial.
+     - ``errors`` (polynomial 2 has the common offset).
