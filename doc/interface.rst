@@ -158,6 +158,7 @@ is enumerated. Other packets are forwarded unchanged, except as noted.
      - 0
      - [5:0] P, the number of polynomials (1 to 32); [10:8] NT, the number of
        points in T (1 to 4); [31:16] NB, with N = 256 NB the padded length
+       (1 to 16,384)
      - starts a batch
    * - 3
      - ``POINT``
@@ -284,9 +285,11 @@ The row source drives a batch as follows.
    group, then one h chunk of that range, each against a ``HALF_FREE``
    report. The instance emits W as it completes, then ``BATCH_DONE``.
 
-The next batch may start after ``BATCH_DONE``. A ``BATCH`` packet that arrives
-earlier waits at the head of the ingress buffer until the previous batch has
-emitted its last packet, and stalls the chain behind it meanwhile.
+The next batch may start after ``BATCH_DONE``. After ``BATCH_DONE``, and after
+reset, the instance clears its state memory (64 cycles; after reset also the
+quotient ring, 256 cycles). A ``BATCH`` packet that arrives before the
+previous batch has ended and the clear is done waits at the head of the
+ingress buffer, and stalls the chain behind it meanwhile.
 
 Chunks
 ~~~~~~
@@ -312,8 +315,9 @@ A half is reported free only after the last multiply that reads its
 coefficients or its powers has been issued and every stage result of its
 chunk is written, so that the next chunk's powers can never reach a product
 of the last one. Each pass opens with one ``HALF_FREE`` report for each half,
-and every chunk's half is reported when it is free again, the last chunks of
-a pass included. A chunk is complete after its 256 (or 64) ``COEF`` packets;
+and a half that becomes free again is reported only while chunks of the pass
+remain to be bound, so a pass of C chunks gives exactly C reports. A
+``CHUNK_HEAD`` is taken only in the quotient and linearization passes. A chunk is complete after its 256 (or 64) ``COEF`` packets;
 the row source sends each entry once.
 
 Quotient pass
@@ -409,11 +413,19 @@ so one waiting own packet does not stop forwarding until that queue is full.
 
 On the result chain, the east end asks the west end for a slot when it has a
 packet to send. The west end reserves a credit, launches an empty slot into
-the spine, and the packet fills the slot at the east port register. The west
-end alternates between forwarded packets and slots when both wait.
+the spine, and the packet fills the slot at the east port register. A slot is
+launched only in a cycle in which no forwarded packet can be launched, so that
+forwarded packets keep their 4-cycle latency.
 
-The east terminator of a row returns one credit for every packet it receives,
-like an instance.
+Forwarding takes exactly 4 cycles whenever the packet finds a credit and no
+own packet waiting ahead of it. An own packet waits at the head only when the
+row source breaks a rule of the Batch section (a chunk without a report, an
+early ``LPOWER``, a ``BATCH`` during a batch or its clear); the command queue
+of two entries absorbs the rest.
+
+The east terminator of a row announces 8 credits after it receives
+``LINK_INIT`` and returns one credit for every packet it receives, like an
+instance.
 
 Link initialization
 ~~~~~~~~~~~~~~~~~~~
@@ -424,8 +436,9 @@ cycles after its reset ends (cycle U+18 at the pin, see Reset), it sends one
 
 The east neighbor sees ``LINK_INIT`` on its west pins in cycle T, and its west
 port register holds it in cycle T+1. The neighbor then sets its count of
-unsent credits to the number of free entries of its ingress buffer, dropping
-any pulses that it had counted but not yet sent. Its credit output is low in
+unsent credits to the number of free entries of its ingress buffer at the end
+of that cycle, dropping any pulses that it had counted but not yet sent; an
+entry that leaves in that cycle is counted once, as free. Its credit output is low in
 cycles T+2 to T+7, and it sends the announced credits from cycle T+8 on, one a
 cycle, together with the credits of entries freed since.
 
@@ -448,16 +461,18 @@ as a normal packet, using a credit. A later ``ENUM`` renumbers the instance.
 Reset
 -----
 
-``rst`` is synchronous. It reaches every register 2 cycles after it is seen at
-the pin: one port register at the pin, then one register in each unit. The
-instance is in reset from cycle A+2 to cycle U+1, where rst is first high at
-the pin in cycle A and first low again in cycle U. The minimum length is 4
-cycles at the pin.
+``rst`` is synchronous. It passes one port register at the pin and one
+register in each unit, so when rst is first high at the pin in cycle A and
+first low again in cycle U, the units see reset in cycles A+2 to U+1 and are
+held at their reset values at the edges that end those cycles. Outputs are
+quiet from cycle A+3 to cycle U+2; a packet or credit pulse on the input pins
+in cycles A+1 to U+1 is dropped, and one in cycle U+2 or later is taken
+normally. The minimum length is 4 cycles at the pin.
 
 In reset the instance drives no valid and no credit, takes no packet and no
 credit pulse, and drops all that it holds: ingress buffers, spines, the
 command queue, coefficient halves, the batch and its results. Its number is
-cleared. A packet on the west pins in cycle U+2 or later is taken normally.
+cleared.
 
 Reset of one instance alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,8 +483,9 @@ announces credits to it again until the upstream neighbor itself sends
 that the reset dropped stay lost until the row is reset. The downstream
 neighbor receives ``LINK_INIT`` 16 cycles after the reset ends and announces
 its free entries again, as above. Packets, results and reports that the reset
-instance held are lost. The row source must enumerate the row again and start
-the batch again.
+instance held are lost. If the upstream neighbor still holds credits, the row
+source can enumerate the row again and start the batch again; if the dropped
+packets took all its credits, the link stays closed until the row is reset.
 
 Reset of a row
 ~~~~~~~~~~~~~~

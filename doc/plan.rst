@@ -9,8 +9,10 @@ quotient h and the witness W described in the interface specification
 clock ``clk`` of 690 ps at SS, 0.63 V, 100 C. ``qe_pair`` is the integration
 top of two abutted instances and their clock tap.
 
-Every multiply, add and subtract of field elements runs on the Montgomery
-lanes. The other units are schedulers around four memories.
+Every multiply, subtract and compare of field elements runs on the Montgomery
+lanes. The other units are schedulers around four memories; the only adder
+outside the lanes is the merge accumulator's, which adds products into the
+quotient ring.
 
 Arithmetic
 ----------
@@ -37,9 +39,11 @@ The lane hides both with two multiplies in flight. It alternates half rows of
 its two jobs: the products a_j b_i and m of job A, then the products m n_j of
 job B, then those of job B's next row, and so on. Each job then has 8 or 9
 issue slots between a product and its first use, which covers a multiplier of
-up to 4 stages and the accumulate. With two jobs queued the multiplier issues
-a product on every cycle, so a lane finishes one multiply every 136 cycles
-and each multiply takes about 290 cycles from issue to result.
+up to 4 stages and the accumulate. A job slot is freed when the job's last
+product issues, and its final carry and subtracts finish in a separate tail
+stage, so that a queued job starts at once. With jobs queued the multiplier
+issues a product on every cycle, a lane finishes one multiply every 136
+cycles, and each multiply takes about 290 cycles from issue to result.
 
 ``qe_pkg`` holds ``LANES`` (planned 4, accepted 1 to 5), the modulus and the
 Montgomery constants.
@@ -131,9 +135,12 @@ and the previous stage's carry in the same cycle.
 Batch phases
 ------------
 
-``qe_config`` keeps the phase. ``BATCH`` enters ``CLEAR``, in which the
-state memory is written to zero (64 cycles) and the quotient ring is cleared
-by ``qe_merge`` (256 cycles); own packets wait meanwhile. Then ``SETUP`` takes
+``qe_config`` keeps the phase. Reset and the end of a batch enter ``CLEAR``,
+in which the state memory is written to zero (64 cycles); after reset the
+quotient ring is cleared too by ``qe_merge`` (256 cycles). Emission and the
+division by (X - z) write zero back into every ring entry that they read, so
+the ring is empty at the end of every batch. ``CLEAR`` then gives ``IDLE``,
+where ``BATCH`` enters ``SETUP``, which takes
 points, weights, masks and evaluations until ``SETUP_GO``, which enters
 ``NEWTON``. After the remainders, ``QPASS`` runs the quotient chunks,
 ``QCHECK`` compares every stage's remainder, ``LSCALAR`` computes the
@@ -146,12 +153,12 @@ and the last ``WCOEF`` and ``BATCH_DONE`` return to ``IDLE``.
    * - phase
      - state memory owner
      - leaves when
+   * - ``CLEAR``
+     - ``qe_config``
+     - state (and after reset the ring) cleared
    * - ``IDLE``
      - none
      - ``BATCH``
-   * - ``CLEAR``
-     - ``qe_config``
-     - state and ring cleared
    * - ``SETUP``
      - ``qe_config`` (evaluations)
      - ``SETUP_GO``
@@ -170,7 +177,7 @@ and the last ``WCOEF`` and ``BATCH_DONE`` return to ``IDLE``.
      - the last group's scalars written
    * - ``LPASS``
      - ``qe_divider``
-     - ``BATCH_DONE`` sent
+     - ``BATCH_DONE`` sent, into ``CLEAR``
 
 Remainders
 ~~~~~~~~~~
