@@ -184,3 +184,77 @@ Findings of the second review
      - Every stage's remainder is compared with the Newton coefficient of the
        claimed evaluations; a mismatch in any stage marks the polynomial.
      - ``errors`` (polynomial 2 has the common offset).
+
+Findings on the revised plan
+----------------------------
+
+The plan was revised for the Newton-form remainder, the pair weights and the
+lane's ``mont(a, b) + c``, and read again in the same way. The reading
+confirmed the addend folding (the sum stays below about 2.2q), the Newton
+stage checks, the linearization identity with the constant term folded in at
+position 0, and the issue rules of the stage engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R20
+     - high
+     - Four polynomials' products for one ring position return on four
+       consecutive cycles; with overlapping read-modify-writes the second
+       reads the old value and overwrites the first.
+     - ``qe_merge`` has its own modular adder and a queue of eight results,
+       and adds one result at a time into the ring.
+     - ``workload`` and ``shapes`` (first chunk of each pass).
+   * - R21
+     - medium
+     - Two job slots held for the whole 290-cycle latency give one multiply
+       per 145 cycles, or 108.75 cycles per coefficient.
+     - A job slot is freed when its last product issues; the final carry and
+       subtracts finish in a tail stage.
+     - ``workload``: FIGURE cycles_per_coefficient.
+   * - R22
+     - medium
+     - ``BATCH`` entered a 256-cycle clear in which own packets waited, so
+       packets for other instances waited behind the next own packet; a local
+       result slot delayed a forwarded result packet to 5 cycles.
+     - Clearing happens after reset and after each batch; forwarded packets
+       take precedence over local slots.
+     - ``chain`` (latency of forwarded packets on both chains).
+   * - R23
+     - medium
+     - An instance whose ingress buffer is full is reset alone: its upstream
+       holds no credit and never sends ``LINK_INIT``, so the link stays closed.
+     - Stated as the behavior: the link reopens at the next row reset.
+     - ``reset_mid`` checks that no packet is sent without a credit.
+   * - R24
+     - medium
+     - One ``HALF_FREE`` report for every freed half leaves two surplus
+       reports after the quotient pass; a source that counts them sends two
+       linearization chunks early and blocks the row.
+     - Reports only while chunks of the pass remain to be bound; a
+       ``CHUNK_HEAD`` is taken only in a pass.
+     - Every batch run; the source sends each chunk as soon as a report
+       arrives.
+   * - R25
+     - medium
+     - ``Z`` sent after the first ``LPOWER`` gives scalars from a stale z.
+     - ``Z`` must come before the first ``LPOWER``.
+     - ``barrier`` (``Z`` directly after the last quotient coefficient).
+   * - R26
+     - low
+     - NB = 16,385 gives a range index beyond the 16-bit field.
+     - NB is at most 16,384.
+     - By the specification; not tested.
+   * - R27
+     - low
+     - The reset cycles were stated so that an output driven in cycle A+2
+       contradicted "a reset instance drives no valid".
+     - The reset section gives the cycles at which outputs are quiet and
+       inputs are dropped.
+     - ``reset_min``.
