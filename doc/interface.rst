@@ -152,7 +152,8 @@ is enumerated. Other packets are forwarded unchanged, except as noted.
      - ``ENUM``
      - number n
      - 0
-     - the instance takes n as its number and forwards ``ENUM`` with index n+1
+     - the instance takes n[3:0] as its number and forwards ``ENUM`` with
+       index n+1 (mod 256)
    * - 2
      - ``BATCH``
      - 0
@@ -443,7 +444,7 @@ cycles T+2 to T+7, and it sends the announced credits from cycle T+8 on, one a
 cycle, together with the credits of entries freed since.
 
 The instance that sent ``LINK_INIT`` ignores every credit pulse on its east
-pins from its reset until cycle T+4. Pulses that the neighbor sent before it
+pins from its reset through cycle T+4, and counts pulses from cycle T+5 on. Pulses that the neighbor sent before it
 took ``LINK_INIT`` appear there no later than cycle T+1, so none is counted
 together with the announcement that covers the same entries.
 
@@ -517,4 +518,5 @@ Collisions and order
 - An ``ENUM`` directly followed by an addressed packet: the second packet is
   decoded against the new number.
 - A credit pulse and a launch in the same cycle: the counter takes both.
-- Two entries freed in one cycle: both pulses are sent, one a cycle.
+- Entries freed faster than pulses can be sent, as after a stall: every
+  pulse is sent, one a cycle, from the count of unsent pulses.

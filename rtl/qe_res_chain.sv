@@ -24,4 +24,277 @@ module qe_res_chain
   input  logic [255:0] local_payload
 );
 
+  localparam int POINTER_BITS = $clog2(INGRESS_ENTRIES);
+  localparam int COUNT_BITS   = $clog2(INGRESS_ENTRIES + 1);
+  localparam int TIMER_BITS   = $clog2(LINK_INIT_DELAY + 6);
+
+  localparam logic [COUNT_BITS-1:0] ENTRIES = COUNT_BITS'(INGRESS_ENTRIES);
+
+  // Cycle counts after reset, with T the cycle LINK_INIT is on the east pins.
+  localparam logic [TIMER_BITS-1:0] LINK_INIT_SEND = TIMER_BITS'(LINK_INIT_DELAY - 1);
+  localparam logic [TIMER_BITS-1:0] CREDIT_OPEN    = TIMER_BITS'(LINK_INIT_DELAY + 5);
+
+  // in_credit stays low for six cycles after the LINK_INIT edge
+  localparam logic [2:0] CREDIT_HOLD = 3'd5;
+
+  // WEST PORT REGISTER
+  logic         west_valid;
+  logic [15:0]  west_header;
+  logic [255:0] west_payload;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      west_valid <= 1'b0;
+    else
+      west_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      west_header  <= in_header;
+      west_payload <= in_payload;
+    end
+  end
+
+  // WEST DECODE
+  logic west_link_init;
+  logic west_packet;
+
+  assign west_link_init = west_valid && (west_header[15:12] == PKT_LINK_INIT);
+  assign west_packet    = west_valid && (west_header[15:12] != PKT_LINK_INIT);
+
+  // INGRESS BUFFER
+  logic [INGRESS_ENTRIES-1:0][15:0]  entry_header;
+  logic [INGRESS_ENTRIES-1:0][255:0] entry_payload;
+  logic [POINTER_BITS-1:0]           write_pointer;
+  logic [POINTER_BITS-1:0]           read_pointer;
+  logic [COUNT_BITS-1:0]             occupancy;
+  logic                              buffer_empty;
+  logic                              store;
+  logic                              unload;
+
+  // The west packet is written at the tail every time; the tail only advances
+  // when the packet does not leave straight from the west port register.
+  always_ff @(posedge clk) begin
+    if (west_packet) begin
+      entry_header[write_pointer]  <= west_header;
+      entry_payload[write_pointer] <= west_payload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      occupancy     <= '0;
+    end else begin
+      if (store)
+        write_pointer <= write_pointer + 1'b1;
+      if (unload)
+        read_pointer <= read_pointer + 1'b1;
+      if (store && !unload)
+        occupancy <= occupancy + 1'b1;
+      else if (unload && !store)
+        occupancy <= occupancy - 1'b1;
+    end
+  end
+
+  // HEAD AND SLOT ARBITRATION
+  logic         head_valid;
+  logic [15:0]  head_header;
+  logic [255:0] head_payload;
+  logic         head_launch;
+  logic         slot_launch;
+  logic         slot_wanted;
+  logic         credit_free;
+  logic [COUNT_BITS-1:0] credits;
+
+  assign buffer_empty = (occupancy == '0);
+
+  always_comb begin
+    if (buffer_empty) begin
+      head_valid   = west_packet;
+      head_header  = west_header;
+      head_payload = west_payload;
+    end else begin
+      head_valid   = 1'b1;
+      head_header  = entry_header[read_pointer];
+      head_payload = entry_payload[read_pointer];
+    end
+  end
+
+  assign credit_free = (credits != '0);
+  // Slots take only cycles in which no forwarded packet can launch, so that
+  // forwarded packets keep their fixed latency.
+  assign slot_launch = slot_wanted && credit_free && !head_valid;
+  assign head_launch = head_valid && credit_free;
+  assign unload      = head_launch && !buffer_empty;
+  assign store       = west_packet && !(buffer_empty && head_launch);
+
+  // SPINE
+  logic [1:0]        spine_valid;
+  logic [1:0]        spine_slot;
+  logic [1:0][15:0]  spine_header;
+  logic [1:0][255:0] spine_payload;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_valid <= 2'b00;
+      spine_slot  <= 2'b00;
+    end else begin
+      spine_valid <= {spine_valid[0], head_launch || slot_launch};
+      spine_slot  <= {spine_slot[0], slot_launch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_header[0]  <= head_header;
+    spine_payload[0] <= head_payload;
+    spine_header[1]  <= spine_header[0];
+    spine_payload[1] <= spine_payload[0];
+  end
+
+  // LOCAL HOLDING REGISTER
+  logic         held_valid;
+  logic         held_asked;
+  logic [15:0]  held_header;
+  logic [255:0] held_payload;
+  logic         slot_fill;
+  logic         slot_ask;
+  logic         ask_spine;
+
+  // A new local packet is taken in the cycle the held one fills its slot.
+  assign slot_fill   = spine_valid[1] && spine_slot[1];
+  assign local_ready = !rst && (!held_valid || slot_fill);
+  assign slot_ask    = held_valid && !held_asked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      held_asked <= 1'b0;
+    end else begin
+      held_valid <= (held_valid && !slot_fill) || (local_valid && local_ready);
+      held_asked <= (held_asked || slot_ask) && !slot_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_valid && local_ready) begin
+      held_header  <= local_header;
+      held_payload <= local_payload;
+    end
+  end
+
+  // SLOT REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ask_spine   <= 1'b0;
+      slot_wanted <= 1'b0;
+    end else begin
+      ask_spine   <= slot_ask;
+      slot_wanted <= (slot_wanted && !slot_launch) || ask_spine;
+    end
+  end
+
+  // LINK INITIALIZATION TIMER
+  logic [TIMER_BITS-1:0] link_timer;
+  logic                  link_init_send;
+  logic                  credit_open;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      link_timer <= '0;
+    else if (link_timer != CREDIT_OPEN)
+      link_timer <= link_timer + 1'b1;
+  end
+
+  // Decoded a cycle early, since it selects all 272 bits of the east port.
+  always_ff @(posedge clk) begin
+    if (rst)
+      link_init_send <= 1'b0;
+    else
+      link_init_send <= (link_timer == LINK_INIT_SEND - 1'b1);
+  end
+
+  assign credit_open = (link_timer == CREDIT_OPEN);
+
+  // EAST PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst)
+      out_valid <= 1'b0;
+    else
+      out_valid <= spine_valid[1] || link_init_send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_init_send) begin
+      out_header  <= {PKT_LINK_INIT, 12'd0};
+      out_payload <= '0;
+    end else if (slot_fill) begin
+      out_header  <= held_header;
+      out_payload <= held_payload;
+    end else if (spine_valid[1]) begin
+      out_header  <= spine_header[1];
+      out_payload <= spine_payload[1];
+    end
+  end
+
+  // CREDIT RETURN
+  logic       credit_pin;
+  logic [1:0] credit_return;
+
+  // Pulses on the pins up to cycle T+4 are stale and never reach the counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_pin    <= 1'b0;
+      credit_return <= 2'b00;
+    end else begin
+      credit_pin    <= out_credit && credit_open;
+      credit_return <= {credit_return[0], credit_pin};
+    end
+  end
+
+  logic launch;
+
+  assign launch = head_launch || slot_launch;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      credits <= '0;
+    else if (credit_return[1] && !launch)
+      credits <= credits + 1'b1;
+    else if (launch && !credit_return[1])
+      credits <= credits - 1'b1;
+  end
+
+  // UPSTREAM CREDITS
+  logic [COUNT_BITS-1:0] unsent;
+  logic [2:0]            credit_hold;
+  logic                  credit_send;
+
+  assign credit_send = (unsent != '0 || head_launch) && (credit_hold == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unsent      <= '0;
+      credit_hold <= 3'd0;
+      in_credit   <= 1'b0;
+    end else if (west_link_init) begin
+      unsent      <= ENTRIES - occupancy + COUNT_BITS'(head_launch);
+      credit_hold <= CREDIT_HOLD;
+      in_credit   <= 1'b0;
+    end else begin
+      unsent    <= unsent + COUNT_BITS'(head_launch) - COUNT_BITS'(credit_send);
+      in_credit <= credit_send;
+      if (credit_hold != 3'd0)
+        credit_hold <= credit_hold - 3'd1;
+    end
+  end
+
+  // ASSERTIONS
+  ingress_overflow : assert property (@(posedge clk) disable iff (rst) !(store && (occupancy == ENTRIES)));
+  credits_in_range : assert property (@(posedge clk) disable iff (rst) credits <= ENTRIES);
+  credit_underflow : assert property (@(posedge clk) disable iff (rst) !(launch && (credits == '0)));
+  link_init_clear  : assert property (@(posedge clk) disable iff (rst) !(link_init_send && spine_valid[1]));
+
 endmodule
