@@ -55,4 +55,567 @@ module qe_divider
   input  logic [15:0]           window_emitted
 );
 
+  // Engines 0 to 3 are the division stages of a slot, engine 4 its merge product.
+  localparam int ENGINES = 5;
+  localparam int MERGE_ENGINE = 4;
+  localparam logic [6:0] STEPS = 7'd64;
+
+  typedef enum logic [2:0] {
+    SEQ_PICK,
+    SEQ_ADDRESS,
+    SEQ_READ,
+    SEQ_WAIT,
+    SEQ_CAPTURE,
+    SEQ_ISSUE,
+    SEQ_SETTLE
+  } sequence_t;
+
+  typedef enum logic [1:0] {
+    A_POINT,
+    A_POWER,
+    A_STATE,
+    A_NEG_ZT
+  } a_source_t;
+
+  typedef enum logic [1:0] {
+    C_ZERO,
+    C_COEF,
+    C_STATE
+  } c_source_t;
+
+  function automatic logic [7:0] mask_points(input logic [3:0] mask);
+    logic [1:0] count;
+    mask_points = '0;
+    count = '0;
+    for (int t = 0; t < 4; t++) begin
+      if (mask[t]) begin
+        mask_points[2*count +: 2] = 2'(t);
+        count = count + 2'd1;
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] mask_size(input logic [3:0] mask);
+    mask_size = {2'b00, mask[0]} + {2'b00, mask[1]} + {2'b00, mask[2]} + {2'b00, mask[3]};
+  endfunction
+
+  // PASS CONTROL
+  phase_t      phase_q;
+  logic        quotient_pass;
+  logic        linear_pass;
+  logic        pass_enter;
+  logic [3:0]  group_count;
+  logic [3:0]  chunks_per_range;
+  logic [17:0] range_count;
+
+  always_ff @(posedge clk)
+    if (rst)
+      phase_q <= PH_IDLE;
+    else
+      phase_q <= phase;
+
+  assign quotient_pass = (phase == PH_QPASS);
+  assign linear_pass   = (phase == PH_LPASS);
+  assign pass_enter    = (phase != phase_q) && (quotient_pass || linear_pass);
+
+  always_ff @(posedge clk) begin
+    group_count      <= 4'((batch_p + 6'd3) >> 2);
+    chunks_per_range <= group_count + {3'b000, linear_pass};
+    range_count      <= {batch_nb, 2'b00};
+  end
+
+  // HALF TABLES
+  logic [1:0][3:0]           slot_used;
+  logic [1:0][3:0]           slot_valid;
+  logic [1:0][3:0][2:0]      slot_stages;
+  logic [1:0][3:0][7:0]      stage_point;
+  logic [1:0]                last_range;
+  logic [1:0]                window_ok;
+  logic [1:0]                next_window_ok;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        slot_used[h][k]   <= ({1'b0, half_group[h], 2'(k)} < batch_p);
+        slot_valid[h][k]  <= ({1'b0, half_group[h], 2'(k)} < batch_p) && (masks[{half_group[h], 2'(k)}] != 4'd0);
+        slot_stages[h][k] <= mask_size(masks[{half_group[h], 2'(k)}]);
+        stage_point[h][k] <= mask_points(masks[{half_group[h], 2'(k)}]);
+      end
+      last_range[h]     <= ({2'b00, half_range[h]} == range_count - 18'd1);
+      window_ok[h]      <= ({1'b0, half_range[h]} < {1'b0, window_emitted} + 17'd4);
+      next_window_ok[h] <= ({1'b0, half_range[h]} < {1'b0, window_emitted} + 17'd3);
+    end
+  end
+
+  // HALF OWNERSHIP
+  logic [1:0]       running;
+  logic [1:0]       uncounted;
+  logic             count_head;
+  logic [1:0]       linear_mode;
+  logic [1:0]       start_now;
+  logic [1:0]       kind_in_pass;
+  logic [1:0]       order_ok;
+  logic [1:0]       group_ok;
+  logic [1:0]       all_issued;
+  logic [1:0]       all_written;
+  logic [1:0]       issued_done;
+  logic [1:0]       chunk_done;
+  logic             count_pop;
+  logic [1:0]       uncounted_left;
+
+  for (genvar h = 0; h < 2; h++) begin : g_start
+    assign linear_mode[h]  = (half_kind[h] != CHUNK_QUOTIENT);
+    assign kind_in_pass[h] = linear_mode[h] ? linear_pass : quotient_pass;
+    assign order_ok[h]     = !((half_state[1-h] == HALF_LOADED) && !running[1-h] && (half_older == 1'(1-h)));
+    assign group_ok[h]     = linear_mode[h] || !running[1-h] || linear_mode[1-h] || (half_group[1-h] != half_group[h]);
+  end
+
+  // One start a cycle keeps the load order of the count unambiguous.
+  assign start_now[0] = (phase == phase_q) && kind_in_pass[0] && (half_state[0] == HALF_LOADED) && !running[0] && !uncounted[0] && order_ok[0] && group_ok[0];
+  assign start_now[1] = (phase == phase_q) && kind_in_pass[1] && (half_state[1] == HALF_LOADED) && !running[1] && !uncounted[1] && order_ok[1] && group_ok[1] && !start_now[0];
+
+  // Chunks count towards range_issued in load order, oldest first.
+  assign count_pop      = uncounted[count_head] && issued_done[count_head];
+  assign uncounted_left = uncounted & ~({1'b0, count_pop} << count_head);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running    <= '0;
+      uncounted  <= '0;
+      count_head <= 1'b0;
+      half_start <= '0;
+      half_done  <= '0;
+    end else begin
+      half_start <= start_now;
+      half_done  <= running & chunk_done;
+      running    <= (running & ~chunk_done) | start_now;
+      uncounted  <= uncounted_left | start_now;
+      if (uncounted_left == 2'b01)
+        count_head <= 1'b0;
+      else if (uncounted_left == 2'b10)
+        count_head <= 1'b1;
+      else if (uncounted_left == 2'b00)
+        count_head <= start_now[1];
+    end
+  end
+
+  // RANGES ISSUED
+  logic [3:0] chunk_in_range;
+  logic       qpass_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_enter) begin
+      chunk_in_range <= '0;
+      range_issued   <= '0;
+    end else if (count_pop) begin
+      if (chunk_in_range == chunks_per_range - 4'd1) begin
+        chunk_in_range <= '0;
+        range_issued   <= range_issued + 16'd1;
+      end else begin
+        chunk_in_range <= chunk_in_range + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_enter) begin
+      qpass_done <= 1'b0;
+      qpass_sent <= 1'b0;
+    end else begin
+      qpass_done <= 1'b0;
+      if (quotient_pass && !qpass_sent && ({2'b00, range_issued} == range_count) && (running == 2'b00) && (uncounted == 2'b00)) begin
+        qpass_done <= 1'b1;
+        qpass_sent <= 1'b1;
+      end
+    end
+  end
+
+  // ENGINE COUNTERS
+  logic [1:0][3:0][ENGINES-1:0][6:0] issued;
+  logic [1:0][3:0][3:0][6:0]         written;
+  logic [1:0][ENGINES-1:0][3:0]      ready;
+  logic [1:0][ENGINES-1:0][3:0]      ready_q;
+  logic [1:0][3:0][ENGINES-1:0]      skip;
+  logic [1:0][3:0][3:0]              result_hit;
+  logic [1:0][3:0][ENGINES-1:0]      issue_hit;
+
+  always_comb begin
+    ready = '0;
+    skip  = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] stages;
+        logic [6:0] merge_step;
+        logic [6:0] last_written;
+
+        stages       = slot_stages[h][k];
+        merge_step   = issued[h][k][MERGE_ENGINE];
+        last_written = written[h][k][2'(stages - 3'd1)];
+
+        // stages
+        for (int e = 0; e < 4; e++) begin
+          logic [6:0] step;
+          logic [6:0] next_step;
+          logic       active;
+          logic       idle;
+          logic       previous_ok;
+
+          step        = issued[h][k][e];
+          next_step   = (3'(e) == stages - 3'd1) ? merge_step : issued[h][k][(e+1) % 4];
+          active      = !(last_range[h] && (step + 7'(e) >= STEPS));
+          idle        = (written[h][k][e] == step);
+          previous_ok = (e == 0) || (written[h][k][(e+3) % 4] > step);
+
+          if (running[h] && !linear_mode[h] && step < STEPS) begin
+            ready[h][e][k] = active && idle && previous_ok && (next_step >= step);
+            skip[h][k][e]  = !active && idle;
+          end
+        end
+
+        // merge product
+        begin
+          logic upper;
+          logic active;
+
+          upper  = (merge_step + {4'd0, stages} >= STEPS);
+          active = !(last_range[h] && upper);
+          if (running[h] && !linear_mode[h] && merge_step < STEPS) begin
+            ready[h][MERGE_ENGINE][k] = active && (last_written > merge_step) && (upper ? next_window_ok[h] : window_ok[h]);
+            skip[h][k][MERGE_ENGINE]  = !active;
+          end
+        end
+
+        // linearization entries
+        if (running[h] && linear_mode[h] && issued[h][k][0] < STEPS)
+          ready[h][0][k] = window_ok[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      ready_q <= '0;
+    else
+      ready_q <= ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued  <= '0;
+      written <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int e = 0; e < ENGINES; e++) begin
+            if (start_now[h]) begin
+              if (half_kind[h] == CHUNK_H)
+                issued[h][k][e] <= (e == 0 && k == 0) ? 7'd0 : STEPS;
+              else if (half_kind[h] == CHUNK_LINEAR)
+                issued[h][k][e] <= (e == 0 && slot_used[h][k]) ? 7'd0 : STEPS;
+              else
+                issued[h][k][e] <= (slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS;
+            end else if (skip[h][k][e] || issue_hit[h][k][e]) begin
+              issued[h][k][e] <= issued[h][k][e] + 7'd1;
+            end
+          end
+          for (int e = 0; e < 4; e++) begin
+            if (start_now[h])
+              written[h][k][e] <= (slot_valid[h][k] && !linear_mode[h] && 3'(e) < slot_stages[h][k]) ? 7'd0 : STEPS;
+            else if (skip[h][k][e] || result_hit[h][k][e])
+              written[h][k][e] <= written[h][k][e] + 7'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // CHUNK COMPLETION
+  always_comb begin
+    all_issued  = '1;
+    all_written = '1;
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int e = 0; e < ENGINES; e++)
+          if (issued[h][k][e] != STEPS)
+            all_issued[h] = 1'b0;
+        for (int e = 0; e < 4; e++)
+          if (written[h][k][e] != STEPS)
+            all_written[h] = 1'b0;
+      end
+    end
+  end
+
+  // Both flags are cleared in the start cycle, when the counters still hold the last chunk.
+  always_ff @(posedge clk)
+    if (rst) begin
+      issued_done <= '0;
+      chunk_done  <= '0;
+    end else begin
+      issued_done <= all_issued & ~start_now;
+      chunk_done  <= all_issued & all_written & running & ~start_now & ~chunk_done;
+    end
+
+  // RESULT WRITES
+  logic       result_mine;
+  logic       result_half;
+  logic [1:0] result_slot;
+  logic [1:0] result_stage;
+  logic [1:0] result_macro;
+  logic [5:0] result_addr;
+  logic [3:0] write_hit;
+
+  assign result_mine  = result_valid && (result_tag[15:14] == TAG_DIVIDER);
+  assign result_half  = result_tag[13];
+  assign result_slot  = result_tag[12:11];
+  assign result_stage = result_tag[10:9];
+  assign result_macro = stage_point[result_half][result_slot][2*result_stage +: 2];
+  assign result_addr  = {1'b1, half_group[result_half], result_slot};
+
+  always_comb begin
+    result_hit = '0;
+    write_hit  = '0;
+    if (result_mine) begin
+      result_hit[result_half][result_slot][result_stage] = 1'b1;
+      write_hit[result_macro] = 1'b1;
+    end
+  end
+
+  // JOB SEQUENCE
+  sequence_t  seq_state;
+  logic [1:0] wait_count;
+  logic       sel_half;
+  logic [1:0] sel_slot;
+  logic [2:0] sel_engine;
+  logic [5:0] sel_step;
+  logic [2:0] sel_stages;
+  logic       sel_linear;
+  logic       sel_merge;
+  logic       sel_last;
+  logic [3:0] read_mask;
+  logic [5:0] read_addr;
+  logic       coef_read;
+  logic [7:0] coef_read_addr;
+  a_source_t  a_source;
+  logic [1:0] a_point;
+  logic [1:0] b_macro;
+  logic       b_coef;
+  c_source_t  c_source;
+  logic [1:0] c_macro;
+  logic       sel_merge_next;
+  logic       read_blocked;
+  logic       handshake;
+  logic [4:0] pick_first;
+  logic [4:0] pick_second;
+  logic [1:0] pick_any;
+
+  always_comb begin
+    pick_first  = '0;
+    pick_second = '0;
+    for (int b = 0; b < 4*ENGINES; b++) begin
+      if (ready_q[count_head][b / 4][b % 4])
+        pick_first = 5'(b);
+      if (ready_q[!count_head][b / 4][b % 4])
+        pick_second = 5'(b);
+    end
+    pick_any[0] = |ready_q[count_head];
+    pick_any[1] = |ready_q[!count_head];
+  end
+
+  assign sel_merge_next = (sel_engine == 3'(MERGE_ENGINE));
+  assign read_blocked   = |(write_hit & read_mask);
+  assign handshake      = job_valid && job_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_state  <= SEQ_PICK;
+      wait_count <= '0;
+    end else begin
+      case (seq_state)
+        SEQ_PICK:
+          if (pick_any != 2'b00)
+            seq_state <= SEQ_ADDRESS;
+        SEQ_ADDRESS:
+          seq_state <= SEQ_READ;
+        SEQ_READ:
+          if (!read_blocked) begin
+            seq_state  <= SEQ_WAIT;
+            wait_count <= 2'd1;
+          end
+        SEQ_WAIT:
+          if (wait_count == 2'd0)
+            seq_state <= SEQ_CAPTURE;
+          else
+            wait_count <= wait_count - 2'd1;
+        SEQ_CAPTURE:
+          seq_state <= SEQ_ISSUE;
+        SEQ_ISSUE:
+          if (job_ready)
+            seq_state <= SEQ_SETTLE;
+        default:
+          seq_state <= SEQ_PICK;
+      endcase
+    end
+  end
+
+  // selection: older chunk first, then merge products, then later stages
+  always_ff @(posedge clk)
+    if (seq_state == SEQ_PICK) begin
+      sel_half   <= pick_any[0] ? count_head : !count_head;
+      sel_slot   <= pick_any[0] ? pick_first[1:0] : pick_second[1:0];
+      sel_engine <= pick_any[0] ? pick_first[4:2] : pick_second[4:2];
+    end
+
+  // operand addresses and sources
+  always_ff @(posedge clk) begin
+    if (seq_state == SEQ_ADDRESS) begin
+      logic [7:0] slot_points;
+      logic [2:0] stages;
+      logic [1:0] engine;
+      logic [1:0] last_stage;
+      logic [1:0] previous_stage;
+
+      slot_points    = stage_point[sel_half][sel_slot];
+      stages         = slot_stages[sel_half][sel_slot];
+      engine         = sel_engine[1:0];
+      last_stage     = 2'(stages - 3'd1);
+      previous_stage = engine - 2'd1;
+
+      sel_step   <= sel_merge_next ? issued[sel_half][sel_slot][MERGE_ENGINE][5:0] : issued[sel_half][sel_slot][engine][5:0];
+      sel_stages <= stages;
+      sel_linear <= linear_mode[sel_half];
+      sel_merge  <= sel_merge_next;
+      sel_last   <= last_range[sel_half];
+      read_addr  <= {1'b1, half_group[sel_half], sel_slot};
+
+      if (linear_mode[sel_half]) begin
+        read_mask      <= (half_kind[sel_half] == CHUNK_LINEAR) ? 4'b0011 : 4'b0000;
+        coef_read      <= 1'b1;
+        coef_read_addr <= (half_kind[sel_half] == CHUNK_LINEAR) ? {issued[sel_half][sel_slot][0][5:0], sel_slot} : {2'b00, issued[sel_half][sel_slot][0][5:0]};
+        a_source       <= (half_kind[sel_half] == CHUNK_LINEAR) ? A_STATE : A_NEG_ZT;
+        a_point        <= '0;
+        b_coef         <= 1'b1;
+        b_macro        <= '0;
+        c_source       <= (half_kind[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
+        c_macro        <= 2'd1;
+      end else if (sel_merge_next) begin
+        read_mask      <= 4'b0001 << slot_points[2*last_stage +: 2];
+        coef_read      <= 1'b0;
+        coef_read_addr <= '0;
+        a_source       <= A_POWER;
+        a_point        <= '0;
+        b_coef         <= 1'b0;
+        b_macro        <= slot_points[2*last_stage +: 2];
+        c_source       <= C_ZERO;
+        c_macro        <= '0;
+      end else begin
+        read_mask      <= (4'b0001 << slot_points[2*engine +: 2]) | ((engine != 2'd0) ? (4'b0001 << slot_points[2*previous_stage +: 2]) : 4'b0000);
+        coef_read      <= (engine == 2'd0);
+        coef_read_addr <= {issued[sel_half][sel_slot][engine][5:0], sel_slot};
+        a_source       <= A_POINT;
+        a_point        <= slot_points[2*engine +: 2];
+        b_coef         <= 1'b0;
+        b_macro        <= slot_points[2*engine +: 2];
+        c_source       <= (engine == 2'd0) ? C_COEF : C_STATE;
+        c_macro        <= slot_points[2*previous_stage +: 2];
+      end
+    end
+  end
+
+  // MEMORY PORTS
+  logic reading;
+
+  assign reading = (seq_state == SEQ_READ) && !read_blocked;
+
+  for (genvar h = 0; h < 2; h++) begin : g_coef
+    assign coef_ce[h]   = reading && coef_read && (sel_half == 1'(h));
+    assign coef_addr[h] = coef_read_addr;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_state
+    assign state_ce[j]    = write_hit[j] || (reading && read_mask[j]);
+    assign state_we[j]    = write_hit[j];
+    assign state_addr[j]  = write_hit[j] ? result_addr : read_addr;
+    assign state_wdata[j] = result_data;
+  end
+
+  // JOB REGISTERS
+  logic         capture;
+  logic         operand_clk;
+  logic         position_zero;
+  logic [6:0]   merge_offset;
+  logic [7:0]   ring_entry;
+  logic [15:0]  window;
+  logic [255:0] next_a;
+  logic [255:0] next_b;
+  logic [255:0] next_c;
+  logic [15:0]  next_tag;
+  logic         job_accumulate;
+
+  assign capture       = (seq_state == SEQ_CAPTURE);
+  assign position_zero = sel_last && (sel_step == 6'd63);
+  assign merge_offset  = {1'b0, sel_step} + {4'd0, sel_stages};
+
+  always_comb begin
+    if (sel_linear) begin
+      ring_entry = ~{half_range[sel_half][1:0], sel_step};
+      window     = half_range[sel_half];
+    end else begin
+      ring_entry = ~({half_range[sel_half][1:0], 6'd0} + {1'b0, merge_offset});
+      window     = half_range[sel_half] + {15'd0, merge_offset[6]};
+    end
+  end
+
+  always_comb begin
+    case (a_source)
+      A_POINT: next_a = points[a_point];
+      A_POWER: next_a = powers[sel_half][sel_slot];
+      A_STATE: next_a = state_rdata[0];
+      default: next_a = neg_zt;
+    endcase
+
+    next_b = b_coef ? coef_rdata[sel_half] : state_rdata[b_macro];
+
+    case (c_source)
+      C_COEF:  next_c = coef_rdata[sel_half];
+      C_STATE: next_c = (!sel_linear || position_zero) ? state_rdata[c_macro] : '0;
+      default: next_c = '0;
+    endcase
+
+    if (sel_linear || sel_merge)
+      next_tag = {TAG_ACCUM, 4'd0, window[1:0], ring_entry};
+    else
+      next_tag = {TAG_DIVIDER, sel_half, sel_slot, sel_engine[1:0], 9'd0};
+  end
+
+  qe_clock_gate u_operand_gate (
+    .clk,
+    .enable    (capture),
+    .scan_en,
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    job_a          <= next_a;
+    job_b          <= next_b;
+    job_c          <= next_c;
+    job_tag        <= next_tag;
+    acc_window     <= window;
+    job_accumulate <= sel_linear || sel_merge;
+  end
+
+  assign job_valid = (seq_state == SEQ_ISSUE);
+
+  always_comb begin
+    issue_hit = '0;
+    if (handshake && sel_merge_next)
+      issue_hit[sel_half][sel_slot][MERGE_ENGINE] = 1'b1;
+    else if (handshake)
+      issue_hit[sel_half][sel_slot][{1'b0, sel_engine[1:0]}] = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      acc_issue <= 1'b0;
+    else
+      acc_issue <= handshake && job_accumulate;
+
 endmodule

@@ -52,4 +52,405 @@ module qe_merge
   output logic [255:0]          local_payload
 );
 
+  localparam int QUEUE_ENTRIES = 8;
+
+  typedef enum logic [2:0] {
+    RING_IDLE,
+    RING_ACC_WAIT,
+    RING_ACC_CAPTURE,
+    RING_ACC_ADD,
+    RING_ACC_WRITE,
+    RING_TAKE_ZERO,
+    RING_TAKE_WAIT,
+    RING_TAKE_CAPTURE
+  } ring_state_t;
+
+  typedef enum logic [2:0] {
+    EMIT_IDLE,
+    EMIT_TAKE,
+    EMIT_TAKE_WAIT,
+    EMIT_JOB,
+    EMIT_RESULT,
+    EMIT_SEND,
+    EMIT_SENT
+  } emit_state_t;
+
+  typedef enum logic [1:0] {
+    PAYLOAD_STATUS,
+    PAYLOAD_TAKE,
+    PAYLOAD_CARRY
+  } payload_source_t;
+
+  // PASS CONTROL
+  phase_t      phase_q;
+  logic        pass_enter;
+  logic        h_mode;
+  logic        w_mode;
+  logic [17:0] window_count;
+
+  always_ff @(posedge clk)
+    if (rst)
+      phase_q <= PH_IDLE;
+    else
+      phase_q <= phase;
+
+  assign h_mode     = (phase == PH_QPASS) || (phase == PH_QCHECK);
+  assign w_mode     = (phase == PH_LPASS);
+  assign pass_enter = (phase != phase_q) && ((phase == PH_QPASS) || (phase == PH_LPASS));
+
+  always_ff @(posedge clk)
+    window_count <= {batch_nb, 2'b00};
+
+  // ACCUMULATE QUEUE
+  logic [QUEUE_ENTRIES-1:0][255:0] queue_data;
+  logic [QUEUE_ENTRIES-1:0][7:0]   queue_entry;
+  logic [QUEUE_ENTRIES-1:0][1:0]   queue_window;
+  logic [QUEUE_ENTRIES-1:0]        queue_clk;
+  logic [2:0]                      queue_write;
+  logic [2:0]                      queue_read;
+  logic [3:0]                      queue_count;
+  logic                            queue_push;
+  logic                            queue_pop;
+
+  assign queue_push = result_valid && (result_tag[15:14] == TAG_ACCUM);
+
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_queue
+    qe_clock_gate u_entry_gate (
+      .clk,
+      .enable    (queue_push && (queue_write == 3'(e))),
+      .scan_en,
+      .gated_clk (queue_clk[e])
+    );
+
+    logic [265:0] stored;
+
+    always_ff @(posedge queue_clk[e])
+      stored <= {result_tag[9:0], result_data};
+
+    assign queue_data[e]   = stored[255:0];
+    assign queue_entry[e]  = stored[263:256];
+    assign queue_window[e] = stored[265:264];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 3'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 3'd1;
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(queue_push && !queue_pop && queue_count == 4'(QUEUE_ENTRIES)));
+
+  // RING CLEAR
+  // Emission and the division write zero into every entry they read, so the
+  // ring is empty after each batch and needs clearing only after reset.
+  logic       clearing;
+  logic       clear_finished;
+  logic [7:0] clear_addr;
+
+  assign clearing     = (phase == PH_CLEAR) && !clear_finished;
+  assign ring_cleared = (phase == PH_CLEAR) && clear_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_addr     <= '0;
+      clear_finished <= 1'b0;
+    end else if (clearing) begin
+      clear_addr     <= clear_addr + 8'd1;
+      clear_finished <= (clear_addr == 8'd255);
+    end
+  end
+
+  // RING OPERATIONS
+  ring_state_t  ring_state;
+  logic [1:0]   ring_wait;
+  logic [2:0]   add_step;
+  logic [7:0]   op_entry;
+  logic [1:0]   op_window;
+  logic [255:0] sum_word;
+  logic [255:0] diff_word;
+  logic         add_carry;
+  logic         sub_borrow;
+  logic [64:0]  add_out;
+  logic [64:0]  sub_out;
+  logic [1:0]   modulus_index;
+  logic [63:0]  modulus_word;
+  logic         take_request;
+  logic [7:0]   take_entry;
+  logic         take_start;
+  logic         take_done;
+  logic [255:0] take_data;
+  logic         acc_done;
+
+  assign queue_pop  = (ring_state == RING_IDLE) && !clearing && (queue_count != 4'd0);
+  assign take_start = (ring_state == RING_IDLE) && !clearing && (queue_count == 4'd0) && take_request;
+  assign take_done  = (ring_state == RING_TAKE_CAPTURE);
+  assign acc_done   = (ring_state == RING_ACC_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_state <= RING_IDLE;
+      ring_wait  <= '0;
+      add_step   <= '0;
+    end else begin
+      case (ring_state)
+        RING_IDLE:
+          if (queue_pop) begin
+            ring_state <= RING_ACC_WAIT;
+            ring_wait  <= 2'd1;
+          end else if (take_start) begin
+            ring_state <= RING_TAKE_ZERO;
+          end
+        RING_ACC_WAIT:
+          if (ring_wait == 2'd0)
+            ring_state <= RING_ACC_CAPTURE;
+          else
+            ring_wait <= ring_wait - 2'd1;
+        RING_ACC_CAPTURE: begin
+          ring_state <= RING_ACC_ADD;
+          add_step   <= '0;
+        end
+        RING_ACC_ADD:
+          if (add_step == 3'd4)
+            ring_state <= RING_ACC_WRITE;
+          else
+            add_step <= add_step + 3'd1;
+        RING_TAKE_ZERO:
+          ring_state <= RING_TAKE_WAIT;
+        RING_TAKE_WAIT:
+          ring_state <= RING_TAKE_CAPTURE;
+        default:
+          ring_state <= RING_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      op_entry  <= queue_entry[queue_read];
+      op_window <= queue_window[queue_read];
+    end else if (take_start) begin
+      op_entry <= take_entry;
+    end
+  end
+
+  // The sum and q are taken 64 bits a cycle; the difference runs one word behind the sum.
+  assign modulus_index = add_step[1:0] - 2'd1;
+  assign modulus_word  = MODULUS[64*modulus_index +: 64];
+  assign add_out      = {1'b0, sum_word[63:0]} + {1'b0, diff_word[63:0]} + {64'd0, add_carry};
+  assign sub_out      = {1'b0, sum_word[255:192]} - {1'b0, modulus_word} - {64'd0, sub_borrow};
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      diff_word <= queue_data[queue_read];
+    end else if (ring_state == RING_ACC_CAPTURE) begin
+      sum_word   <= ring_rdata;
+      add_carry  <= 1'b0;
+      sub_borrow <= 1'b0;
+    end else if (ring_state == RING_ACC_ADD) begin
+      if (add_step != 3'd4) begin
+        sum_word  <= {add_out[63:0], sum_word[255:64]};
+        add_carry <= add_out[64];
+      end
+      if (add_step != 3'd0)
+        sub_borrow <= sub_out[64];
+      diff_word <= {sub_out[63:0], diff_word[255:64]};
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (ring_state == RING_TAKE_CAPTURE)
+      take_data <= ring_rdata;
+
+  always_comb begin
+    ring_ce    = 1'b0;
+    ring_we    = 1'b0;
+    ring_addr  = op_entry;
+    ring_wdata = '0;
+    if (clearing) begin
+      ring_ce   = 1'b1;
+      ring_we   = 1'b1;
+      ring_addr = clear_addr;
+    end else if (queue_pop) begin
+      ring_ce   = 1'b1;
+      ring_addr = queue_entry[queue_read];
+    end else if (take_start) begin
+      ring_ce   = 1'b1;
+      ring_addr = take_entry;
+    end else if (ring_state == RING_TAKE_ZERO) begin
+      ring_ce = 1'b1;
+      ring_we = 1'b1;
+    end else if (acc_done) begin
+      ring_ce    = 1'b1;
+      ring_we    = 1'b1;
+      ring_wdata = sub_borrow ? sum_word : diff_word;
+    end
+  end
+
+  // OUTSTANDING ACCUMULATES
+  logic [3:0][7:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+    end else begin
+      for (int w = 0; w < 4; w++)
+        outstanding[w] <= outstanding[w] + {7'd0, acc_issue && (acc_window[1:0] == 2'(w))} - {7'd0, acc_done && (op_window == 2'(w))};
+    end
+  end
+
+  // WINDOW EMISSION
+  emit_state_t  emit_state;
+  logic [5:0]   emit_step;
+  logic         window_ready;
+  logic         final_position;
+  logic [7:0]   emit_entry;
+  logic [255:0] carry;
+  logic         carry_nonzero;
+  logic         division_result;
+  logic         own_request;
+  logic         own_accept;
+  logic         own_leave;
+  logic [15:0]  own_header;
+
+  assign window_ready    = (h_mode || w_mode) && !pass_enter && ({2'b00, window_emitted} < window_count) && (range_issued > window_emitted) && (outstanding[window_emitted[1:0]] == 8'd0);
+  assign final_position  = ({2'b00, window_emitted} == window_count - 18'd1) && (emit_step == 6'd63);
+  assign emit_entry      = ~{window_emitted[1:0], emit_step};
+  assign take_request    = (emit_state == EMIT_TAKE);
+  assign take_entry      = emit_entry;
+  assign division_result = result_valid && (result_tag[15:14] == TAG_WDIV);
+  assign own_request     = (emit_state == EMIT_SEND);
+
+  always_comb begin
+    if (h_mode)
+      own_header = {PKT_HCOEF, instance_number, emit_entry};
+    else if (final_position)
+      own_header = {PKT_STATUS, instance_number, ST_BATCH_DONE};
+    else
+      own_header = {PKT_WCOEF, instance_number, emit_entry - 8'd1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_enter) begin
+      emit_state     <= EMIT_IDLE;
+      emit_step      <= '0;
+      window_emitted <= '0;
+    end else begin
+      case (emit_state)
+        EMIT_IDLE:
+          if (window_ready)
+            emit_state <= EMIT_TAKE;
+        EMIT_TAKE:
+          if (take_start)
+            emit_state <= EMIT_TAKE_WAIT;
+        EMIT_TAKE_WAIT:
+          if (take_done)
+            emit_state <= w_mode ? EMIT_JOB : EMIT_SEND;
+        EMIT_JOB:
+          if (job_ready)
+            emit_state <= EMIT_RESULT;
+        EMIT_RESULT:
+          if (division_result)
+            emit_state <= EMIT_SEND;
+        EMIT_SEND:
+          if (own_accept)
+            emit_state <= EMIT_SENT;
+        default:
+          if (own_leave) begin
+            emit_state <= EMIT_IDLE;
+            emit_step  <= emit_step + 6'd1;
+            if (emit_step == 6'd63)
+              window_emitted <= window_emitted + 16'd1;
+          end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_enter) begin
+      carry         <= '0;
+      carry_nonzero <= 1'b0;
+    end else if (emit_state == EMIT_RESULT && division_result) begin
+      carry         <= result_data;
+      carry_nonzero <= (result_data != '0);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      h_emitted_all <= 1'b0;
+    else
+      h_emitted_all <= h_mode && !pass_enter && ({2'b00, window_emitted} == window_count);
+
+  // DIVISION JOBS
+  assign job_valid = (emit_state == EMIT_JOB);
+  assign job_a     = z_value;
+  assign job_b     = carry;
+  assign job_c     = take_data;
+  assign job_tag   = {TAG_WDIV, 14'd0};
+
+  // RESULT PACKETS, reports before own packets
+  payload_source_t out_source;
+  logic            out_own;
+  logic            out_final;
+  logic [31:0]     out_status;
+  logic            out_load;
+
+  assign out_load        = !local_valid || local_ready;
+  assign status_ready[0] = out_load && status_valid[0];
+  assign status_ready[1] = out_load && status_valid[1] && !status_valid[0];
+  assign own_accept      = out_load && own_request && (status_valid == 2'b00);
+  assign own_leave       = local_valid && local_ready && out_own;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_valid <= 1'b0;
+      out_own     <= 1'b0;
+      out_final   <= 1'b0;
+    end else if (out_load) begin
+      local_valid <= (status_valid != 2'b00) || own_request;
+      out_own     <= (status_valid == 2'b00) && own_request;
+      out_final   <= (status_valid == 2'b00) && own_request && w_mode && final_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_ready[0]) begin
+      local_header <= {PKT_STATUS, instance_number, status_code[0]};
+      out_status   <= status_payload[0];
+      out_source   <= PAYLOAD_STATUS;
+    end else if (status_ready[1]) begin
+      local_header <= {PKT_STATUS, instance_number, status_code[1]};
+      out_status   <= status_payload[1];
+      out_source   <= PAYLOAD_STATUS;
+    end else if (own_accept) begin
+      local_header <= own_header;
+      out_status   <= {31'd0, carry_nonzero};
+      out_source   <= h_mode ? PAYLOAD_TAKE : (final_position ? PAYLOAD_STATUS : PAYLOAD_CARRY);
+    end
+  end
+
+  always_comb begin
+    case (out_source)
+      PAYLOAD_TAKE:  local_payload = take_data;
+      PAYLOAD_CARRY: local_payload = carry;
+      default:       local_payload = {224'd0, out_status};
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      batch_done <= 1'b0;
+    else
+      batch_done <= local_valid && local_ready && out_final;
+
 endmodule

@@ -1,0 +1,11 @@
+rtl/qe_pkg.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/fakeram7_64x256.sv
+tb/models/fakeram_256x64.sv
+rtl/qe_clock_gate.sv
+rtl/qe_sram_64x256.sv
+rtl/qe_sram_256x64.sv
+rtl/qe_divider.sv
+rtl/qe_merge.sv
+tests/unit/qe_core2_models.sv
+tests/unit/qe_divider_tb.sv
