@@ -1,0 +1,103 @@
+DESIGN := glasgow_qe
+BUILD := build/$(DESIGN)
+THREADS := 4
+
+$(if $(FLOW_HOME),,$(error FLOW_HOME must name the flow scripts' folder))
+FLOW_RESULTS = $(CURDIR)/$(BUILD)/flow/results/asap7/$(DESIGN)/base
+STAMPS := $(BUILD)/stamps
+
+# The sign-off command's SDC helper lies beside it; the constraints find it here.
+export SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture early check-floorplan clean FORCE
+all: place
+
+# SYNTHESIS
+RTL_FILES := rtl/qe_pkg.sv $(filter-out rtl/qe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+	$(LIBERTY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
+
+# DFFHQx4 and the negative-edge, set-reset and latch cells have no scan twin
+# that keeps their polarity; scan flops come in after the floorplan. The rest
+# is the platform's list, which placement must share.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+# RESTART BY CONTENT
+# A stage's stamp is rewritten only when its inputs or settings change, so a
+# new date alone restarts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE_CELLS))
+
+$(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
+	$(call stamp,$< $(SDC_FILES) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl,$(DONT_USE_CELLS) $(CORE_UTILIZATION))
+
+$(STAMPS)/place: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$< flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl,$(DONT_USE_CELLS))
+
+# STAGES
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/synth.v: $(STAMPS)/synth
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/synth.log
+
+floorplan: $(BUILD)/floorplan.def
+
+$(BUILD)/floorplan.def: $(STAMPS)/floorplan
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(BUILD)/synth/synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) clean_floorplan
+	$(PNR_FLOW) do-1_synth do-floorplan
+	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+
+place: $(BUILD)/placed.def
+
+$(BUILD)/placed.def: $(STAMPS)/place
+	$(PNR_FLOW) clean_place
+	$(PNR_FLOW) do-place
+	DATABASE=$(FLOW_RESULTS)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
+	@mkdir -p $(BUILD)/reports
+	DATABASE=$(FLOW_RESULTS)/3_place.odb REPORTS=$(BUILD)/reports SLOW_LIBS='$(SLOW_LIBS)' \
+		FUNC_SDC=$(SYNTH_SDC) $(PNR_SCRIPT) flow/report_timing.tcl > $(BUILD)/reports/placed_timing.log
+	@grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/placed_timing.log
+
+# Clock tree, routing and sign-off stages follow placement here.
+
+# PICTURE
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/picture.tcl
+
+# CHECKS
+early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $<
+
+check-floorplan: $(BUILD)/placed.def
+	DEF=$(BUILD)/floorplan.def STAGE=floorplan CONFIG=flow/config.mk \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
