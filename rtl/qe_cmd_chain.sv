@@ -308,9 +308,9 @@ module qe_cmd_chain
   end
 
   // ASSERTIONS
-  ingress_overflow : assert property (@(posedge clk) disable iff (rst) !(store && (occupancy == ENTRIES)));
-  credits_in_range : assert property (@(posedge clk) disable iff (rst) credits <= ENTRIES);
-  credit_underflow : assert property (@(posedge clk) disable iff (rst) !(head_launch && (credits == '0)));
-  link_init_clear  : assert property (@(posedge clk) disable iff (rst) !(link_init_send && spine_valid[1]));
+  ingress_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && (occupancy == ENTRIES)));
+  credits_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ENTRIES);
+  credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_launch && (credits == '0)));
+  link_init_clear  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_init_send && spine_valid[1]));
 
 endmodule

@@ -1,0 +1,60 @@
+kind = "block"
+kit = "asap7"
+cells = 160000                        # twice the 80,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0                     # half of the 2% per rail; the chip grid above M7 takes the rest
+
+[routing]
+top_layer = "M7"                      # M8 and M9 belong to the chip grid
+top_supply_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeram7_64x256 = 2.0
+
+# CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.690
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# CHAIN AND CREDIT PORTS
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+against = "mean"
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+against = "mean"
+
+# RESET
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+against = "mean"
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_lanes"
+min = 1
+max = 5
+
+[[goal]]
+figure = "quotient_lane_cycles_per_coefficient"   # 408 / LANES cycles per coefficient, times LANES
+value = "bench_cycles_per_coefficient * bench_lanes"
+max = 408
