@@ -288,9 +288,9 @@ The row source drives a batch as follows.
 
 The next batch may start after ``BATCH_DONE``. After ``BATCH_DONE``, and after
 reset, the instance clears its state memory (64 cycles; after reset also the
-quotient ring, 256 cycles). A ``BATCH`` packet that arrives before the
-previous batch has ended and the clear is done waits at the head of the
-ingress buffer, and stalls the chain behind it meanwhile.
+quotient ring, 256 cycles). Every own packet that arrives before the previous
+batch has ended and the clear is done waits at the head of the ingress
+buffer, and stalls the chain behind it meanwhile.
 
 Chunks
 ~~~~~~
@@ -316,8 +316,10 @@ A half is reported free only after the last multiply that reads its
 coefficients or its powers has been issued and every stage result of its
 chunk is written, so that the next chunk's powers can never reach a product
 of the last one. Each pass opens with one ``HALF_FREE`` report for each half,
-and a half that becomes free again is reported only while chunks of the pass
-remain to be bound, so a pass of C chunks gives exactly C reports. A
+and a half that becomes free again is reported only while the pass has given
+fewer reports than it has chunks, so a pass of C chunks gives exactly C
+reports. Reports that wait behind a stalled result chain are counted, never
+merged. A
 ``CHUNK_HEAD`` is taken only in the quotient and linearization passes. A chunk is complete after its 256 (or 64) ``COEF`` packets;
 the row source sends each entry once.
 

@@ -145,7 +145,8 @@ points, weights, masks and evaluations until ``SETUP_GO``, which enters
 ``NEWTON``. After the remainders, ``QPASS`` runs the quotient chunks,
 ``QCHECK`` compares every stage's remainder, ``LSCALAR`` computes the
 linearization scalars group by group, ``LPASS`` runs the linearization chunks,
-and the last ``WCOEF`` and ``BATCH_DONE`` return to ``IDLE``.
+and the last ``WCOEF`` and ``BATCH_DONE`` lead through ``CLEAR`` back to
+``IDLE``.
 
 .. list-table::
    :header-rows: 1
