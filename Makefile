@@ -11,7 +11,7 @@ export SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v s
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture early check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan clean FORCE model unit sim bench ci
 all: place
 
 # SYNTHESIS
@@ -98,6 +98,46 @@ check-floorplan: $(BUILD)/placed.def
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# MODEL AND CASES
+model:
+	python3 model/test_qe_model.py
+	python3 model/make_cases.py --check
+
+# UNIT BENCHES
+UNIT_BENCHES := qe_lane qe_chain qe_divider qe_merge qe_config qe_remainder
+
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for bench in $(UNIT_BENCHES); do \
+		$(SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb --seed 1 --threads $(THREADS) \
+			--cache $(BUILD)/unit/cache > $(BUILD)/unit/$$bench.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(BUILD)/unit/$$bench.log); \
+		echo "$$bench: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+# TOP BENCH IN FOUR STATES
+BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/glasgow_qe_tb.sv
+BENCH_RUNS := workload shapes single errors barrier chain stall reset_mid reset_min edges
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	@for run in $(BENCH_RUNS); do \
+		$(SIMULATE) $(RTL_FILES) tb/models/*.sv $(BENCH_FILES) --top glasgow_qe_tb --seed 1 \
+			--threads $(THREADS) --cache $(BUILD)/sim/cache +test=$$run +period_ns=0.69 > $(BUILD)/sim/$$run.log 2>&1; \
+		status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim/$$run.log | tail -1); \
+		echo "$$run: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+# SIGN-OFF OF THE BENCH
+bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench
+
+# CONTINUOUS INTEGRATION
+ci: model unit sim bench check-floorplan early
+	@echo "1 passed, 0 failed: ci"
 
 clean:
 	rm -rf $(BUILD)

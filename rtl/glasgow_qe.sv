@@ -231,29 +231,24 @@ module glasgow_qe
   logic [3:0][5:0]   state_addr;
   logic [3:0][255:0] state_wdata;
   logic [3:0][255:0] state_rdata;
-  logic              state_by_remainder;
-  logic              state_by_divider;
 
-  assign state_by_remainder = (phase == PH_NEWTON) || (phase == PH_QCHECK) || (phase == PH_LSCALAR);
-  assign state_by_divider   = (phase == PH_QPASS) || (phase == PH_LPASS);
+  // Each owner drives its memory requests only in its own phases, so the
+  // requests are merged by their enables rather than selected by the phase,
+  // which keeps the phase decode off the path to the wrapper registers.
+  for (genvar j = 0; j < 4; j++) begin : g_state_merge
+    assign state_ce[j]    = cfg_state_ce[j] | rem_state_ce[j] | div_state_ce[j];
+    assign state_we[j]    = (cfg_state_ce[j] & cfg_state_we[j])
+                          | (rem_state_ce[j] & rem_state_we[j])
+                          | (div_state_ce[j] & div_state_we[j]);
+    assign state_addr[j]  = ({6{cfg_state_ce[j]}} & cfg_state_addr[j])
+                          | ({6{rem_state_ce[j]}} & rem_state_addr[j])
+                          | ({6{div_state_ce[j]}} & div_state_addr[j]);
+    assign state_wdata[j] = ({256{cfg_state_ce[j]}} & cfg_state_wdata[j])
+                          | ({256{rem_state_ce[j]}} & rem_state_wdata[j])
+                          | ({256{div_state_ce[j]}} & div_state_wdata[j]);
 
-  always_comb begin
-    if (state_by_remainder) begin
-      state_ce    = rem_state_ce;
-      state_we    = rem_state_we;
-      state_addr  = rem_state_addr;
-      state_wdata = rem_state_wdata;
-    end else if (state_by_divider) begin
-      state_ce    = div_state_ce;
-      state_we    = div_state_we;
-      state_addr  = div_state_addr;
-      state_wdata = div_state_wdata;
-    end else begin
-      state_ce    = cfg_state_ce;
-      state_we    = cfg_state_we;
-      state_addr  = cfg_state_addr;
-      state_wdata = cfg_state_wdata;
-    end
+    one_state_owner : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0({cfg_state_ce[j], rem_state_ce[j], div_state_ce[j]}));
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_state

@@ -66,4 +66,384 @@ module qe_config
   output logic [31:0]           status_payload
 );
 
+
+  // PACKET DECODE
+  logic [3:0] packet_type;
+  logic [7:0] packet_index;
+  logic       take;
+  logic       take_batch;
+  logic       take_point;
+  logic       take_mask;
+  logic       take_eval;
+  logic       take_setup_go;
+  logic       take_chunk_head;
+  logic       take_power;
+  logic       take_coef;
+  logic       take_z;
+  logic       take_lpower;
+
+  assign packet_type  = own_header[15:12];
+  assign packet_index = own_header[7:0];
+
+  logic any_half_free;
+
+  assign any_half_free = (half_state[0] == HALF_FREE) || (half_state[1] == HALF_FREE);
+
+  always_comb begin
+    case (packet_type)
+      PKT_BATCH:      own_ready = (phase == PH_IDLE);
+      PKT_CHUNK_HEAD: own_ready = any_half_free && ((phase == PH_QPASS) || (phase == PH_LPASS));
+      PKT_LPOWER:     own_ready = (phase == PH_LSCALAR) && !lpower_valid;
+      default:        own_ready = (phase != PH_CLEAR);
+    endcase
+  end
+
+  assign take            = own_valid && own_ready;
+  assign take_batch      = take && (packet_type == PKT_BATCH);
+  assign take_point      = take && (packet_type == PKT_POINT);
+  assign take_mask       = take && (packet_type == PKT_MASK);
+  assign take_eval       = take && (packet_type == PKT_EVAL);
+  assign take_setup_go   = take && (packet_type == PKT_SETUP_GO) && (phase == PH_SETUP);
+  assign take_chunk_head = take && (packet_type == PKT_CHUNK_HEAD);
+  assign take_power      = take && (packet_type == PKT_POWER);
+  assign take_coef       = take && (packet_type == PKT_COEF);
+  assign take_z          = take && (packet_type == PKT_Z);
+  assign take_lpower     = take && (packet_type == PKT_LPOWER);
+
+  // PHASE
+  logic clear_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PH_CLEAR;
+    end else begin
+      case (phase)
+        PH_CLEAR:   if (clear_finished && ring_cleared) phase <= PH_IDLE;
+        PH_IDLE:    if (take_batch) phase <= PH_SETUP;
+        PH_SETUP:   if (take_setup_go) phase <= PH_NEWTON;
+        PH_NEWTON:  if (newton_done) phase <= PH_QPASS;
+        PH_QPASS:   if (qpass_done) phase <= PH_QCHECK;
+        PH_QCHECK:  if (qcheck_done) phase <= PH_LSCALAR;
+        PH_LSCALAR: if (lscalar_done) phase <= PH_LPASS;
+        PH_LPASS:   if (batch_done) phase <= PH_CLEAR;
+        default:    phase <= PH_IDLE;
+      endcase
+    end
+  end
+
+  // BATCH REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_p  <= '0;
+      batch_nt <= '0;
+      batch_nb <= '0;
+    end else if (take_batch) begin
+      batch_p  <= own_payload[5:0];
+      batch_nt <= own_payload[10:8];
+      batch_nb <= own_payload[31:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      masks <= '0;
+    else if (take_mask)
+      masks[packet_index[4:0]] <= own_payload[3:0];
+  end
+
+  // STATE CLEAR AND EVALUATIONS
+  // The state memory is cleared after reset and after each batch, so that a
+  // BATCH finds it empty and never waits behind a clear.
+  logic [5:0] clear_entry;
+  logic       clearing;
+
+  always_ff @(posedge clk) begin
+    if (rst || (phase == PH_LPASS && batch_done)) begin
+      clear_entry    <= '0;
+      clear_finished <= 1'b0;
+    end else if (phase == PH_CLEAR && !clear_finished) begin
+      clear_entry <= clear_entry + 6'd1;
+      if (clear_entry == 6'd63)
+        clear_finished <= 1'b1;
+    end
+  end
+
+  assign clearing = (phase == PH_CLEAR) && !clear_finished;
+
+  // State writes leave from registers, one cycle after the packet or clear
+  // step, because the top merges them with the other owners' requests.
+  logic [3:0]   write_ce;
+  logic [5:0]   write_entry;
+  logic [255:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_ce <= '0;
+    else
+      for (int j = 0; j < 4; j++)
+        write_ce[j] <= clearing || (take_eval && (phase == PH_SETUP) && (packet_index[1:0] == 2'(j)));
+  end
+
+  always_ff @(posedge clk) begin
+    write_entry <= clearing ? clear_entry : {1'b0, packet_index[6:2]};
+    write_data  <= clearing ? '0 : own_payload;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_state
+    assign state_ce[j]    = write_ce[j];
+    assign state_we[j]    = write_ce[j];
+    assign state_addr[j]  = write_entry;
+    assign state_wdata[j] = write_data;
+  end
+
+  // POINTS AND PAIR WEIGHTS
+  for (genvar j = 0; j < 4; j++) begin : g_point
+    logic         load;
+    logic         gated_clk;
+    logic [255:0] value;
+
+    assign load = take_point && !packet_index[3] && (packet_index[1:0] == j[1:0]);
+
+    qe_clock_gate u_gate (.clk, .enable(load), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk)
+      value <= own_payload;
+
+    assign points[j] = value;
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_weight
+    logic         load;
+    logic         gated_clk;
+    logic [255:0] value;
+
+    assign load = take_point && packet_index[3] && (packet_index[2:0] == i[2:0]);
+
+    qe_clock_gate u_gate (.clk, .enable(load), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk)
+      value <= own_payload;
+
+    assign pair_weights[i] = value;
+  end
+
+  // Z AND -Z_T(z)
+  logic z_clk;
+  logic neg_zt_clk;
+
+  qe_clock_gate u_z_gate (.clk, .enable(take_z), .scan_en, .gated_clk(z_clk));
+
+  always_ff @(posedge z_clk)
+    z_value <= own_payload;
+
+  qe_clock_gate u_neg_zt_gate (.clk, .enable(neg_zt_we), .scan_en, .gated_clk(neg_zt_clk));
+
+  always_ff @(posedge neg_zt_clk)
+    neg_zt <= neg_zt_wdata;
+
+  // CHUNK BINDING
+  logic       bind_half;
+  logic       filling;
+  logic       fill_half;
+  logic       fill_short;
+  logic [7:0] coef_count;
+  logic       coef_taken;
+  logic       coef_last;
+
+  assign bind_half  = (half_state[0] != HALF_FREE);
+  assign coef_taken = take_coef && filling;
+  assign coef_last  = coef_taken && (coef_count == (fill_short ? 8'd63 : 8'd255));
+
+  always_ff @(posedge clk) begin
+    if (rst || take_batch) begin
+      filling    <= 1'b0;
+      fill_half  <= 1'b0;
+      fill_short <= 1'b0;
+      coef_count <= '0;
+    end else if (take_chunk_head) begin
+      filling    <= 1'b1;
+      fill_half  <= bind_half;
+      fill_short <= (own_payload[1:0] == CHUNK_H);
+      coef_count <= '0;
+    end else if (coef_taken) begin
+      coef_count <= coef_count + 8'd1;
+      if (coef_last)
+        filling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_chunk_head) begin
+      half_kind[bind_half]  <= own_payload[1:0];
+      half_group[bind_half] <= own_payload[6:4];
+      half_range[bind_half] <= own_payload[31:16];
+    end
+  end
+
+  assign coef_we[0] = coef_taken && !fill_half;
+  assign coef_we[1] = coef_taken && fill_half;
+  assign coef_addr  = packet_index;
+  assign coef_wdata = own_payload;
+
+  // HALF STATES
+  logic [1:0] half_loaded;
+  logic [1:0] half_freed;
+  logic [1:0] half_held;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_loaded[h] = coef_last && (fill_half == h[0]);
+    assign half_freed[h]  = half_done[h] && (half_state[h] == HALF_BUSY);
+    assign half_held[h]   = ((half_state[h] == HALF_LOADED) || (half_state[h] == HALF_BUSY)) && !half_freed[h];
+
+    always_ff @(posedge clk) begin
+      if (rst || take_batch) begin
+        half_state[h] <= HALF_FREE;
+      end else begin
+        case (half_state[h])
+          HALF_FREE:    if (take_chunk_head && (bind_half == h[0])) half_state[h] <= HALF_FILLING;
+          HALF_FILLING: if (half_loaded[h]) half_state[h] <= HALF_LOADED;
+          HALF_LOADED:  if (half_start[h]) half_state[h] <= HALF_BUSY;
+          HALF_BUSY:    if (half_done[h]) half_state[h] <= HALF_FREE;
+          default:      half_state[h] <= HALF_FREE;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_older <= 1'b0;
+    end else if (half_loaded[0]) begin
+      half_older <= half_held[1];
+    end else if (half_loaded[1]) begin
+      half_older <= !half_held[0];
+    end else if (half_freed[half_older]) begin
+      half_older <= !half_older;
+    end
+  end
+
+  // POWER SETS
+  for (genvar h = 0; h < 2; h++) begin : g_power_set
+    for (genvar k = 0; k < 4; k++) begin : g_power
+      logic         load;
+      logic         gated_clk;
+      logic [255:0] value;
+
+      if (h == 0) begin : g_shared
+        assign load = (take_power && filling && !fill_half && (packet_index[1:0] == k[1:0]))
+                   || (take_lpower && (packet_index[1:0] == k[1:0]));
+      end else begin : g_own
+        assign load = take_power && filling && fill_half && (packet_index[1:0] == k[1:0]);
+      end
+
+      qe_clock_gate u_gate (.clk, .enable(load), .scan_en, .gated_clk);
+
+      always_ff @(posedge gated_clk)
+        value <= own_payload;
+
+      assign powers[h][k] = value;
+    end
+  end
+
+  // LINEARIZATION POWERS
+  logic [1:0] lpower_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || take_batch) begin
+      lpower_count <= '0;
+      lpower_valid <= 1'b0;
+      lpower_group <= '0;
+    end else if (take_lpower) begin
+      lpower_count <= lpower_count + 2'd1;
+      lpower_group <= packet_index[4:2];
+      if (lpower_count == 2'd3)
+        lpower_valid <= 1'b1;
+    end else if (lpower_taken) begin
+      lpower_valid <= 1'b0;
+    end
+  end
+
+  // HALF_FREE REPORTS
+  logic [1:0] report_pending;
+  logic       report_first;
+  logic [1:0] report_new;
+  logic [1:0] report_sent;
+  logic [1:0] report_left;
+  logic       pass_entry;
+
+  assign pass_entry = (phase == PH_NEWTON && newton_done) || (phase == PH_LSCALAR && lscalar_done);
+
+  // CHUNKS LEFT TO REPORT
+  // Each pass opens with two reports and then reports a freed half only while
+  // chunks remain unbound, so that a pass of C chunks gives exactly C reports.
+  logic [3:0]  groups;
+  logic [19:0] quotient_chunks;
+  logic [19:0] linear_chunks;
+  logic [19:0] reports_due;
+  logic [1:0]  freed_report;
+  logic        in_pass;
+
+  assign groups  = 4'((7'(batch_p) + 7'd3) >> 2);
+  assign in_pass = (phase == PH_QPASS) || (phase == PH_LPASS);
+
+  always_ff @(posedge clk) begin
+    quotient_chunks <= (20'(batch_nb) * 20'(groups)) << 2;
+    linear_chunks   <= (20'(batch_nb) * 20'(groups + 4'd1)) << 2;
+  end
+
+  assign freed_report[0] = half_freed[0] && in_pass && (reports_due != '0);
+  assign freed_report[1] = half_freed[1] && in_pass && (reports_due > 20'(freed_report[0]));
+
+  always_ff @(posedge clk) begin
+    if (rst || take_batch)
+      reports_due <= '0;
+    else if (phase == PH_NEWTON && newton_done)
+      reports_due <= quotient_chunks - 20'd2;
+    else if (phase == PH_LSCALAR && lscalar_done)
+      reports_due <= linear_chunks - 20'd2;
+    else
+      reports_due <= reports_due - 20'(freed_report[0]) - 20'(freed_report[1]);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_report
+    logic free_at_entry;
+
+    assign free_at_entry = (half_state[h] == HALF_FREE) && !(take_chunk_head && (bind_half == h[0]));
+    assign report_new[h] = freed_report[h] || (pass_entry && free_at_entry);
+  end
+
+  // A half freed again while its report still waits is counted, not merged,
+  // so that no report of the pass is lost behind a stalled result chain.
+  logic [1:0][1:0] report_count;
+
+  for (genvar h = 0; h < 2; h++) begin : g_report_state
+    assign report_pending[h] = (report_count[h] != 2'd0);
+  end
+
+  assign status_valid   = |report_pending;
+  assign status_code    = ST_HALF_FREE;
+  assign status_payload = {31'd0, (report_pending == 2'b11) ? report_first : report_pending[1]};
+
+  assign report_sent = (status_valid && status_ready) ? (status_payload[0] ? 2'b10 : 2'b01) : 2'b00;
+
+  for (genvar h = 0; h < 2; h++) begin : g_report_left
+    assign report_left[h] = (report_count[h] > 2'(report_sent[h]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take_batch) begin
+      report_count <= '0;
+      report_first <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++)
+        report_count[h] <= report_count[h] + 2'(report_new[h]) - 2'(report_sent[h]);
+      if (report_left == 2'b00)
+        report_first <= !report_new[0];
+      else if (report_left == 2'b01)
+        report_first <= 1'b0;
+      else if (report_left == 2'b10)
+        report_first <= 1'b1;
+    end
+  end
+
 endmodule
