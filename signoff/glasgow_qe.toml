@@ -24,34 +24,29 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
-against = "mean"
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-against = "mean"
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["shift"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
-against = "mean"
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
-against = "mean"
 
 [[timing.port]]
 name = "rst"
 modes = ["shift"]
 input_ns = [0.0, 0.345]
-against = "mean"
 
 [[timing.port]]
 name = "*"
