@@ -315,8 +315,10 @@ module qe_config_tb;
     if (own_valid && own_ready)
       taken <= taken + 1;
 
+  bit status_hold = 1'b0;  // host takes no reports
+
   always @(negedge clk)
-    status_ready <= ($urandom_range(3, 0) != 0);
+    status_ready <= !status_hold && ($urandom_range(3, 0) != 0);
 
   task automatic send(input logic [3:0] kind, input logic [7:0] index, input logic [255:0] payload);
     int before_count;
@@ -1014,6 +1016,44 @@ module qe_config_tb;
     check(phase == PH_CLEAR, "CLEAR left before the ring was cleared again");
     ring_empty <= 1'b1;
     wait_idle("after the second reset");
+
+    // half 0 freed twice while reports are held
+    send_batch(5, 2, 1);
+    run_setup(5, 2);
+    send(PKT_SETUP_GO, 8'd0, '0);
+    chunks_sent = 0;
+    pulse(EV_NEWTON);
+    send_chunk(0, 1'b0);
+    send_chunk(1, 1'b0);
+    chunks_sent = 2;
+    check(half_state[0] == HALF_LOADED && half_state[1] == HALF_LOADED, "both halves loaded before the hold");
+    pulse_half(1, 1'b1);
+    pulse_half(1, 1'b0);
+    repeat (20) @(negedge clk);
+    check(pass_reports == 3 && !status_valid, $sformatf("%0d reports before the hold", pass_reports));
+    status_hold = 1'b1;
+    reports.delete();
+    pulse_half(0, 1'b1);
+    pulse_half(0, 1'b0);
+    send_chunk(2, 1'b0);
+    chunks_sent++;
+    check(half_state[0] == HALF_LOADED && half_state[1] == HALF_FREE, "held chunk binds half 0");
+    pulse_half(0, 1'b1);
+    pulse_half(0, 1'b0);
+    repeat (20) @(negedge clk);
+    check(status_valid && status_payload == 32'd0 && reports.size() == 0, "report of half 0 held");
+    status_hold = 1'b0;
+    expect_reports(0, 0, 2, "half 0 freed twice");
+    finish_pass(1'b0, "held quotient pass");
+    pulse(EV_QPASS);
+    pulse(EV_QCHECK);
+    run_lscalar();
+    set_neg_zt();
+    chunks_sent = 0;
+    pulse(EV_LSCALAR);
+    finish_pass(1'b1, "linearization pass");
+    pulse(EV_BATCH);
+    wait_idle("after the held reports");
     finish_bench();
   end
 
