@@ -9,6 +9,7 @@ module qe_lane
   // JOB IN
   input  logic         in_valid,
   output logic         in_ready,
+  output logic [5:0]   in_wait,   // cycles from a job taken now to its start
   input  logic [255:0] in_a,
   input  logic [255:0] in_b,
   input  logic [255:0] in_c,
@@ -95,9 +96,36 @@ module qe_lane
   logic [1:0][255:0] job_c;
   logic [1:0][15:0]  job_tag;
 
-  assign in_ready = ~&loaded;
-  assign load[0]  = in_valid & ~loaded[0];
-  assign load[1]  = in_valid & loaded[0] & ~loaded[1];
+  // With both registers free, a job goes to the slot whose start phase comes
+  // first; an idle lane restarts at slot 0's phase.
+  logic       second_sooner;
+  logic [5:0] first_wait;
+  logic [5:0] second_wait;
+
+  assign second_sooner = !idle && phase < 6'd25;
+  assign in_ready      = ~&loaded;
+  assign load[0]       = in_valid & ~loaded[0] & (loaded[1] | !second_sooner);
+  assign load[1]       = in_valid & ~loaded[1] & (loaded[0] | second_sooner);
+
+  // START WAIT
+  // Both waits are registered from the next phase, to keep the port fast.
+  logic [5:0] phase_next;
+
+  assign phase_next = (idle || phase == LAST_PHASE) ? '0 : phase + 6'd1;
+
+  always_ff @(posedge clk) begin
+    first_wait  <= LAST_PHASE - phase_next;
+    second_wait <= phase_next < 6'd25 ? 6'd24 - phase_next : 6'd58 - phase_next;
+  end
+
+  always_comb begin
+    if (idle)
+      in_wait = '0;
+    else if (loaded[0] || (!loaded[1] && second_sooner))
+      in_wait = second_wait;
+    else
+      in_wait = first_wait;
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_job
     qe_clock_gate u_gate (

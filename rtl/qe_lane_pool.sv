@@ -35,11 +35,24 @@ module qe_lane_pool
   logic [LANES-1:0] lane_pick;
   logic             take;
 
+  logic [LANES-1:0][5:0] lane_wait;
+
   // A lane that the bus feeds this cycle may have just lost its last free
   // slot, so it is passed over until its in_ready has been updated.
   assign lane_free = bus_valid ? lane_ready & ~bus_lane : lane_ready;
-  assign lane_pick = lane_free & (~lane_free + LANES'(1));
   assign take      = |job_valid & |lane_free;
+
+  // The job goes to the free lane that starts it first, the lowest one on a
+  // tie, since a job queued behind a late start phase delays its dependents.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_pick[l] = lane_free[l];
+      for (int m = 0; m < LANES; m++)
+        if (m != l && lane_free[m])
+          if (m < l ? lane_wait[m] <= lane_wait[l] : lane_wait[m] < lane_wait[l])
+            lane_pick[l] = 1'b0;
+    end
+  end
   assign job_ready = take ? client_pick : 3'b000;
 
   // OPERAND BUS
@@ -87,6 +100,7 @@ module qe_lane_pool
       .scan_en,
       .in_valid  (bus_valid & bus_lane[l]),
       .in_ready  (lane_ready[l]),
+      .in_wait   (lane_wait[l]),
       .in_a      (bus_a),
       .in_b      (bus_b),
       .in_c      (bus_c),

@@ -87,6 +87,7 @@ module qe_lane_tb;
   // LANE UNDER TEST
   logic         lane_in_valid = 1'b0;
   logic         lane_in_ready;
+  logic [5:0]   lane_in_wait;
   job_t         lane_in;
   logic         lane_out_valid;
   logic         lane_out_ready = 1'b0;
@@ -99,6 +100,7 @@ module qe_lane_tb;
     .scan_en   (1'b0),
     .in_valid  (lane_in_valid),
     .in_ready  (lane_in_ready),
+    .in_wait   (lane_in_wait),
     .in_a      (lane_in.a),
     .in_b      (lane_in.b),
     .in_c      (lane_in.c),
@@ -113,12 +115,14 @@ module qe_lane_tb;
   job_t        lane_queue[$];
   job_t        lane_expect[logic [15:0]];
   int unsigned lane_accepted[logic [15:0]];
+  int unsigned lane_waited[logic [15:0]];
   int          lane_ready_mode = 0;  // 0 always, 1 random, 2 held low
 
   always @(posedge clk) begin
     if (lane_in_valid && lane_in_ready) begin
       lane_expect[lane_in.tag]   = lane_in;
       lane_accepted[lane_in.tag] = cycle;
+      lane_waited[lane_in.tag]   = lane_in_wait;
       void'(lane_queue.pop_front());
     end
     if (lane_queue.size() > 0) begin
@@ -139,6 +143,8 @@ module qe_lane_tb;
   logic [15:0]  lane_order[$];
   int unsigned  lane_latency_min = '1;
   int unsigned  lane_latency_max = 0;
+  int unsigned  lane_run_min = '1;
+  int unsigned  lane_run_max = 0;
   logic         lane_held = 1'b0;
   logic [255:0] lane_held_data;
   logic [15:0]  lane_held_tag;
@@ -163,6 +169,12 @@ module qe_lane_tb;
           lane_latency_min = latency;
         if (latency > lane_latency_max)
           lane_latency_max = latency;
+        if (lane_ready_mode == 0) begin
+          if (latency - lane_waited[lane_out_tag] < lane_run_min)
+            lane_run_min = latency - lane_waited[lane_out_tag];
+          if (latency - lane_waited[lane_out_tag] > lane_run_max)
+            lane_run_max = latency - lane_waited[lane_out_tag];
+        end
         checked++;
         lane_expect.delete(lane_out_tag);
         lane_done_cycle.push_back(cycle);
@@ -387,6 +399,12 @@ module qe_lane_tb;
     $display("FIGURE lane_latency_loaded_max %0d", load_latency_max);
     if (lane_rate != 136.0)
       report($sformatf("lane takes %0.2f cycles per multiply with a full queue", lane_rate));
+
+    // With results taken at once, a job's latency less its announced start wait
+    // varies only by a drain that waits for the other slot's, nine cycles.
+    $display("FIGURE lane_latency_after_wait %0d %0d", lane_run_min, lane_run_max);
+    if (lane_run_max - lane_run_min > 9)
+      report($sformatf("latency less in_wait ranges over %0d to %0d cycles", lane_run_min, lane_run_max));
 
     // Random operands under random back pressure
     lane_reset_figures();
