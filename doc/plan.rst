@@ -75,8 +75,9 @@ Units
      - ``mont(a, b) + c``, two jobs in flight
    * - ``qe_lane_pool``
      - takes jobs from three clients by fixed priority onto one operand bus,
-       gives each to a lane with a free job slot, and returns results on one
-       result bus with their tags
+       gives each to the free lane that will start it soonest (each lane
+       announces the wait of a job taken now), and returns results on one
+       result bus with their tags, in completion order
    * - ``qe_cmd_chain``
      - command chain node: port registers, ingress buffer, decode,
        enumeration, spine, credits, link initialization, command queue
