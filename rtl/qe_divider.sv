@@ -100,50 +100,92 @@ module qe_divider
   endfunction
 
   // PASS CONTROL
+  // The phase flags are registered, so the unit follows the phase one cycle
+  // late; the range count clears outside the passes.
   phase_t      phase_q;
   logic        quotient_pass;
   logic        linear_pass;
+  logic        in_pass;
   logic        pass_enter;
   logic [3:0]  group_count;
   logic [3:0]  chunks_per_range;
   logic [17:0] range_count;
+  logic [17:0] range_last;
 
-  always_ff @(posedge clk)
-    if (rst)
-      phase_q <= PH_IDLE;
-    else
-      phase_q <= phase;
-
-  assign quotient_pass = (phase == PH_QPASS);
-  assign linear_pass   = (phase == PH_LPASS);
-  assign pass_enter    = (phase != phase_q) && (quotient_pass || linear_pass);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q       <= PH_IDLE;
+      quotient_pass <= 1'b0;
+      linear_pass   <= 1'b0;
+      in_pass       <= 1'b0;
+      pass_enter    <= 1'b0;
+    end else begin
+      phase_q       <= phase;
+      quotient_pass <= (phase == PH_QPASS);
+      linear_pass   <= (phase == PH_LPASS);
+      in_pass       <= (phase == PH_QPASS) || (phase == PH_QCHECK) || (phase == PH_LPASS);
+      pass_enter    <= (phase != phase_q) && ((phase == PH_QPASS) || (phase == PH_LPASS));
+    end
+  end
 
   always_ff @(posedge clk) begin
     group_count      <= 4'((batch_p + 6'd3) >> 2);
     chunks_per_range <= group_count + {3'b000, linear_pass};
     range_count      <= {batch_nb, 2'b00};
+    range_last       <= {batch_nb, 2'b00} - 18'd1;
+  end
+
+  // HALF INPUTS
+  // The half registers of the configuration are taken a cycle late, all
+  // together; half_start blocks a second start until the state follows.
+  half_state_t [1:0] state_q;
+  logic [1:0][1:0]   kind_q;
+  logic [1:0][2:0]   group_q;
+  logic [1:0][15:0]  range_q;
+  logic              older_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q[0] <= HALF_FREE;
+      state_q[1] <= HALF_FREE;
+    end else begin
+      state_q <= half_state;
+    end
+    kind_q  <= half_kind;
+    group_q <= half_group;
+    range_q <= half_range;
+    older_q <= half_older;
   end
 
   // HALF TABLES
+  // The tables settle three cycles after a chunk head, well before its half is loaded.
+  logic [1:0][3:0][3:0]      slot_mask;
+  logic [1:0][3:0]           slot_exists;
   logic [1:0][3:0]           slot_used;
   logic [1:0][3:0]           slot_valid;
   logic [1:0][3:0][2:0]      slot_stages;
   logic [1:0][3:0][7:0]      stage_point;
+  logic [16:0]               window_limit;
+  logic [16:0]               next_window_limit;
   logic [1:0]                last_range;
   logic [1:0]                window_ok;
   logic [1:0]                next_window_ok;
 
   always_ff @(posedge clk) begin
+    window_limit      <= {1'b0, window_emitted} + 17'd4;
+    next_window_limit <= {1'b0, window_emitted} + 17'd3;
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 4; k++) begin
-        slot_used[h][k]   <= ({1'b0, half_group[h], 2'(k)} < batch_p);
-        slot_valid[h][k]  <= ({1'b0, half_group[h], 2'(k)} < batch_p) && (masks[{half_group[h], 2'(k)}] != 4'd0);
-        slot_stages[h][k] <= mask_size(masks[{half_group[h], 2'(k)}]);
-        stage_point[h][k] <= mask_points(masks[{half_group[h], 2'(k)}]);
+        slot_mask[h][k]   <= masks[{group_q[h], 2'(k)}];
+        slot_exists[h][k] <= ({1'b0, group_q[h], 2'(k)} < batch_p);
+        slot_used[h][k]   <= slot_exists[h][k];
+        slot_valid[h][k]  <= slot_exists[h][k] && (slot_mask[h][k] != 4'd0);
+        slot_stages[h][k] <= mask_size(slot_mask[h][k]);
+        stage_point[h][k] <= mask_points(slot_mask[h][k]);
       end
-      last_range[h]     <= ({2'b00, half_range[h]} == range_count - 18'd1);
-      window_ok[h]      <= ({1'b0, half_range[h]} < {1'b0, window_emitted} + 17'd4);
-      next_window_ok[h] <= ({1'b0, half_range[h]} < {1'b0, window_emitted} + 17'd3);
+      last_range[h]     <= ({2'b00, range_q[h]} == range_last);
+      window_ok[h]      <= ({1'b0, range_q[h]} < window_limit);
+      next_window_ok[h] <= ({1'b0, range_q[h]} < next_window_limit);
     end
   end
 
@@ -164,15 +206,15 @@ module qe_divider
   logic [1:0]       uncounted_left;
 
   for (genvar h = 0; h < 2; h++) begin : g_start
-    assign linear_mode[h]  = (half_kind[h] != CHUNK_QUOTIENT);
+    assign linear_mode[h]  = (kind_q[h] != CHUNK_QUOTIENT);
     assign kind_in_pass[h] = linear_mode[h] ? linear_pass : quotient_pass;
-    assign order_ok[h]     = !((half_state[1-h] == HALF_LOADED) && !running[1-h] && (half_older == 1'(1-h)));
-    assign group_ok[h]     = linear_mode[h] || !running[1-h] || linear_mode[1-h] || (half_group[1-h] != half_group[h]);
+    assign order_ok[h]     = !((state_q[1-h] == HALF_LOADED) && !running[1-h] && (older_q == 1'(1-h)));
+    assign group_ok[h]     = linear_mode[h] || !running[1-h] || linear_mode[1-h] || (group_q[1-h] != group_q[h]);
   end
 
   // One start a cycle keeps the load order of the count unambiguous.
-  assign start_now[0] = (phase == phase_q) && kind_in_pass[0] && (half_state[0] == HALF_LOADED) && !running[0] && !uncounted[0] && order_ok[0] && group_ok[0];
-  assign start_now[1] = (phase == phase_q) && kind_in_pass[1] && (half_state[1] == HALF_LOADED) && !running[1] && !uncounted[1] && order_ok[1] && group_ok[1] && !start_now[0];
+  assign start_now[0] = !pass_enter && kind_in_pass[0] && (state_q[0] == HALF_LOADED) && !running[0] && !uncounted[0] && order_ok[0] && group_ok[0];
+  assign start_now[1] = !pass_enter && kind_in_pass[1] && (state_q[1] == HALF_LOADED) && !running[1] && !uncounted[1] && order_ok[1] && group_ok[1] && !start_now[0];
 
   // Chunks count towards range_issued in load order, oldest first.
   assign count_pop      = uncounted[count_head] && issued_done[count_head];
@@ -204,7 +246,7 @@ module qe_divider
   logic       qpass_sent;
 
   always_ff @(posedge clk) begin
-    if (rst || pass_enter) begin
+    if (rst || !in_pass) begin
       chunk_in_range <= '0;
       range_issued   <= '0;
     end else if (count_pop) begin
@@ -218,7 +260,7 @@ module qe_divider
   end
 
   always_ff @(posedge clk) begin
-    if (rst || pass_enter) begin
+    if (rst || !quotient_pass) begin
       qpass_done <= 1'b0;
       qpass_sent <= 1'b0;
     end else begin
@@ -307,9 +349,9 @@ module qe_divider
         for (int k = 0; k < 4; k++) begin
           for (int e = 0; e < ENGINES; e++) begin
             if (start_now[h]) begin
-              if (half_kind[h] == CHUNK_H)
+              if (kind_q[h] == CHUNK_H)
                 issued[h][k][e] <= (e == 0 && k == 0) ? 7'd0 : STEPS;
-              else if (half_kind[h] == CHUNK_LINEAR)
+              else if (kind_q[h] == CHUNK_LINEAR)
                 issued[h][k][e] <= (e == 0 && slot_used[h][k]) ? 7'd0 : STEPS;
               else
                 issued[h][k][e] <= (slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS;
@@ -355,28 +397,43 @@ module qe_divider
     end
 
   // RESULT WRITES
-  logic       result_mine;
-  logic       result_half;
-  logic [1:0] result_slot;
-  logic [1:0] result_stage;
-  logic [1:0] result_macro;
-  logic [5:0] result_addr;
-  logic [3:0] write_hit;
+  // A result is registered before its write is decided, so that the read
+  // check and the memory requests start from registers.
+  logic         result_mine;
+  logic         result_taken;
+  logic         result_half;
+  logic [1:0]   result_slot;
+  logic [1:0]   result_stage;
+  logic [5:0]   result_addr;
+  logic [255:0] result_word;
+  logic [3:0]   write_hit;
 
-  assign result_mine  = result_valid && (result_tag[15:14] == TAG_DIVIDER);
-  assign result_half  = result_tag[13];
-  assign result_slot  = result_tag[12:11];
-  assign result_stage = result_tag[10:9];
-  assign result_macro = stage_point[result_half][result_slot][2*result_stage +: 2];
-  assign result_addr  = {1'b1, half_group[result_half], result_slot};
+  assign result_mine = result_valid && (result_tag[15:14] == TAG_DIVIDER);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_taken <= 1'b0;
+      write_hit    <= '0;
+    end else begin
+      result_taken <= result_mine;
+      write_hit    <= result_mine ? (4'b0001 << stage_point[result_tag[13]][result_tag[12:11]][2*result_tag[10:9] +: 2]) : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_mine) begin
+      result_half  <= result_tag[13];
+      result_slot  <= result_tag[12:11];
+      result_stage <= result_tag[10:9];
+      result_addr  <= {1'b1, group_q[result_tag[13]], result_tag[12:11]};
+      result_word  <= result_data;
+    end
+  end
 
   always_comb begin
     result_hit = '0;
-    write_hit  = '0;
-    if (result_mine) begin
+    if (result_taken)
       result_hit[result_half][result_slot][result_stage] = 1'b1;
-      write_hit[result_macro] = 1'b1;
-    end
   end
 
   // JOB SEQUENCE
@@ -438,7 +495,7 @@ module qe_divider
         SEQ_READ:
           if (!read_blocked) begin
             seq_state  <= SEQ_WAIT;
-            wait_count <= 2'd1;
+            wait_count <= 2'd2;
           end
         SEQ_WAIT:
           if (wait_count == 2'd0)
@@ -484,17 +541,17 @@ module qe_divider
       sel_linear <= linear_mode[sel_half];
       sel_merge  <= sel_merge_next;
       sel_last   <= last_range[sel_half];
-      read_addr  <= {1'b1, half_group[sel_half], sel_slot};
+      read_addr  <= {1'b1, group_q[sel_half], sel_slot};
 
       if (linear_mode[sel_half]) begin
-        read_mask      <= (half_kind[sel_half] == CHUNK_LINEAR) ? 4'b0011 : 4'b0000;
+        read_mask      <= (kind_q[sel_half] == CHUNK_LINEAR) ? 4'b0011 : 4'b0000;
         coef_read      <= 1'b1;
-        coef_read_addr <= (half_kind[sel_half] == CHUNK_LINEAR) ? {issued[sel_half][sel_slot][0][5:0], sel_slot} : {2'b00, issued[sel_half][sel_slot][0][5:0]};
-        a_source       <= (half_kind[sel_half] == CHUNK_LINEAR) ? A_STATE : A_NEG_ZT;
+        coef_read_addr <= (kind_q[sel_half] == CHUNK_LINEAR) ? {issued[sel_half][sel_slot][0][5:0], sel_slot} : {2'b00, issued[sel_half][sel_slot][0][5:0]};
+        a_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? A_STATE : A_NEG_ZT;
         a_point        <= '0;
         b_coef         <= 1'b1;
         b_macro        <= '0;
-        c_source       <= (half_kind[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
+        c_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
         c_macro        <= 2'd1;
       end else if (sel_merge_next) begin
         read_mask      <= 4'b0001 << slot_points[2*last_stage +: 2];
@@ -521,20 +578,37 @@ module qe_divider
   end
 
   // MEMORY PORTS
-  logic reading;
+  logic         reading;
+  logic [255:0] write_data;
 
   assign reading = (seq_state == SEQ_READ) && !read_blocked;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_ce  <= '0;
+      state_ce <= '0;
+      state_we <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++)
+        coef_ce[h] <= reading && coef_read && (sel_half == 1'(h));
+      state_ce <= write_hit | (reading ? read_mask : 4'b0000);
+      state_we <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      state_addr[j] <= write_hit[j] ? result_addr : read_addr;
+    if (write_hit != 4'b0000)
+      write_data <= result_word;
+  end
+
   for (genvar h = 0; h < 2; h++) begin : g_coef
-    assign coef_ce[h]   = reading && coef_read && (sel_half == 1'(h));
     assign coef_addr[h] = coef_read_addr;
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_state
-    assign state_ce[j]    = write_hit[j] || (reading && read_mask[j]);
-    assign state_we[j]    = write_hit[j];
-    assign state_addr[j]  = write_hit[j] ? result_addr : read_addr;
-    assign state_wdata[j] = result_data;
+    assign state_wdata[j] = write_data;
   end
 
   // JOB REGISTERS
@@ -556,11 +630,11 @@ module qe_divider
 
   always_comb begin
     if (sel_linear) begin
-      ring_entry = ~{half_range[sel_half][1:0], sel_step};
-      window     = half_range[sel_half];
+      ring_entry = ~{range_q[sel_half][1:0], sel_step};
+      window     = range_q[sel_half];
     end else begin
-      ring_entry = ~({half_range[sel_half][1:0], 6'd0} + {1'b0, merge_offset});
-      window     = half_range[sel_half] + {15'd0, merge_offset[6]};
+      ring_entry = ~({range_q[sel_half][1:0], 6'd0} + {1'b0, merge_offset});
+      window     = range_q[sel_half] + {15'd0, merge_offset[6]};
     end
   end
 

@@ -75,31 +75,47 @@ module qe_merge
     EMIT_SENT
   } emit_state_t;
 
-  typedef enum logic [1:0] {
-    PAYLOAD_STATUS,
-    PAYLOAD_TAKE,
-    PAYLOAD_CARRY
-  } payload_source_t;
-
   // PASS CONTROL
+  // The phase flags are registered here, so the unit follows the phase one
+  // cycle late; the window counters clear outside the passes.
   phase_t      phase_q;
-  logic        pass_enter;
   logic        h_mode;
   logic        w_mode;
+  logic        in_pass;
+  logic        in_clear;
   logic [17:0] window_count;
 
-  always_ff @(posedge clk)
-    if (rst)
+  always_ff @(posedge clk) begin
+    if (rst) begin
       phase_q <= PH_IDLE;
-    else
+      h_mode  <= 1'b0;
+      w_mode  <= 1'b0;
+    end else begin
       phase_q <= phase;
+      h_mode  <= (phase == PH_QPASS) || (phase == PH_QCHECK);
+      w_mode  <= (phase == PH_LPASS);
+    end
+  end
 
-  assign h_mode     = (phase == PH_QPASS) || (phase == PH_QCHECK);
-  assign w_mode     = (phase == PH_LPASS);
-  assign pass_enter = (phase != phase_q) && ((phase == PH_QPASS) || (phase == PH_LPASS));
+  assign in_pass  = h_mode || w_mode;
+  assign in_clear = (phase_q == PH_CLEAR);
 
   always_ff @(posedge clk)
     window_count <= {batch_nb, 2'b00};
+
+  // DIVIDER INPUTS
+  logic        acc_issue_q;
+  logic [1:0]  acc_window_q;
+  logic [15:0] range_issued_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      acc_issue_q <= 1'b0;
+    else
+      acc_issue_q <= acc_issue;
+    acc_window_q   <= acc_window[1:0];
+    range_issued_q <= range_issued;
+  end
 
   // ACCUMULATE QUEUE
   logic [QUEUE_ENTRIES-1:0][255:0] queue_data;
@@ -157,7 +173,7 @@ module qe_merge
   logic       clear_finished;
   logic [7:0] clear_addr;
 
-  assign clearing     = (phase == PH_CLEAR) && !clear_finished;
+  assign clearing     = in_clear && !clear_finished;
   assign ring_cleared = (phase == PH_CLEAR) && clear_finished;
 
   always_ff @(posedge clk) begin
@@ -173,17 +189,19 @@ module qe_merge
   // RING OPERATIONS
   ring_state_t  ring_state;
   logic [1:0]   ring_wait;
-  logic [2:0]   add_step;
+  logic [3:0]   add_step;
+  logic         adding;
+  logic         subtracting;
   logic [7:0]   op_entry;
   logic [1:0]   op_window;
   logic [255:0] sum_word;
   logic [255:0] diff_word;
   logic         add_carry;
   logic         sub_borrow;
-  logic [64:0]  add_out;
-  logic [64:0]  sub_out;
-  logic [1:0]   modulus_index;
-  logic [63:0]  modulus_word;
+  logic [32:0]  add_out;
+  logic [32:0]  sub_out;
+  logic [2:0]   modulus_index;
+  logic [31:0]  modulus_word;
   logic         take_request;
   logic [7:0]   take_entry;
   logic         take_start;
@@ -196,17 +214,20 @@ module qe_merge
   assign take_done  = (ring_state == RING_TAKE_CAPTURE);
   assign acc_done   = (ring_state == RING_ACC_WRITE);
 
+  // The ring request is registered, so a read returns four cycles after it is decided.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_state <= RING_IDLE;
-      ring_wait  <= '0;
-      add_step   <= '0;
+      ring_state  <= RING_IDLE;
+      ring_wait   <= '0;
+      add_step    <= '0;
+      adding      <= 1'b0;
+      subtracting <= 1'b0;
     end else begin
       case (ring_state)
         RING_IDLE:
           if (queue_pop) begin
             ring_state <= RING_ACC_WAIT;
-            ring_wait  <= 2'd1;
+            ring_wait  <= 2'd2;
           end else if (take_start) begin
             ring_state <= RING_TAKE_ZERO;
           end
@@ -218,16 +239,24 @@ module qe_merge
         RING_ACC_CAPTURE: begin
           ring_state <= RING_ACC_ADD;
           add_step   <= '0;
+          adding     <= 1'b1;
         end
-        RING_ACC_ADD:
-          if (add_step == 3'd4)
+        RING_ACC_ADD: begin
+          add_step    <= add_step + 4'd1;
+          adding      <= (add_step < 4'd7);
+          subtracting <= (add_step < 4'd8);
+          if (add_step == 4'd8)
             ring_state <= RING_ACC_WRITE;
-          else
-            add_step <= add_step + 3'd1;
-        RING_TAKE_ZERO:
+        end
+        RING_TAKE_ZERO: begin
           ring_state <= RING_TAKE_WAIT;
+          ring_wait  <= 2'd1;
+        end
         RING_TAKE_WAIT:
-          ring_state <= RING_TAKE_CAPTURE;
+          if (ring_wait == 2'd0)
+            ring_state <= RING_TAKE_CAPTURE;
+          else
+            ring_wait <= ring_wait - 2'd1;
         default:
           ring_state <= RING_IDLE;
       endcase
@@ -243,11 +272,13 @@ module qe_merge
     end
   end
 
-  // The sum and q are taken 64 bits a cycle; the difference runs one word behind the sum.
-  assign modulus_index = add_step[1:0] - 2'd1;
-  assign modulus_word  = MODULUS[64*modulus_index +: 64];
-  assign add_out      = {1'b0, sum_word[63:0]} + {1'b0, diff_word[63:0]} + {64'd0, add_carry};
-  assign sub_out      = {1'b0, sum_word[255:192]} - {1'b0, modulus_word} - {64'd0, sub_borrow};
+  // MODULAR ADD
+  // The sum and q are taken 32 bits a cycle; the difference runs one word
+  // behind the sum, and the borrow out of the last word picks the result.
+  assign modulus_index = 3'(add_step - 4'd1);
+  assign modulus_word  = MODULUS[32*modulus_index +: 32];
+  assign add_out       = {1'b0, sum_word[31:0]} + {1'b0, diff_word[31:0]} + {32'd0, add_carry};
+  assign sub_out       = {1'b0, sum_word[255:224]} - {1'b0, modulus_word} - {32'd0, sub_borrow};
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
@@ -257,13 +288,13 @@ module qe_merge
       add_carry  <= 1'b0;
       sub_borrow <= 1'b0;
     end else if (ring_state == RING_ACC_ADD) begin
-      if (add_step != 3'd4) begin
-        sum_word  <= {add_out[63:0], sum_word[255:64]};
-        add_carry <= add_out[64];
+      if (adding) begin
+        sum_word  <= {add_out[31:0], sum_word[255:32]};
+        add_carry <= add_out[32];
       end
-      if (add_step != 3'd0)
-        sub_borrow <= sub_out[64];
-      diff_word <= {sub_out[63:0], diff_word[255:64]};
+      if (subtracting)
+        sub_borrow <= sub_out[32];
+      diff_word <= {sub_out[31:0], diff_word[255:32]};
     end
   end
 
@@ -271,29 +302,33 @@ module qe_merge
     if (ring_state == RING_TAKE_CAPTURE)
       take_data <= ring_rdata;
 
-  always_comb begin
-    ring_ce    = 1'b0;
-    ring_we    = 1'b0;
-    ring_addr  = op_entry;
-    ring_wdata = '0;
-    if (clearing) begin
-      ring_ce   = 1'b1;
-      ring_we   = 1'b1;
-      ring_addr = clear_addr;
-    end else if (queue_pop) begin
-      ring_ce   = 1'b1;
-      ring_addr = queue_entry[queue_read];
-    end else if (take_start) begin
-      ring_ce   = 1'b1;
-      ring_addr = take_entry;
-    end else if (ring_state == RING_TAKE_ZERO) begin
-      ring_ce = 1'b1;
-      ring_we = 1'b1;
-    end else if (acc_done) begin
-      ring_ce    = 1'b1;
-      ring_we    = 1'b1;
-      ring_wdata = sub_borrow ? sum_word : diff_word;
+  // RING REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_ce <= 1'b0;
+      ring_we <= 1'b0;
+    end else begin
+      ring_ce <= clearing || queue_pop || take_start || (ring_state == RING_TAKE_ZERO) || acc_done;
+      ring_we <= clearing || (ring_state == RING_TAKE_ZERO) || acc_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing)
+      ring_addr <= clear_addr;
+    else if (queue_pop)
+      ring_addr <= queue_entry[queue_read];
+    else if (take_start)
+      ring_addr <= take_entry;
+    else
+      ring_addr <= op_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_done)
+      ring_wdata <= sub_borrow ? sum_word : diff_word;
+    else if (clearing || (ring_state == RING_TAKE_ZERO))
+      ring_wdata <= '0;
   end
 
   // OUTSTANDING ACCUMULATES
@@ -304,14 +339,16 @@ module qe_merge
       outstanding <= '0;
     end else begin
       for (int w = 0; w < 4; w++)
-        outstanding[w] <= outstanding[w] + {7'd0, acc_issue && (acc_window[1:0] == 2'(w))} - {7'd0, acc_done && (op_window == 2'(w))};
+        outstanding[w] <= outstanding[w] + {7'd0, acc_issue_q && (acc_window_q == 2'(w))} - {7'd0, acc_done && (op_window == 2'(w))};
     end
   end
 
   // WINDOW EMISSION
   emit_state_t  emit_state;
   logic [5:0]   emit_step;
-  logic         window_ready;
+  logic         window_open;
+  logic         window_step;
+  logic         last_window;
   logic         final_position;
   logic [7:0]   emit_entry;
   logic [255:0] carry;
@@ -322,8 +359,21 @@ module qe_merge
   logic         own_leave;
   logic [15:0]  own_header;
 
-  assign window_ready    = (h_mode || w_mode) && !pass_enter && ({2'b00, window_emitted} < window_count) && (range_issued > window_emitted) && (outstanding[window_emitted[1:0]] == 8'd0);
-  assign final_position  = ({2'b00, window_emitted} == window_count - 18'd1) && (emit_step == 6'd63);
+  // The window check is registered, and the window count follows the last
+  // packet of a window a cycle late. The check is dropped until the count
+  // has moved, so that a stale check never opens the next window.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b0;
+    end else begin
+      window_open <= in_pass && ({2'b00, window_emitted} < window_count) && (range_issued_q > window_emitted) && (outstanding[window_emitted[1:0]] == 8'd0) && !((emit_state == EMIT_SENT) && (emit_step == 6'd63)) && !window_step;
+    end
+  end
+
+  always_ff @(posedge clk)
+    last_window <= ({2'b00, window_emitted} == window_count - 18'd1);
+
+  assign final_position  = last_window && (emit_step == 6'd63);
   assign emit_entry      = ~{window_emitted[1:0], emit_step};
   assign take_request    = (emit_state == EMIT_TAKE);
   assign take_entry      = emit_entry;
@@ -340,14 +390,18 @@ module qe_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst || pass_enter) begin
+    if (rst || !in_pass) begin
       emit_state     <= EMIT_IDLE;
       emit_step      <= '0;
+      window_step    <= 1'b0;
       window_emitted <= '0;
     end else begin
+      window_step <= (emit_state == EMIT_SENT) && own_leave && (emit_step == 6'd63);
+      if (window_step)
+        window_emitted <= window_emitted + 16'd1;
       case (emit_state)
         EMIT_IDLE:
-          if (window_ready)
+          if (window_open)
             emit_state <= EMIT_TAKE;
         EMIT_TAKE:
           if (take_start)
@@ -368,28 +422,24 @@ module qe_merge
           if (own_leave) begin
             emit_state <= EMIT_IDLE;
             emit_step  <= emit_step + 6'd1;
-            if (emit_step == 6'd63)
-              window_emitted <= window_emitted + 16'd1;
           end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || pass_enter) begin
-      carry         <= '0;
-      carry_nonzero <= 1'b0;
-    end else if (emit_state == EMIT_RESULT && division_result) begin
-      carry         <= result_data;
-      carry_nonzero <= (result_data != '0);
-    end
-  end
+  always_ff @(posedge clk)
+    if (rst || !w_mode)
+      carry <= '0;
+    else if (emit_state == EMIT_RESULT && division_result)
+      carry <= result_data;
+
+  assign carry_nonzero = (carry != '0);
 
   always_ff @(posedge clk)
     if (rst)
       h_emitted_all <= 1'b0;
     else
-      h_emitted_all <= h_mode && !pass_enter && ({2'b00, window_emitted} == window_count);
+      h_emitted_all <= h_mode && ({2'b00, window_emitted} == window_count);
 
   // DIVISION JOBS
   assign job_valid = (emit_state == EMIT_JOB);
@@ -399,11 +449,9 @@ module qe_merge
   assign job_tag   = {TAG_WDIV, 14'd0};
 
   // RESULT PACKETS, reports before own packets
-  payload_source_t out_source;
-  logic            out_own;
-  logic            out_final;
-  logic [31:0]     out_status;
-  logic            out_load;
+  logic out_own;
+  logic out_final;
+  logic out_load;
 
   assign out_load        = !local_valid || local_ready;
   assign status_ready[0] = out_load && status_valid[0];
@@ -425,26 +473,20 @@ module qe_merge
 
   always_ff @(posedge clk) begin
     if (status_ready[0]) begin
-      local_header <= {PKT_STATUS, instance_number, status_code[0]};
-      out_status   <= status_payload[0];
-      out_source   <= PAYLOAD_STATUS;
+      local_header  <= {PKT_STATUS, instance_number, status_code[0]};
+      local_payload <= {224'd0, status_payload[0]};
     end else if (status_ready[1]) begin
-      local_header <= {PKT_STATUS, instance_number, status_code[1]};
-      out_status   <= status_payload[1];
-      out_source   <= PAYLOAD_STATUS;
+      local_header  <= {PKT_STATUS, instance_number, status_code[1]};
+      local_payload <= {224'd0, status_payload[1]};
     end else if (own_accept) begin
-      local_header <= own_header;
-      out_status   <= {31'd0, carry_nonzero};
-      out_source   <= h_mode ? PAYLOAD_TAKE : (final_position ? PAYLOAD_STATUS : PAYLOAD_CARRY);
+      local_header  <= own_header;
+      if (h_mode)
+        local_payload <= take_data;
+      else if (final_position)
+        local_payload <= {255'd0, carry_nonzero};
+      else
+        local_payload <= carry;
     end
-  end
-
-  always_comb begin
-    case (out_source)
-      PAYLOAD_TAKE:  local_payload = take_data;
-      PAYLOAD_CARRY: local_payload = carry;
-      default:       local_payload = {224'd0, out_status};
-    endcase
   end
 
   always_ff @(posedge clk)
