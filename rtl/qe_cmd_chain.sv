@@ -40,47 +40,44 @@ module qe_cmd_chain
   localparam logic [2:0] CREDIT_HOLD = 3'd5;
 
   // WEST PORT REGISTER
-  logic         west_valid;
+  logic         west_packet;
+  logic         west_link_init;
   logic [15:0]  west_header;
   logic [255:0] west_payload;
+  logic         west_own;
+  logic         numbered;
+  logic [3:0]   number;
+  logic         numbered_next;
+  logic [3:0]   number_next;
+  logic         west_enum;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      west_valid <= 1'b0;
-    else
-      west_valid <= in_valid;
+    if (rst) begin
+      west_packet    <= 1'b0;
+      west_link_init <= 1'b0;
+    end else begin
+      west_packet    <= in_valid && (in_header[15:12] != PKT_LINK_INIT);
+      west_link_init <= in_valid && (in_header[15:12] == PKT_LINK_INIT);
+    end
   end
+
+  // The own decode is made on the way into the port register, against the
+  // number that an ENUM now in the register is about to load, so that the
+  // head's take and the credit count start from a flop.
+  assign numbered_next = numbered || west_enum;
+  assign number_next   = west_enum ? west_header[3:0] : number;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       west_header  <= in_header;
       west_payload <= in_payload;
+      west_own     <= numbered_next && (in_header[15:12] >= PKT_BATCH) && (in_header[15:12] <= PKT_LPOWER)
+                      && (in_header[11:8] == number_next);
     end
   end
 
   // WEST DECODE
-  logic [3:0]  west_type;
-  logic        west_link_init;
-  logic        west_enum;
-  logic        west_packet;
-  logic        west_addressed;
-  logic        west_own;
-  logic [15:0] west_forward_header;
-  logic        numbered;
-  logic [3:0]  number;
-
-  assign west_type      = west_header[15:12];
-  assign west_link_init = west_valid && (west_type == PKT_LINK_INIT);
-  assign west_enum      = west_valid && (west_type == PKT_ENUM);
-  assign west_packet    = west_valid && (west_type != PKT_LINK_INIT);
-  assign west_addressed = (west_type >= PKT_BATCH) && (west_type <= PKT_LPOWER);
-  assign west_own       = numbered && west_addressed && (west_header[11:8] == number);
-
-  always_comb begin
-    west_forward_header = west_header;
-    if (west_type == PKT_ENUM)
-      west_forward_header[7:0] = west_header[7:0] + 8'd1;
-  end
+  assign west_enum = west_packet && (west_header[15:12] == PKT_ENUM);
 
   // INSTANCE NUMBER
   always_ff @(posedge clk) begin
@@ -100,9 +97,14 @@ module qe_cmd_chain
   logic [INGRESS_ENTRIES-1:0][255:0] entry_payload;
   logic [INGRESS_ENTRIES-1:0]        entry_own;
   logic [POINTER_BITS-1:0]           write_pointer;
-  logic [POINTER_BITS-1:0]           read_pointer;
+  logic [INGRESS_ENTRIES-1:0]        read_select;
+  logic [INGRESS_ENTRIES-1:0]        read_select_next;
+  logic [INGRESS_ENTRIES-1:0]        head_select;
   logic [COUNT_BITS-1:0]             occupancy;
+  logic [COUNT_BITS-1:0]             occupancy_next;
   logic                              buffer_empty;
+  logic                              head_west;
+  logic                              empty_next;
   logic                              store;
   logic                              unload;
 
@@ -110,26 +112,42 @@ module qe_cmd_chain
   // when the packet does not leave straight from the west port register.
   always_ff @(posedge clk) begin
     if (west_packet) begin
-      entry_header[write_pointer]  <= west_forward_header;
+      entry_header[write_pointer]  <= west_header;
       entry_payload[write_pointer] <= west_payload;
       entry_own[write_pointer]     <= west_own;
     end
   end
 
+  always_comb begin
+    occupancy_next = occupancy;
+    if (store && !unload)
+      occupancy_next = occupancy + 1'b1;
+    else if (unload && !store)
+      occupancy_next = occupancy - 1'b1;
+  end
+
+  assign empty_next       = !store && (buffer_empty || (occupancy == COUNT_BITS'(1) && unload));
+  assign read_select_next = unload ? {read_select[INGRESS_ENTRIES-2:0], read_select[INGRESS_ENTRIES-1]} : read_select;
+
+  // The head's select and the empty flag are registered, and the flag is
+  // copied for the data path, so that the head multiplexer into the spine and the queue
+  // starts from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= INGRESS_ENTRIES'(1);
+      head_select   <= '0;
       occupancy     <= '0;
+      buffer_empty  <= 1'b1;
+      head_west     <= 1'b1;
     end else begin
       if (store)
         write_pointer <= write_pointer + 1'b1;
-      if (unload)
-        read_pointer <= read_pointer + 1'b1;
-      if (store && !unload)
-        occupancy <= occupancy + 1'b1;
-      else if (unload && !store)
-        occupancy <= occupancy - 1'b1;
+      read_select  <= read_select_next;
+      head_select  <= empty_next ? '0 : read_select_next;
+      occupancy    <= occupancy_next;
+      buffer_empty <= empty_next;
+      head_west    <= empty_next;
     end
   end
 
@@ -142,33 +160,34 @@ module qe_cmd_chain
   logic         head_launch;
   logic         head_leave;
   logic [COUNT_BITS-1:0] credits;
+  logic         credit_free;
   logic [1:0]   queue_valid;
 
-  assign buffer_empty = (occupancy == '0);
-
   always_comb begin
-    if (buffer_empty) begin
-      head_valid   = west_packet;
-      head_own     = west_own;
-      head_header  = west_forward_header;
-      head_payload = west_payload;
-    end else begin
-      head_valid   = 1'b1;
-      head_own     = entry_own[read_pointer];
-      head_header  = entry_header[read_pointer];
-      head_payload = entry_payload[read_pointer];
+    head_own     = buffer_empty && west_own;
+    head_header  = {16{head_west}} & west_header;
+    head_payload = {256{head_west}} & west_payload;
+    for (int i = 0; i < INGRESS_ENTRIES; i++) begin
+      head_own     = head_own || (head_select[i] && entry_own[i]);
+      head_header  = head_header | ({16{head_select[i]}} & entry_header[i]);
+      head_payload = head_payload | ({256{head_select[i]}} & entry_payload[i]);
     end
   end
 
+  assign head_valid  = west_packet || !buffer_empty;
   assign head_take   = head_valid && head_own && !queue_valid[1];
-  assign head_launch = head_valid && !head_own && (credits != '0);
+  assign head_launch = head_valid && !head_own && credit_free;
   assign head_leave  = head_take || head_launch;
   assign unload      = head_leave && !buffer_empty;
   assign store       = west_packet && !(buffer_empty && head_leave);
 
   // COMMAND QUEUE
+  // Entries are written only on a take, and own_ready moves the read pointer
+  // alone, so the late ready from the configuration never reaches the entries.
   logic [1:0][15:0]  queue_header;
   logic [1:0][255:0] queue_payload;
+  logic              queue_write;
+  logic              queue_read;
   logic              queue_pop;
 
   assign queue_pop = queue_valid[0] && own_ready;
@@ -176,29 +195,30 @@ module qe_cmd_chain
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= 2'b00;
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
     end else begin
-      queue_valid[0] <= (queue_valid[0] && !queue_pop) || queue_valid[1] || head_take;
-      queue_valid[1] <= (queue_valid[1] && !queue_pop) || (head_take && queue_valid[0] && !queue_pop);
+      if (head_take && !queue_pop)
+        queue_valid <= {queue_valid[0], 1'b1};
+      else if (queue_pop && !head_take)
+        queue_valid <= {1'b0, queue_valid[1]};
+      if (head_take)
+        queue_write <= !queue_write;
+      if (queue_pop)
+        queue_read <= !queue_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop && queue_valid[1]) begin
-      queue_header[0]  <= queue_header[1];
-      queue_payload[0] <= queue_payload[1];
-    end else if (head_take && (!queue_valid[0] || queue_pop)) begin
-      queue_header[0]  <= head_header;
-      queue_payload[0] <= head_payload;
-    end
-    if (head_take && queue_valid[0] && !queue_pop) begin
-      queue_header[1]  <= head_header;
-      queue_payload[1] <= head_payload;
+    if (head_take) begin
+      queue_header[queue_write]  <= head_header;
+      queue_payload[queue_write] <= head_payload;
     end
   end
 
   assign own_valid   = queue_valid[0];
-  assign own_header  = queue_header[0];
-  assign own_payload = queue_payload[0];
+  assign own_header  = queue_header[queue_read];
+  assign own_payload = queue_payload[queue_read];
 
   // SPINE
   logic [1:0]        spine_valid;
@@ -212,11 +232,15 @@ module qe_cmd_chain
       spine_valid <= {spine_valid[0], head_launch};
   end
 
+  // ENUM leaves with its index raised by one; the increment sits in the
+  // spine, away from the head multiplexer.
   always_ff @(posedge clk) begin
     spine_header[0]  <= head_header;
     spine_payload[0] <= head_payload;
     spine_header[1]  <= spine_header[0];
     spine_payload[1] <= spine_payload[0];
+    if (spine_header[0][15:12] == PKT_ENUM)
+      spine_header[1][7:0] <= spine_header[0][7:0] + 8'd1;
   end
 
   // LINK INITIALIZATION TIMER
@@ -274,21 +298,34 @@ module qe_cmd_chain
     end
   end
 
+  // credit_free is kept beside the count, so that a launch does not wait for a compare.
   always_ff @(posedge clk) begin
-    if (rst)
-      credits <= '0;
-    else if (credit_return[1] && !head_launch)
-      credits <= credits + 1'b1;
-    else if (head_launch && !credit_return[1])
-      credits <= credits - 1'b1;
+    if (rst) begin
+      credits     <= '0;
+      credit_free <= 1'b0;
+    end else if (credit_return[1] && !head_launch) begin
+      credits     <= credits + 1'b1;
+      credit_free <= 1'b1;
+    end else if (head_launch && !credit_return[1]) begin
+      credits     <= credits - 1'b1;
+      credit_free <= (credits != COUNT_BITS'(1));
+    end
   end
 
   // UPSTREAM CREDITS
   logic [COUNT_BITS-1:0] unsent;
+  logic [COUNT_BITS-1:0] unsent_stay;
+  logic [COUNT_BITS-1:0] unsent_grow;
+  logic [COUNT_BITS-1:0] free_entries;
   logic [2:0]            credit_hold;
   logic                  credit_send;
 
-  assign credit_send = (unsent != '0 || head_leave) && (credit_hold == 3'd0);
+  // Both outcomes are formed ahead of head_leave, which arrives late from the
+  // west decode and only picks between them.
+  assign credit_send  = (unsent != '0 || head_leave) && (credit_hold == 3'd0);
+  assign unsent_stay  = (credit_hold == 3'd0 && unsent != '0) ? unsent - 1'b1 : unsent;
+  assign unsent_grow  = (credit_hold == 3'd0) ? unsent : unsent + 1'b1;
+  assign free_entries = ENTRIES - occupancy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,11 +333,11 @@ module qe_cmd_chain
       credit_hold <= 3'd0;
       in_credit   <= 1'b0;
     end else if (west_link_init) begin
-      unsent      <= ENTRIES - occupancy + COUNT_BITS'(head_leave);
+      unsent      <= head_leave ? free_entries + 1'b1 : free_entries;
       credit_hold <= CREDIT_HOLD;
       in_credit   <= 1'b0;
     end else begin
-      unsent    <= unsent + COUNT_BITS'(head_leave) - COUNT_BITS'(credit_send);
+      unsent    <= head_leave ? unsent_grow : unsent_stay;
       in_credit <= credit_send;
       if (credit_hold != 3'd0)
         credit_hold <= credit_hold - 3'd1;
@@ -311,6 +348,8 @@ module qe_cmd_chain
   ingress_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && (occupancy == ENTRIES)));
   credits_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ENTRIES);
   credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_launch && (credits == '0)));
+  credit_flag      : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_free == (credits != '0));
+  head_one_hot     : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(head_select) && (buffer_empty == (head_select == '0)));
   link_init_clear  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_init_send && spine_valid[1]));
 
 endmodule

@@ -54,4 +54,764 @@ module qe_remainder
   output logic [31:0]           status_payload
 );
 
+
+  localparam int SLOTS = 8;
+
+  // SLOT PROGRAMS
+  localparam logic [2:0] PROG_NEWTON = 3'd0;  // divided differences of one polynomial
+  localparam logic [2:0] PROG_CHECK  = 3'd1;  // stage checks of one polynomial
+  localparam logic [2:0] PROG_POINT  = 3'd2;  // e_l = z - t_l
+  localparam logic [2:0] PROG_VANISH = 3'd3;  // -Z_T(z)
+  localparam logic [2:0] PROG_LINEAR = 3'd4;  // c_p and -c_p r_p(z)
+
+  // OPERAND SOURCES
+  localparam logic [2:0] SRC_MEMORY   = 3'd0;
+  localparam logic [2:0] SRC_POINT    = 3'd1;
+  localparam logic [2:0] SRC_WEIGHT   = 3'd2;
+  localparam logic [2:0] SRC_LPOWER   = 3'd3;
+  localparam logic [2:0] SRC_Z        = 3'd4;
+  localparam logic [2:0] SRC_NEG_ONE  = 3'd5;
+  localparam logic [2:0] SRC_MONT_ONE = 3'd6;
+  localparam logic [2:0] SRC_ZERO     = 3'd7;
+
+  // CAPTURE SELECT BITS
+  localparam int SEL_MEMORY   = 0;
+  localparam int SEL_POINT    = 4;
+  localparam int SEL_WEIGHT   = 8;
+  localparam int SEL_LPOWER   = 14;
+  localparam int SEL_Z        = 18;
+  localparam int SEL_NEG_ONE  = 19;
+  localparam int SEL_MONT_ONE = 20;
+  localparam int SELECTS      = 21;
+
+  // RESULT ACTIONS, tag bits [13:12]
+  localparam logic [1:0] ACT_WRITE    = 2'd0;
+  localparam logic [1:0] ACT_WRITE_ZT = 2'd1;
+  localparam logic [1:0] ACT_CHECK    = 2'd2;
+
+  // Scratch entries of macro 2 in LSCALAR: e_l at 32+l, the running -Z_T product at 36.
+  localparam logic [5:0] ENTRY_Z_DIFFERENCE = 6'd32;
+  localparam logic [5:0] ENTRY_VANISH     = 6'd36;
+
+  typedef struct packed {
+    logic [2:0] source;
+    logic [2:0] index;
+    logic [5:0] entry;
+  } operand_t;
+
+  // PHASE AND BATCH SIZES
+  // The unit follows the phase and the sizes a cycle late through local
+  // registers; the sizes settle in SETUP, well before the unit starts.
+  phase_t     phase_now;
+  phase_t     phase_last;
+  logic       phase_entry;
+  logic [2:0] batch_points;
+  logic [5:0] batch_polynomials;
+  logic [3:0] nt_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_now  <= PH_IDLE;
+      phase_last <= PH_IDLE;
+    end else begin
+      phase_now  <= phase;
+      phase_last <= phase_now;
+    end
+  end
+
+  assign phase_entry = (phase_now != phase_last);
+
+  always_ff @(posedge clk) begin
+    batch_points      <= batch_nt;
+    batch_polynomials <= batch_p;
+    case (batch_nt)
+      3'd1:    nt_mask <= 4'b0001;
+      3'd2:    nt_mask <= 4'b0011;
+      3'd3:    nt_mask <= 4'b0111;
+      default: nt_mask <= 4'b1111;
+    endcase
+  end
+
+  // RESULTS
+  logic         result_held;
+  logic [255:0] result_value;
+  logic         result_mine;
+  logic         result_clk;
+  logic [1:0]   result_action;
+  logic [2:0]   result_slot;
+  logic [4:0]   result_entry;
+  logic         write_coming;
+
+  assign result_mine = result_valid && (result_tag[15:14] == TAG_REMAINDER);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_held <= 1'b0;
+    else
+      result_held <= result_mine;
+  end
+
+  qe_clock_gate u_result_gate (.clk, .enable(result_mine), .scan_en, .gated_clk(result_clk));
+
+  always_ff @(posedge result_clk) begin
+    result_action <= result_tag[13:12];
+    result_slot   <= result_tag[11:9];
+    result_entry  <= result_tag[4:0];
+    result_value  <= result_data;
+  end
+
+  assign write_coming = result_mine && (result_tag[13:12] != ACT_CHECK);
+
+  assign neg_zt_we    = result_held && (result_action == ACT_WRITE_ZT);
+  assign neg_zt_wdata = result_value;
+
+  // SLOTS
+  logic [SLOTS-1:0]      slot_active;
+  logic [SLOTS-1:0]      slot_waiting;
+  logic [SLOTS-1:0][2:0] slot_program;
+  logic [SLOTS-1:0][4:0] slot_polynomial;
+  logic [SLOTS-1:0][2:0] slot_count;
+  logic [SLOTS-1:0][1:0] slot_offset;
+  logic [SLOTS-1:0][2:0] slot_step;
+  logic [SLOTS-1:0]      slot_load;
+  logic [SLOTS-1:0][2:0] load_program;
+  logic [SLOTS-1:0][4:0] load_polynomial;
+  logic                  all_idle;
+
+  assign all_idle = ~|slot_active;
+
+  // ISSUE SELECT
+  logic             issue_busy;
+  logic [SLOTS-1:0] slot_ready;
+  logic             pick;
+  logic [2:0]       pick_slot;
+  logic             select_valid;
+  logic [2:0]       select_slot;
+  logic [4:0]       select_polynomial;
+  logic [3:0]       select_mask;
+  logic             stage_valid;
+  logic [2:0]       stage_slot;
+  logic [2:0]       stage_program;
+  logic [4:0]       stage_polynomial;
+  logic [2:0]       stage_count;
+  logic [1:0]       stage_offset;
+  logic [2:0]       stage_step;
+  logic             job_accepted;
+
+  assign slot_ready   = slot_active & ~slot_waiting;
+  assign pick         = !issue_busy && (|slot_ready);
+  assign job_accepted = job_valid && job_ready;
+
+  always_comb begin
+    pick_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_ready[s])
+        pick_slot = 3'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      stage_valid  <= 1'b0;
+    end else begin
+      select_valid <= pick;
+      stage_valid  <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      select_slot       <= pick_slot;
+      select_polynomial <= slot_polynomial[pick_slot];
+    end
+    if (select_valid) begin
+      stage_slot       <= select_slot;
+      stage_program    <= slot_program[select_slot];
+      stage_polynomial <= slot_polynomial[select_slot];
+      stage_count      <= slot_count[select_slot];
+      stage_offset     <= slot_offset[select_slot];
+      stage_step       <= slot_step[select_slot];
+    end
+  end
+
+  // POINT LISTS
+  // Built from the mask in the select cycle and registered with the stage.
+  logic [3:0]      other_mask;
+  logic [3:0][1:0] select_set_point;
+  logic [2:0]      select_set_count;
+  logic [3:0][1:0] select_other_point;
+  logic [2:0]      select_other_count;
+  logic [3:0][1:0] set_point;
+  logic [2:0]      set_count;
+  logic [1:0]      top;
+  logic [3:0][1:0] other_point;
+  logic [2:0]      other_count;
+
+  assign select_mask = masks[select_polynomial];
+  assign other_mask  = ~select_mask & nt_mask;
+
+  always_comb begin
+    select_set_point   = '0;
+    select_set_count   = '0;
+    select_other_point = '0;
+    select_other_count = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (select_mask[j]) begin
+        select_set_point[select_set_count[1:0]] = 2'(j);
+        select_set_count = select_set_count + 3'd1;
+      end
+      if (other_mask[j]) begin
+        select_other_point[select_other_count[1:0]] = 2'(j);
+        select_other_count = select_other_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      set_point   <= select_set_point;
+      set_count   <= select_set_count;
+      top         <= 2'(select_set_count - 3'd1);
+      other_point <= select_other_point;
+      other_count <= select_other_count;
+    end
+  end
+
+  // JOB DESCRIPTOR
+  operand_t   issue_a;
+  operand_t   issue_b;
+  operand_t   issue_c;
+  logic [1:0] issue_action;
+  logic [1:0] issue_macro;
+  logic [5:0] issue_entry;
+  logic       has_job;
+  logic [2:0] next_count;
+  logic [1:0] next_offset;
+  logic [2:0] next_step;
+  logic [5:0] coefficient_entry;
+  logic [5:0] carry_entry;
+  logic [1:0] newton_k;
+  logic [1:0] newton_low;
+  logic [1:0] horner_t;
+  logic [2:0] pair_index;
+
+  assign coefficient_entry = {1'b0, stage_polynomial};
+  assign carry_entry       = {1'b1, stage_polynomial};
+  assign newton_k          = top - stage_offset;
+  assign newton_low        = set_point[2'(newton_k - stage_count[1:0])];
+  assign horner_t          = 2'(set_count - 3'd2 - stage_count);
+
+  // Pair (a, b), a > b, has index a(a-1)/2 + b.
+  always_comb begin
+    case (set_point[newton_k])
+      2'd1:    pair_index = 3'd0;
+      2'd2:    pair_index = 3'd1;
+      default: pair_index = 3'd3;
+    endcase
+    pair_index = pair_index + {1'b0, newton_low};
+  end
+
+  always_comb begin
+    issue_a      = '{SRC_ZERO, 3'd0, 6'd0};
+    issue_b      = '{SRC_ZERO, 3'd0, 6'd0};
+    issue_c      = '{SRC_ZERO, 3'd0, 6'd0};
+    issue_action = ACT_WRITE;
+    issue_macro  = '0;
+    issue_entry  = coefficient_entry;
+    has_job      = 1'b0;
+    next_count   = stage_count;
+    next_offset  = stage_offset;
+    next_step    = stage_step;
+
+    case (stage_program)
+      PROG_NEWTON: begin
+        has_job     = stage_count < set_count;
+        issue_macro = set_point[newton_k];
+        if (stage_step == 3'd0) begin
+          issue_a   = '{SRC_MEMORY, {1'b0, set_point[2'(newton_k - 2'd1)]}, coefficient_entry};
+          issue_b   = '{SRC_NEG_ONE, 3'd0, 6'd0};
+          issue_c   = '{SRC_MEMORY, {1'b0, set_point[newton_k]}, coefficient_entry};
+          next_step = 3'd1;
+        end else begin
+          issue_a   = '{SRC_MEMORY, {1'b0, set_point[newton_k]}, coefficient_entry};
+          issue_b   = '{SRC_WEIGHT, pair_index, 6'd0};
+          next_step = 3'd0;
+          if ({1'b0, newton_k} > stage_count) begin
+            next_offset = stage_offset + 2'd1;
+          end else begin
+            next_count  = stage_count + 3'd1;
+            next_offset = 2'd0;
+          end
+        end
+      end
+
+      PROG_CHECK: begin
+        has_job      = stage_count < set_count;
+        issue_a      = '{SRC_MEMORY, {1'b0, set_point[stage_count[1:0]]}, coefficient_entry};
+        issue_b      = '{SRC_NEG_ONE, 3'd0, 6'd0};
+        issue_c      = '{SRC_MEMORY, {1'b0, set_point[stage_count[1:0]]}, carry_entry};
+        issue_action = ACT_CHECK;
+        next_count   = stage_count + 3'd1;
+      end
+
+      PROG_POINT: begin
+        has_job     = stage_count == 3'd0;
+        issue_a     = '{SRC_POINT, {1'b0, stage_polynomial[1:0]}, 6'd0};
+        issue_b     = '{SRC_NEG_ONE, 3'd0, 6'd0};
+        issue_c     = '{SRC_Z, 3'd0, 6'd0};
+        issue_macro = 2'd2;
+        issue_entry = ENTRY_Z_DIFFERENCE + {4'd0, stage_polynomial[1:0]};
+        next_count  = 3'd1;
+      end
+
+      PROG_VANISH: begin
+        has_job = stage_count < batch_points;
+        if (stage_count == 3'd0)
+          issue_a = '{SRC_NEG_ONE, 3'd0, 6'd0};
+        else
+          issue_a = '{SRC_MEMORY, 3'd2, ENTRY_VANISH};
+        issue_b      = '{SRC_MEMORY, 3'd2, ENTRY_Z_DIFFERENCE + {4'd0, stage_count[1:0]}};
+        issue_action = (stage_count == batch_points - 3'd1) ? ACT_WRITE_ZT : ACT_WRITE;
+        issue_macro  = 2'd2;
+        issue_entry  = ENTRY_VANISH;
+        next_count   = stage_count + 3'd1;
+      end
+
+      PROG_LINEAR: begin
+        has_job = stage_step < 3'd4;
+        case (stage_step)
+          // c_p: gamma^p times e_l over the points outside S_p
+          3'd0: begin
+            if (stage_count == 3'd0)
+              issue_a = '{SRC_LPOWER, {1'b0, stage_polynomial[1:0]}, 6'd0};
+            else
+              issue_a = '{SRC_MEMORY, 3'd0, carry_entry};
+            if (other_count == 3'd0)
+              issue_b = '{SRC_MONT_ONE, 3'd0, 6'd0};
+            else
+              issue_b = '{SRC_MEMORY, 3'd2, ENTRY_Z_DIFFERENCE + {4'd0, other_point[stage_count[1:0]]}};
+            issue_macro = 2'd0;
+            issue_entry = carry_entry;
+            if (stage_count + 3'd1 < other_count) begin
+              next_count = stage_count + 3'd1;
+            end else begin
+              next_count = 3'd0;
+              next_step  = (set_count > 3'd1) ? 3'd1 : 3'd2;
+            end
+          end
+
+          // r_p(z) by Horner from the top Newton coefficient
+          3'd1: begin
+            if (stage_count == 3'd0)
+              issue_a = '{SRC_MEMORY, {1'b0, set_point[top]}, coefficient_entry};
+            else
+              issue_a = '{SRC_MEMORY, 3'd3, carry_entry};
+            issue_b     = '{SRC_MEMORY, 3'd2, ENTRY_Z_DIFFERENCE + {4'd0, set_point[horner_t]}};
+            issue_c     = '{SRC_MEMORY, {1'b0, set_point[horner_t]}, coefficient_entry};
+            issue_macro = 2'd3;
+            issue_entry = carry_entry;
+            if (stage_count + 3'd2 < set_count)
+              next_count = stage_count + 3'd1;
+            else
+              next_step = 3'd2;
+          end
+
+          // c_p r_p(z)
+          3'd2: begin
+            issue_a = '{SRC_MEMORY, 3'd0, carry_entry};
+            if (set_count == 3'd1)
+              issue_b = '{SRC_MEMORY, {1'b0, set_point[0]}, coefficient_entry};
+            else
+              issue_b = '{SRC_MEMORY, 3'd3, carry_entry};
+            issue_macro = 2'd1;
+            issue_entry = carry_entry;
+            next_step   = 3'd3;
+          end
+
+          // -c_p r_p(z)
+          default: begin
+            issue_a     = '{SRC_MEMORY, 3'd1, carry_entry};
+            issue_b     = '{SRC_NEG_ONE, 3'd0, 6'd0};
+            issue_macro = 2'd1;
+            issue_entry = carry_entry;
+            next_step   = 3'd4;
+          end
+        endcase
+      end
+
+      default: has_job = 1'b0;
+    endcase
+  end
+
+  // SLOT UPDATE
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic staged_here;
+
+    assign staged_here = stage_valid && (stage_slot == s[2:0]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_active[s]     <= 1'b0;
+        slot_waiting[s]    <= 1'b0;
+        slot_program[s]    <= '0;
+        slot_polynomial[s] <= '0;
+        slot_count[s]      <= '0;
+        slot_offset[s]     <= '0;
+        slot_step[s]       <= '0;
+      end else if (slot_load[s]) begin
+        slot_active[s]     <= 1'b1;
+        slot_waiting[s]    <= 1'b0;
+        slot_program[s]    <= load_program[s];
+        slot_polynomial[s] <= load_polynomial[s];
+        slot_count[s]      <= (load_program[s] == PROG_NEWTON) ? 3'd1 : 3'd0;
+        slot_offset[s]     <= '0;
+        slot_step[s]       <= '0;
+      end else begin
+        if (pick && (pick_slot == s[2:0]))
+          slot_waiting[s] <= 1'b1;
+        if (staged_here && has_job) begin
+          slot_count[s]  <= next_count;
+          slot_offset[s] <= next_offset;
+          slot_step[s]   <= next_step;
+        end
+        if (staged_here && !has_job) begin
+          slot_active[s]  <= 1'b0;
+          slot_waiting[s] <= 1'b0;
+        end
+        if (result_held && (result_slot == s[2:0]))
+          slot_waiting[s] <= 1'b0;
+      end
+    end
+  end
+
+  // OPERAND FETCH
+  logic                    fetch_active;
+  logic [1:0]              fetch_operand;
+  operand_t [2:0]          fetch_operands;
+  operand_t                fetch_current;
+  logic                    fetch_go;
+  logic                    read_go;
+  logic [SELECTS-1:0]      push_select;
+  logic [3:0]              capture_valid;
+  logic [3:0][1:0]         capture_operand;
+  logic [3:0][SELECTS-1:0] capture_select;
+
+  assign fetch_current = fetch_operands[fetch_operand];
+
+  // Each macro has one port, so reads wait while a result is written.
+  assign fetch_go = fetch_active && !write_coming;
+  assign read_go  = fetch_go && (fetch_current.source == SRC_MEMORY);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_busy    <= 1'b0;
+      fetch_active  <= 1'b0;
+      fetch_operand <= '0;
+    end else begin
+      if (pick)
+        issue_busy <= 1'b1;
+      else if ((stage_valid && !has_job) || job_accepted)
+        issue_busy <= 1'b0;
+
+      if (stage_valid && has_job) begin
+        fetch_active  <= 1'b1;
+        fetch_operand <= 2'd0;
+      end else if (fetch_go && (fetch_operand == 2'd2)) begin
+        fetch_active  <= 1'b0;
+        fetch_operand <= 2'd0;
+      end else if (fetch_go) begin
+        fetch_operand <= fetch_operand + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && has_job) begin
+      fetch_operands[0] <= issue_a;
+      fetch_operands[1] <= issue_b;
+      fetch_operands[2] <= issue_c;
+      job_tag           <= {TAG_REMAINDER, issue_action, stage_slot, 1'b0, issue_macro, issue_entry};
+    end
+  end
+
+  always_comb begin
+    push_select = '0;
+    case (fetch_current.source)
+      SRC_MEMORY:   push_select[SEL_MEMORY + int'(fetch_current.index[1:0])] = 1'b1;
+      SRC_POINT:    push_select[SEL_POINT + int'(fetch_current.index[1:0])] = 1'b1;
+      SRC_WEIGHT:
+        if (fetch_current.index < 3'd6)
+          push_select[SEL_WEIGHT + int'(fetch_current.index)] = 1'b1;
+      SRC_LPOWER:   push_select[SEL_LPOWER + int'(fetch_current.index[1:0])] = 1'b1;
+      SRC_Z:        push_select[SEL_Z] = 1'b1;
+      SRC_NEG_ONE:  push_select[SEL_NEG_ONE] = 1'b1;
+      SRC_MONT_ONE: push_select[SEL_MONT_ONE] = 1'b1;
+      default:      push_select = '0;
+    endcase
+  end
+
+  // Every operand passes the request register and the three-cycle read, so
+  // operands land in order a, b, c four cycles after they are fetched.
+  always_ff @(posedge clk) begin
+    if (rst)
+      capture_valid <= '0;
+    else
+      capture_valid <= {capture_valid[2:0], fetch_go};
+  end
+
+  always_ff @(posedge clk) begin
+    capture_operand <= {capture_operand[2:0], fetch_operand};
+    capture_select  <= {capture_select[2:0], push_select};
+  end
+
+  // STATE MEMORY
+  // Requests leave from registers, since the top merges them with the other
+  // owners' on the way to the memory wrappers. A result is written in the
+  // cycle after it arrives, with its value from the result register.
+  logic       request_write;
+  logic [5:0] request_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_ce      <= '0;
+      request_write <= 1'b0;
+    end else begin
+      for (int j = 0; j < 4; j++)
+        state_ce[j] <= write_coming ? (result_tag[7:6] == 2'(j)) : (read_go && (fetch_current.index[1:0] == 2'(j)));
+      request_write <= write_coming;
+    end
+  end
+
+  always_ff @(posedge clk)
+    request_entry <= write_coming ? result_tag[5:0] : fetch_current.entry;
+
+  for (genvar j = 0; j < 4; j++) begin : g_state
+    assign state_we[j]    = request_write;
+    assign state_addr[j]  = request_entry;
+    assign state_wdata[j] = result_value;
+  end
+
+  // OPERAND CAPTURE
+  logic [SELECTS-1:0] capture;
+  logic [255:0]       operand_value;
+  logic [2:0]         operand_load;
+
+  assign capture = capture_select[3];
+
+  always_comb begin
+    operand_value = '0;
+    for (int j = 0; j < 4; j++) begin
+      operand_value = operand_value | ({256{capture[SEL_MEMORY + j]}} & state_rdata[j]);
+      operand_value = operand_value | ({256{capture[SEL_POINT + j]}} & points[j]);
+      operand_value = operand_value | ({256{capture[SEL_LPOWER + j]}} & lpowers[j]);
+    end
+    for (int i = 0; i < 6; i++)
+      operand_value = operand_value | ({256{capture[SEL_WEIGHT + i]}} & pair_weights[i]);
+    operand_value = operand_value | ({256{capture[SEL_Z]}} & z_value);
+    operand_value = operand_value | ({256{capture[SEL_NEG_ONE]}} & NEG_ONE);
+    operand_value = operand_value | ({256{capture[SEL_MONT_ONE]}} & MONT_ONE);
+  end
+
+  for (genvar x = 0; x < 3; x++) begin : g_operand
+    logic         gated_clk;
+    logic [255:0] value;
+
+    assign operand_load[x] = capture_valid[3] && (capture_operand[3] == x[1:0]);
+
+    qe_clock_gate u_gate (.clk, .enable(operand_load[x]), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk)
+      value <= operand_value;
+
+    if (x == 0) begin : g_a
+      assign job_a = value;
+    end else if (x == 1) begin : g_b
+      assign job_b = value;
+    end else begin : g_c
+      assign job_c = value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      job_valid <= 1'b0;
+    else if (operand_load[2])
+      job_valid <= 1'b1;
+    else if (job_ready)
+      job_valid <= 1'b0;
+  end
+
+  // STAGE CHECK
+  logic [31:0] fail_mask;
+  logic        fail_clear;
+
+  // The clear is registered to keep the reset tree off the mask; the first
+  // check result comes many cycles after QCHECK is entered.
+  always_ff @(posedge clk)
+    fail_clear <= rst || (phase_entry && phase_now == PH_QCHECK);
+
+  always_ff @(posedge clk) begin
+    if (fail_clear)
+      fail_mask <= '0;
+    else if (result_held && (result_action == ACT_CHECK) && (|result_value))
+      fail_mask[result_entry] <= 1'b1;
+  end
+
+  // POLYNOMIAL SEQUENCE
+  logic       sweep_phase;
+  logic [5:0] next_polynomial;
+  logic       sweep_load;
+  logic [2:0] free_slot;
+
+  assign sweep_phase = (phase_now == PH_NEWTON) || (phase_now == PH_QCHECK);
+  assign sweep_load  = sweep_phase && !phase_entry && (next_polynomial < batch_polynomials) && !(&slot_active);
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!slot_active[s])
+        free_slot = 3'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase_entry)
+      next_polynomial <= '0;
+    else if (sweep_load)
+      next_polynomial <= next_polynomial + 6'd1;
+  end
+
+  // LINEARIZATION SEQUENCE
+  localparam logic [1:0] LIN_WAIT   = 2'd0;  // z is used only once the first powers arrive
+  localparam logic [1:0] LIN_POINTS = 2'd1;
+  localparam logic [1:0] LIN_GROUPS = 2'd2;
+
+  localparam int VANISH_SLOT = 4;
+
+  logic [1:0] linear_stage;
+  logic       group_busy;
+  logic [2:0] group_number;
+  logic       groups_finished;
+  logic       in_lscalar;
+  logic       points_load;
+  logic       vanish_load;
+  logic       group_load;
+  logic       group_complete;
+  logic [2:0] last_group;
+
+  assign in_lscalar     = (phase_now == PH_LSCALAR) && !phase_entry;
+  assign points_load    = in_lscalar && (linear_stage == LIN_WAIT) && lpower_valid;
+  assign vanish_load    = in_lscalar && (linear_stage == LIN_POINTS) && all_idle;
+  assign group_load     = in_lscalar && (linear_stage == LIN_GROUPS) && lpower_valid && !group_busy;
+  assign group_complete = in_lscalar && group_busy && !(|slot_active[3:0]) && !status_valid;
+  assign last_group     = 3'((batch_polynomials - 6'd1) >> 2);
+  assign lpower_taken   = group_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst || phase_entry) begin
+      linear_stage <= LIN_WAIT;
+      group_busy   <= 1'b0;
+      group_number <= '0;
+    end else begin
+      if (points_load)
+        linear_stage <= LIN_POINTS;
+      if (vanish_load)
+        linear_stage <= LIN_GROUPS;
+      if (group_load) begin
+        group_busy   <= 1'b1;
+        group_number <= lpower_group;
+      end else if (group_complete) begin
+        group_busy <= 1'b0;
+      end
+    end
+  end
+
+  // SLOT LOADS
+  always_comb begin
+    slot_load       = '0;
+    load_program    = '0;
+    load_polynomial = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (sweep_load && (free_slot == 3'(s))) begin
+        slot_load[s]       = 1'b1;
+        load_program[s]    = (phase_now == PH_NEWTON) ? PROG_NEWTON : PROG_CHECK;
+        load_polynomial[s] = next_polynomial[4:0];
+      end
+      if (points_load && (s < 4) && (3'(s) < batch_points)) begin
+        slot_load[s]       = 1'b1;
+        load_program[s]    = PROG_POINT;
+        load_polynomial[s] = 5'(s);
+      end
+      if (vanish_load && (s == VANISH_SLOT)) begin
+        slot_load[s]    = 1'b1;
+        load_program[s] = PROG_VANISH;
+      end
+      if (group_load && (s < 4) && ({1'b0, lpower_group, 2'(s)} < batch_polynomials)) begin
+        slot_load[s]       = 1'b1;
+        load_program[s]    = PROG_LINEAR;
+        load_polynomial[s] = {lpower_group, 2'(s)};
+      end
+    end
+  end
+
+  // REPORTS AND PHASE EVENTS
+  logic phase_reported;
+  logic status_accepted;
+  logic newton_finished;
+  logic check_finished;
+  logic report_setup;
+  logic report_check;
+
+  assign status_accepted = status_valid && status_ready;
+  assign newton_finished = (phase_now == PH_NEWTON) && !phase_entry && (next_polynomial == batch_polynomials) && all_idle;
+  assign check_finished  = (phase_now == PH_QCHECK) && !phase_entry && (next_polynomial == batch_polynomials) && all_idle && h_emitted_all;
+  assign report_setup    = newton_finished && !phase_reported && !status_valid;
+  assign report_check    = check_finished && !phase_reported && !status_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_valid    <= 1'b0;
+      phase_reported  <= 1'b0;
+      groups_finished <= 1'b0;
+      newton_done     <= 1'b0;
+      qcheck_done     <= 1'b0;
+      lscalar_done    <= 1'b0;
+    end else begin
+      newton_done  <= status_accepted && (status_code == ST_SETUP_DONE);
+      qcheck_done  <= status_accepted && (status_code == ST_QUOTIENT_DONE);
+      lscalar_done <= 1'b0;
+
+      if (status_accepted) begin
+        status_valid <= 1'b0;
+        if ((status_code == ST_LPOWER_FREE) && (status_payload[2:0] == last_group))
+          groups_finished <= 1'b1;
+      end
+
+      if (phase_entry) begin
+        phase_reported  <= 1'b0;
+        groups_finished <= 1'b0;
+      end else if (report_setup || report_check) begin
+        status_valid   <= 1'b1;
+        phase_reported <= 1'b1;
+      end else if (group_complete) begin
+        status_valid <= 1'b1;
+      end else if (in_lscalar && groups_finished && all_idle && !phase_reported) begin
+        lscalar_done   <= 1'b1;
+        phase_reported <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_setup) begin
+      status_code    <= ST_SETUP_DONE;
+      status_payload <= '0;
+    end else if (report_check) begin
+      status_code    <= ST_QUOTIENT_DONE;
+      status_payload <= fail_mask;
+    end else if (group_complete) begin
+      status_code    <= ST_LPOWER_FREE;
+      status_payload <= {29'd0, group_number};
+    end
+  end
+
 endmodule

@@ -38,15 +38,19 @@ module qe_res_chain
   localparam logic [2:0] CREDIT_HOLD = 3'd5;
 
   // WEST PORT REGISTER
-  logic         west_valid;
+  logic         west_packet;
+  logic         west_link_init;
   logic [15:0]  west_header;
   logic [255:0] west_payload;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      west_valid <= 1'b0;
-    else
-      west_valid <= in_valid;
+    if (rst) begin
+      west_packet    <= 1'b0;
+      west_link_init <= 1'b0;
+    end else begin
+      west_packet    <= in_valid && (in_header[15:12] != PKT_LINK_INIT);
+      west_link_init <= in_valid && (in_header[15:12] == PKT_LINK_INIT);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -56,20 +60,18 @@ module qe_res_chain
     end
   end
 
-  // WEST DECODE
-  logic west_link_init;
-  logic west_packet;
-
-  assign west_link_init = west_valid && (west_header[15:12] == PKT_LINK_INIT);
-  assign west_packet    = west_valid && (west_header[15:12] != PKT_LINK_INIT);
-
   // INGRESS BUFFER
   logic [INGRESS_ENTRIES-1:0][15:0]  entry_header;
   logic [INGRESS_ENTRIES-1:0][255:0] entry_payload;
   logic [POINTER_BITS-1:0]           write_pointer;
-  logic [POINTER_BITS-1:0]           read_pointer;
+  logic [INGRESS_ENTRIES-1:0]        read_select;
+  logic [INGRESS_ENTRIES-1:0]        read_select_next;
+  logic [INGRESS_ENTRIES-1:0]        head_select;
   logic [COUNT_BITS-1:0]             occupancy;
+  logic [COUNT_BITS-1:0]             occupancy_next;
   logic                              buffer_empty;
+  logic                              head_west;
+  logic                              empty_next;
   logic                              store;
   logic                              unload;
 
@@ -82,20 +84,36 @@ module qe_res_chain
     end
   end
 
+  always_comb begin
+    occupancy_next = occupancy;
+    if (store && !unload)
+      occupancy_next = occupancy + 1'b1;
+    else if (unload && !store)
+      occupancy_next = occupancy - 1'b1;
+  end
+
+  assign empty_next       = !store && (buffer_empty || (occupancy == COUNT_BITS'(1) && unload));
+  assign read_select_next = unload ? {read_select[INGRESS_ENTRIES-2:0], read_select[INGRESS_ENTRIES-1]} : read_select;
+
+  // The head's select and the empty flag are registered, and the flag is
+  // copied for the data path, so that the head multiplexer into the spine
+  // starts from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= INGRESS_ENTRIES'(1);
+      head_select   <= '0;
       occupancy     <= '0;
+      buffer_empty  <= 1'b1;
+      head_west     <= 1'b1;
     end else begin
       if (store)
         write_pointer <= write_pointer + 1'b1;
-      if (unload)
-        read_pointer <= read_pointer + 1'b1;
-      if (store && !unload)
-        occupancy <= occupancy + 1'b1;
-      else if (unload && !store)
-        occupancy <= occupancy - 1'b1;
+      read_select  <= read_select_next;
+      head_select  <= empty_next ? '0 : read_select_next;
+      occupancy    <= occupancy_next;
+      buffer_empty <= empty_next;
+      head_west    <= empty_next;
     end
   end
 
@@ -109,21 +127,16 @@ module qe_res_chain
   logic         credit_free;
   logic [COUNT_BITS-1:0] credits;
 
-  assign buffer_empty = (occupancy == '0);
-
   always_comb begin
-    if (buffer_empty) begin
-      head_valid   = west_packet;
-      head_header  = west_header;
-      head_payload = west_payload;
-    end else begin
-      head_valid   = 1'b1;
-      head_header  = entry_header[read_pointer];
-      head_payload = entry_payload[read_pointer];
+    head_header  = {16{head_west}} & west_header;
+    head_payload = {256{head_west}} & west_payload;
+    for (int i = 0; i < INGRESS_ENTRIES; i++) begin
+      head_header  = head_header | ({16{head_select[i]}} & entry_header[i]);
+      head_payload = head_payload | ({256{head_select[i]}} & entry_payload[i]);
     end
   end
 
-  assign credit_free = (credits != '0);
+  assign head_valid  = west_packet || !buffer_empty;
   // Slots take only cycles in which no forwarded packet can launch, so that
   // forwarded packets keep their fixed latency.
   assign slot_launch = slot_wanted && credit_free && !head_valid;
@@ -258,21 +271,33 @@ module qe_res_chain
 
   assign launch = head_launch || slot_launch;
 
+  // credit_free is kept beside the count, so that a launch does not wait for a compare.
   always_ff @(posedge clk) begin
-    if (rst)
-      credits <= '0;
-    else if (credit_return[1] && !launch)
-      credits <= credits + 1'b1;
-    else if (launch && !credit_return[1])
-      credits <= credits - 1'b1;
+    if (rst) begin
+      credits     <= '0;
+      credit_free <= 1'b0;
+    end else if (credit_return[1] && !launch) begin
+      credits     <= credits + 1'b1;
+      credit_free <= 1'b1;
+    end else if (launch && !credit_return[1]) begin
+      credits     <= credits - 1'b1;
+      credit_free <= (credits != COUNT_BITS'(1));
+    end
   end
 
   // UPSTREAM CREDITS
   logic [COUNT_BITS-1:0] unsent;
+  logic [COUNT_BITS-1:0] unsent_stay;
+  logic [COUNT_BITS-1:0] unsent_grow;
+  logic [COUNT_BITS-1:0] free_entries;
   logic [2:0]            credit_hold;
   logic                  credit_send;
 
-  assign credit_send = (unsent != '0 || head_launch) && (credit_hold == 3'd0);
+  // Both outcomes are formed ahead of head_launch, which only picks between them.
+  assign credit_send  = (unsent != '0 || head_launch) && (credit_hold == 3'd0);
+  assign unsent_stay  = (credit_hold == 3'd0 && unsent != '0) ? unsent - 1'b1 : unsent;
+  assign unsent_grow  = (credit_hold == 3'd0) ? unsent : unsent + 1'b1;
+  assign free_entries = ENTRIES - occupancy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,11 +305,11 @@ module qe_res_chain
       credit_hold <= 3'd0;
       in_credit   <= 1'b0;
     end else if (west_link_init) begin
-      unsent      <= ENTRIES - occupancy + COUNT_BITS'(head_launch);
+      unsent      <= head_launch ? free_entries + 1'b1 : free_entries;
       credit_hold <= CREDIT_HOLD;
       in_credit   <= 1'b0;
     end else begin
-      unsent    <= unsent + COUNT_BITS'(head_launch) - COUNT_BITS'(credit_send);
+      unsent    <= head_launch ? unsent_grow : unsent_stay;
       in_credit <= credit_send;
       if (credit_hold != 3'd0)
         credit_hold <= credit_hold - 3'd1;
@@ -295,6 +320,8 @@ module qe_res_chain
   ingress_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && (occupancy == ENTRIES)));
   credits_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ENTRIES);
   credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(launch && (credits == '0)));
+  credit_flag      : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_free == (credits != '0));
+  head_one_hot     : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(head_select) && (buffer_empty == (head_select == '0)));
   link_init_clear  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_init_send && spine_valid[1]));
 
 endmodule
