@@ -383,10 +383,12 @@ module qe_config
   logic [1:0]  freed_report;
   logic        in_pass;
 
-  assign groups  = 4'((7'(batch_p) + 7'd3) >> 2);
   assign in_pass = (phase == PH_QPASS) || (phase == PH_LPASS);
 
+  // The chunk counts follow the batch registers through two register stages;
+  // they are first used at the end of NEWTON, many cycles after BATCH.
   always_ff @(posedge clk) begin
+    groups          <= 4'((7'(batch_p) + 7'd3) >> 2);
     quotient_chunks <= (20'(batch_nb) * 20'(groups)) << 2;
     linear_chunks   <= (20'(batch_nb) * 20'(groups + 4'd1)) << 2;
   end
