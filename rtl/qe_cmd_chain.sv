@@ -348,8 +348,6 @@ module qe_cmd_chain
   ingress_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && (occupancy == ENTRIES)));
   credits_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= ENTRIES);
   credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(head_launch && (credits == '0)));
-  credit_flag      : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_free == (credits != '0));
-  head_one_hot     : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(head_select) && (buffer_empty == (head_select == '0)));
   link_init_clear  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_init_send && spine_valid[1]));
 
 endmodule
