@@ -2,7 +2,7 @@
 package qe_pkg;
 
   // SIZING
-  localparam int LANES = 4;
+  localparam int LANES = 2;  // set from the first synthesis count, see runs
   localparam int GROUP = 4;
   localparam int INGRESS_ENTRIES = 8;
   localparam int LINK_INIT_DELAY = 16;
