@@ -27,9 +27,9 @@ module qe_lane
   // (17-24), slot 1 products a_j b_i and m (25-33).
   localparam logic [5:0] LAST_PHASE = 6'd33;
 
-  // Issue to accumulate is three cycles, so when m is issued at step 8 the
-  // row's new t_0 has been pushed and shifted four times, to word 3.
-  localparam int REDUCE_TAP = 3;
+  // Issue to accumulate is five cycles, so when m is issued at step 8 the
+  // row's new t_0 has been pushed and shifted twice, to word 5.
+  localparam int REDUCE_TAP = 5;
 
   localparam logic [255:0] MODULUS_TWICE = MODULUS << 1;
 
@@ -37,40 +37,15 @@ module qe_lane
     logic       slot;
     logic       reduce;  // products m q_j
     logic [3:0] step;
-    logic       first;
     logic       last;
   } product_t;
 
-  // SCHEDULE
-  logic [5:0] phase;
-  logic       phase_slot;
-  logic       phase_reduce;
-  logic [3:0] phase_step;
-
-  always_comb begin
-    if (phase < 6'd9) begin
-      phase_slot   = 1'b0;
-      phase_reduce = 1'b0;
-      phase_step   = phase[3:0];
-    end else if (phase < 6'd17) begin
-      phase_slot   = 1'b1;
-      phase_reduce = 1'b1;
-      phase_step   = 4'(phase - 6'd9);
-    end else if (phase < 6'd25) begin
-      phase_slot   = 1'b0;
-      phase_reduce = 1'b1;
-      phase_step   = 4'(phase - 6'd17);
-    end else begin
-      phase_slot   = 1'b1;
-      phase_reduce = 1'b0;
-      phase_step   = 4'(phase - 6'd25);
-    end
-  end
-
   // SLOT STATE
   logic [1:0]       loaded;   // operand registers hold a job
+  logic [1:0]       loaded_next;
   logic [1:0]       started;  // that job has begun its rows
   logic [1:0]       running;  // rows or final compare in progress
+  logic [1:0]       running_next;
   logic [1:0]       holding;  // result waits in the accumulator
   logic [1:0][2:0]  row;
   logic [1:0][1:0]  excess;   // multiples of q above the result
@@ -79,13 +54,84 @@ module qe_lane
 
   assign idle = ~|loaded & ~|running;
 
+  // SCHEDULE
+  // The phase is also kept decoded, as slot, product kind and step, so that
+  // the issue stage and its operand selects start from flip-flops.
+  logic [5:0] phase;
+  logic [5:0] phase_next;
+  logic       phase_slot;
+  logic       phase_reduce;
+  logic [3:0] phase_step;
+  logic [8:0] phase_hot;
+  logic       restart;
+  logic       half_end;
+  logic       next_slot;
+  logic       next_reduce;
+  logic [3:0] next_step;
+  logic [8:0] next_hot;
+
+  assign restart    = idle || phase == LAST_PHASE;
+  assign half_end   = phase_reduce ? phase_hot[7] : phase_hot[8];
+  assign phase_next = restart ? '0 : phase + 6'd1;
+
+  // Half rows follow as slot 0 a b, slot 1 m q, slot 0 m q, slot 1 a b.
+  always_comb begin
+    if (restart) begin
+      next_slot   = 1'b0;
+      next_reduce = 1'b0;
+      next_step   = '0;
+      next_hot    = 9'd1;
+    end else if (half_end) begin
+      next_slot   = !phase_slot;
+      next_reduce = phase_slot == phase_reduce;
+      next_step   = '0;
+      next_hot    = 9'd1;
+    end else begin
+      next_slot   = phase_slot;
+      next_reduce = phase_reduce;
+      next_step   = phase_step + 4'd1;
+      next_hot    = phase_hot << 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || idle)
-      phase <= '0;
-    else if (phase == LAST_PHASE)
-      phase <= '0;
-    else
-      phase <= phase + 6'd1;
+    if (rst) begin
+      phase        <= '0;
+      phase_slot   <= 1'b0;
+      phase_reduce <= 1'b0;
+      phase_step   <= '0;
+      phase_hot    <= 9'd1;
+    end else begin
+      phase        <= phase_next;
+      phase_slot   <= next_slot;
+      phase_reduce <= next_reduce;
+      phase_step   <= next_step;
+      phase_hot    <= next_hot;
+    end
+  end
+
+  // OPERAND SELECTS
+  // One-hot, for the next phase. A row count that moves in this cycle belongs
+  // to a slot whose b words are not read in the next one.
+  logic [1:0]      select_m;    // m of the slot
+  logic [1:0]      select_tap;  // t_0 of the slot
+  logic [1:0][7:0] select_a;
+  logic [1:0][7:0] select_b;
+  logic [7:0]      select_q;
+  logic            select_n;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      select_m[s]   <= next_reduce && next_slot == 1'(s);
+      select_tap[s] <= !next_reduce && next_hot[8] && next_slot == 1'(s);
+      for (int j = 0; j < 8; j++) begin
+        select_a[s][j] <= !next_reduce && next_hot[j] && next_slot == 1'(s);
+        select_b[s][j] <= !next_reduce && !next_hot[8] && next_slot == 1'(s) && row[s] == 3'(j);
+      end
+    end
+    for (int j = 0; j < 8; j++)
+      select_q[j] <= next_reduce && next_hot[j];
+    select_n <= !next_reduce && next_hot[8];
   end
 
   // JOB REGISTERS
@@ -99,8 +145,6 @@ module qe_lane
   // With both registers free, a job goes to the slot whose start phase comes
   // first; an idle lane restarts at slot 0's phase.
   logic       second_sooner;
-  logic [5:0] first_wait;
-  logic [5:0] second_wait;
 
   assign second_sooner = !idle && phase < 6'd25;
   assign in_ready      = ~&loaded;
@@ -108,23 +152,25 @@ module qe_lane
   assign load[1]       = in_valid & ~loaded[1] & (loaded[0] | second_sooner);
 
   // START WAIT
-  // Both waits are registered from the next phase, to keep the port fast.
-  logic [5:0] phase_next;
+  // The wait is registered from the next state of the slots and the next
+  // phase, so that the port starts at a flip-flop.
+  logic       idle_next;
+  logic       second_sooner_next;
+  logic [5:0] first_wait;
+  logic [5:0] second_wait;
 
-  assign phase_next = (idle || phase == LAST_PHASE) ? '0 : phase + 6'd1;
+  assign idle_next          = ~|loaded_next & ~|running_next;
+  assign second_sooner_next = !idle_next && phase_next < 6'd25;
+  assign first_wait         = LAST_PHASE - phase_next;
+  assign second_wait        = phase_next < 6'd25 ? 6'd24 - phase_next : 6'd58 - phase_next;
 
   always_ff @(posedge clk) begin
-    first_wait  <= LAST_PHASE - phase_next;
-    second_wait <= phase_next < 6'd25 ? 6'd24 - phase_next : 6'd58 - phase_next;
-  end
-
-  always_comb begin
-    if (idle)
-      in_wait = '0;
-    else if (loaded[0] || (!loaded[1] && second_sooner))
-      in_wait = second_wait;
+    if (rst || idle_next)
+      in_wait <= '0;
+    else if (loaded_next[0] || (!loaded_next[1] && second_sooner_next))
+      in_wait <= second_wait;
     else
-      in_wait = first_wait;
+      in_wait <= first_wait;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_job
@@ -162,30 +208,35 @@ module qe_lane
   logic [31:0]           operand_x;
   logic [31:0]           operand_y;
 
-  assign start = ~phase_reduce && phase_step == 4'd0
+  assign start = ~phase_reduce && phase_hot[0]
                && loaded[phase_slot] && !started[phase_slot] && !running[phase_slot]
                && (!holding[phase_slot] || drain_begin[phase_slot]);
   assign issue = running[phase_slot] | start;
 
   always_comb begin
-    if (phase_reduce) begin
-      operand_x = reduce_m[phase_slot];
-      operand_y = MODULUS[32*phase_step[2:0] +: 32];
-    end else if (phase_step[3]) begin
-      operand_x = acc[phase_slot][REDUCE_TAP];
-      operand_y = N_PRIME;
-    end else begin
-      operand_x = job_a[phase_slot][32*phase_step[2:0] +: 32];
-      operand_y = job_b[phase_slot][32*row[phase_slot] +: 32];
+    operand_x = '0;
+    operand_y = '0;
+    for (int s = 0; s < 2; s++) begin
+      operand_x = operand_x | ({32{select_m[s]}} & reduce_m[s]);
+      operand_x = operand_x | ({32{select_tap[s]}} & acc[s][REDUCE_TAP]);
+      for (int j = 0; j < 8; j++) begin
+        operand_x = operand_x | ({32{select_a[s][j]}} & job_a[s][32*j +: 32]);
+        operand_y = operand_y | ({32{select_b[s][j]}} & job_b[s][32*j +: 32]);
+      end
     end
+    for (int j = 0; j < 8; j++)
+      operand_y = operand_y | ({32{select_q[j]}} & MODULUS[32*j +: 32]);
+    operand_y = operand_y | ({32{select_n}} & N_PRIME);
   end
 
   // MULTIPLIER OPERANDS
-  logic        issue_valid;
-  product_t    issue_info;
-  logic [2:0]  issue_row;
-  logic [31:0] factor_x;
-  logic [31:0] factor_y;
+  // The factors are registered in copies, x once for each byte of y and y
+  // once for each half of x, to bound the load on a factor bit.
+  logic             issue_valid;
+  product_t         issue_info;
+  logic [2:0]       issue_row;
+  logic [3:0][31:0] factor_x;
+  logic [1:0][31:0] factor_y;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -195,168 +246,264 @@ module qe_lane
   end
 
   always_ff @(posedge clk) begin
-    factor_x          <= operand_x;
-    factor_y          <= operand_y;
+    factor_x          <= {4{operand_x}};
+    factor_y          <= {2{operand_y}};
     issue_info.slot   <= phase_slot;
     issue_info.reduce <= phase_reduce;
     issue_info.step   <= phase_step;
-    issue_info.first  <= row[phase_slot] == 3'd0;
     issue_info.last   <= row[phase_slot] == 3'd7;
     issue_row         <= row[phase_slot];
   end
 
-  // BYTE PRODUCTS
-  logic                  partial_valid;
-  product_t              partial_info;
-  logic [2:0]            partial_row;
-  logic [3:0][3:0][15:0] partial;
+  // NIBBLE PRODUCTS
+  logic                  nibble_valid;
+  product_t              nibble_info;
+  logic [2:0]            nibble_row;
+  logic [7:0][3:0][11:0] nibble_product;  // nibble i of x times byte j of y
 
   always_ff @(posedge clk) begin
     if (rst)
-      partial_valid <= 1'b0;
+      nibble_valid <= 1'b0;
     else
-      partial_valid <= issue_valid;
+      nibble_valid <= issue_valid;
   end
 
   always_ff @(posedge clk) begin
-    partial_info <= issue_info;
-    partial_row  <= issue_row;
-    for (int i = 0; i < 4; i++)
+    nibble_info <= issue_info;
+    nibble_row  <= issue_row;
+    for (int i = 0; i < 8; i++)
       for (int j = 0; j < 4; j++)
-        partial[i][j] <= factor_x[8*i +: 8] * factor_y[8*j +: 8];
+        nibble_product[i][j] <= 12'(factor_x[j][4*i +: 4]) * 12'(factor_y[i / 4][8*j +: 8]);
+  end
+
+  // CARRY-SAVE SUM
+  // The 32 nibble products are laid into 12 rows, three for each byte of y,
+  // in which no two overlap, and reduced to a sum and a carry row by five
+  // levels of full adders.
+  logic [11:0][63:0] rows;
+  logic [7:0][63:0]  level_1;
+  logic [5:0][63:0]  level_2;
+  logic [3:0][63:0]  level_3;
+  logic [2:0][63:0]  level_4;
+  logic [1:0][63:0]  level_5;
+
+  function automatic logic [1:0][63:0] full_add(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
+    full_add[0] = a ^ b ^ c;
+    full_add[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  always_comb begin
+    rows = '0;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 4; j++)
+        rows[3*j + i % 3] = rows[3*j + i % 3] | (64'(nibble_product[i][j]) << (4*i + 8*j));
+  end
+
+  assign level_1[1:0] = full_add(rows[0], rows[1], rows[2]);
+  assign level_1[3:2] = full_add(rows[3], rows[4], rows[5]);
+  assign level_1[5:4] = full_add(rows[6], rows[7], rows[8]);
+  assign level_1[7:6] = full_add(rows[9], rows[10], rows[11]);
+  assign level_2[1:0] = full_add(level_1[0], level_1[1], level_1[2]);
+  assign level_2[3:2] = full_add(level_1[3], level_1[4], level_1[5]);
+  assign level_2[5:4] = level_1[7:6];
+  assign level_3[1:0] = full_add(level_2[0], level_2[1], level_2[2]);
+  assign level_3[3:2] = full_add(level_2[3], level_2[4], level_2[5]);
+  assign level_4[1:0] = full_add(level_3[0], level_3[1], level_3[2]);
+  assign level_4[2]   = level_3[3];
+  assign level_5      = full_add(level_4[0], level_4[1], level_4[2]);
+
+  logic             save_valid;
+  product_t         save_info;
+  logic [2:0]       save_row;
+  logic [1:0][63:0] save_rows;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      save_valid <= 1'b0;
+    else
+      save_valid <= nibble_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    save_info <= nibble_info;
+    save_row  <= nibble_row;
+    save_rows <= level_5;
   end
 
   // PRODUCT HALVES
-  logic [34:0] low_sum;
+  // The two rows add up to the product without wrapping, so the high half
+  // cannot overflow; the carry out of the low half is kept apart.
+  logic [32:0] low_sum;
   logic [31:0] high_sum;
 
-  assign low_sum = 35'(partial[0][0])
-                 + (35'(partial[1][0]) << 8)
-                 + (35'(partial[0][1]) << 8)
-                 + (35'(partial[2][0]) << 16)
-                 + (35'(partial[1][1]) << 16)
-                 + (35'(partial[0][2]) << 16)
-                 + (35'(partial[3][0][7:0]) << 24)
-                 + (35'(partial[2][1][7:0]) << 24)
-                 + (35'(partial[1][2][7:0]) << 24)
-                 + (35'(partial[0][3][7:0]) << 24);
-
-  assign high_sum = 32'(partial[3][0][15:8])
-                  + 32'(partial[2][1][15:8])
-                  + 32'(partial[1][2][15:8])
-                  + 32'(partial[0][3][15:8])
-                  + 32'(partial[3][1])
-                  + 32'(partial[2][2])
-                  + 32'(partial[1][3])
-                  + (32'(partial[3][2]) << 8)
-                  + (32'(partial[2][3]) << 8)
-                  + (32'(partial[3][3]) << 16);
+  assign low_sum  = 33'(save_rows[0][31:0]) + 33'(save_rows[1][31:0]);
+  assign high_sum = save_rows[0][63:32] + save_rows[1][63:32];
 
   logic        product_valid;
   product_t    product_info;
-  logic [31:0] product_low;
-  logic [2:0]  product_carry;  // carry of the low sum into the high word
-  logic [31:0] product_high;   // high word less that carry
-  logic [31:0] addend_word;
+  logic        product_reduce_step;  // step 8 of the first half row
+  logic [31:0] product_low;          // c_i in place of m at step 8
+  logic        product_carry;        // carry of the low half into the high word
+  logic [31:0] product_high;         // high word less that carry
+  logic        save_reduce_step;
+
+  assign save_reduce_step = !save_info.reduce && save_info.step[3];
 
   always_ff @(posedge clk) begin
     if (rst)
       product_valid <= 1'b0;
     else
-      product_valid <= partial_valid;
+      product_valid <= save_valid;
   end
 
   always_ff @(posedge clk) begin
-    product_info  <= partial_info;
-    product_low   <= low_sum[31:0];
-    product_carry <= low_sum[34:32];
-    product_high  <= high_sum;
-    addend_word   <= job_c[partial_info.slot][32*partial_row +: 32];
+    product_info        <= save_info;
+    product_reduce_step <= save_reduce_step;
+    product_low         <= save_reduce_step ? job_c[save_info.slot][32*save_row +: 32] : low_sum[31:0];
+    product_carry       <= low_sum[32];
+    product_high        <= high_sum;
   end
 
-  // ACCUMULATE
-  logic [31:0]      previous_high;
-  logic [2:0]       previous_carry;
-  logic [1:0]       word_carry;
+  // ACCUMULATOR READ
+  // The word to add is read a cycle before the sum, and a push lands one
+  // cycle after the sum, so from the third product of a half row on it is
+  // found at index 2. The selects are decoded a stage ahead. The high word of
+  // the previous product, then in the product registers, is added here.
   logic [1:0][31:0] top_word;
   logic [1:0][1:0]  top_carry;
-  logic             reduce_step;  // step 8 of the first half row
-  logic [31:0]      acc_t;
-  logic [31:0]      acc_addend;
-  logic [33:0]      acc_carry;
-  logic [33:0]      acc_sum;
+  logic [1:0][3:0]  read_select;  // top word, word 0, word 1, word 2
+  logic             save_first;   // first product of a half row
+  logic [31:0]      acc_read;
+  logic [32:0]      previous_high;
+  logic [32:0]      acc_word;
 
-  assign reduce_step = !product_info.reduce && product_info.step[3];
+  // The first half of row 0 adds to zero.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      read_select[s][0] <= nibble_info.slot == 1'(s) && !nibble_info.reduce && nibble_info.step[3]
+                        && nibble_row != 3'd0;
+      read_select[s][1] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
+                        && nibble_info.step == 4'd0;
+      read_select[s][2] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
+                        && nibble_info.step == 4'd1;
+      read_select[s][3] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
+                        && nibble_info.step[3:1] != 3'd0 && !nibble_info.step[3];
+    end
+    save_first <= nibble_info.step == 4'd0;
+  end
 
   always_comb begin
-    if (!product_info.reduce && product_info.first)
-      acc_t = '0;
-    else if (reduce_step)
-      acc_t = top_word[product_info.slot];
-    else
-      acc_t = acc[product_info.slot][0];
+    acc_read = '0;
+    for (int s = 0; s < 2; s++) begin
+      acc_read = acc_read | ({32{read_select[s][0]}} & top_word[s]);
+      acc_read = acc_read | ({32{read_select[s][1]}} & acc[s][0]);
+      acc_read = acc_read | ({32{read_select[s][2]}} & acc[s][1]);
+      acc_read = acc_read | ({32{read_select[s][3]}} & acc[s][2]);
+    end
   end
 
-  assign acc_addend = reduce_step ? addend_word : product_low;
-  assign acc_carry  = product_info.step == 4'd0 ? '0
-                    : 34'(previous_high) + 34'(previous_carry) + 34'(word_carry);
-  assign acc_sum    = 34'(acc_t) + 34'(acc_addend) + acc_carry;
+  assign previous_high = save_first ? '0 : 33'(product_high) + 33'(product_carry);
+
+  always_ff @(posedge clk)
+    acc_word <= 33'(acc_read) + previous_high;
+
+  // ACCUMULATE
+  // The word and the low product are summed a cycle ahead of the word carry,
+  // which is then the only value that passes from one word to the next.
+  logic        sum_valid;
+  logic [1:0]  sum_push;  // into the slot's words
+  logic [1:0]  sum_top;   // step 8, into the slot's word 8
+  logic        sum_slot;
+  logic        sum_reduce;
+  logic [3:0]  sum_step;
+  logic        sum_last;
+  logic [33:0] word_sum;
 
   always_ff @(posedge clk) begin
-    previous_high  <= product_high;
-    previous_carry <= product_carry;
-    if (product_valid)
-      word_carry <= acc_sum[33:32];
-  end
-
-  // The last product of a second half row leaves its carry to be added to
-  // word 8 in the next cycle, while the adder serves the other slot.
-  logic        tail_valid;
-  logic        tail_slot;
-  logic        tail_last;
-  logic [33:0] tail_sum;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      tail_valid <= 1'b0;
-    else
-      tail_valid <= product_valid && product_info.reduce && product_info.step == 4'd7;
-  end
-
-  always_ff @(posedge clk) begin
-    tail_slot <= product_info.slot;
-    tail_last <= product_info.last;
-  end
-
-  assign tail_sum = 34'(top_word[tail_slot]) + 34'(previous_high) + 34'(previous_carry) + 34'(word_carry);
-
-  for (genvar s = 0; s < 2; s++) begin : g_top
-    always_ff @(posedge clk) begin
-      if (product_valid && reduce_step && product_info.slot == s) begin
-        top_word[s]  <= acc_sum[31:0];
-        top_carry[s] <= acc_sum[33:32];
-        reduce_m[s]  <= product_low;
-      end else if (tail_valid && tail_slot == s) begin
-        top_word[s]  <= 32'(top_carry[s]) + 32'(tail_sum[33:32]);
+    if (rst) begin
+      sum_valid <= 1'b0;
+      sum_push  <= '0;
+      sum_top   <= '0;
+    end else begin
+      sum_valid <= product_valid;
+      for (int s = 0; s < 2; s++) begin
+        sum_push[s] <= product_valid && product_info.slot == 1'(s) && !product_reduce_step;
+        sum_top[s]  <= product_valid && product_info.slot == 1'(s) && product_reduce_step;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    sum_slot   <= product_info.slot;
+    sum_reduce <= product_info.reduce;
+    sum_step   <= product_info.step;
+    sum_last   <= product_info.last;
+    word_sum   <= 34'(acc_word) + 34'(product_low);
+  end
+
+  // WORD CARRY
+  logic [1:0]  word_carry;
+  logic [1:0]  carry_in;
+  logic [33:0] acc_sum;
+
+  assign carry_in = sum_step == 4'd0 ? '0 : word_carry;
+  assign acc_sum  = word_sum + 34'(carry_in);
+
+  always_ff @(posedge clk)
+    if (sum_valid)
+      word_carry <= acc_sum[33:32];
+
+  // The last product of a second half row leaves its carry to be added to
+  // word 8 in the cycle after its own, while the adder serves the other slot.
+  // Word 8 and that product's high word are summed when the product is.
+  logic [1:0]  tail_push;  // into the slot's words
+  logic        tail_valid;
+  logic        tail_last;
+  logic [33:0] tail_high;
+  logic [33:0] tail_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tail_push <= '0;
+    else
+      for (int s = 0; s < 2; s++)
+        tail_push[s] <= sum_valid && sum_reduce && sum_step == 4'd7 && sum_slot == 1'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    tail_last <= sum_last;
+    if (product_info.reduce && product_info.step == 4'd7)
+      tail_high <= 34'(top_word[product_info.slot]) + 34'(product_high) + 34'(product_carry);
+  end
+
+  assign tail_valid = |tail_push;
+  assign tail_sum   = tail_high + 34'(word_carry);
+
+  for (genvar s = 0; s < 2; s++) begin : g_top
+    always_ff @(posedge clk) begin
+      if (sum_top[s]) begin
+        top_word[s]  <= acc_sum[31:0];
+        top_carry[s] <= acc_sum[33:32];
+      end else if (tail_push[s]) begin
+        top_word[s]  <= 32'(top_carry[s]) + 32'(tail_sum[33:32]);
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (save_valid && save_reduce_step && save_info.slot == s)
+        reduce_m[s] <= low_sum[31:0];
+  end
+
   // ACCUMULATOR WORDS
-  logic        drain_active;
-  logic        drain_slot;
-  logic [1:0]  acc_shift;
-  logic [1:0]  acc_clk;
+  logic [1:0] drain_shift;  // slot whose words are drained
+  logic [1:0] acc_shift;
+  logic [1:0] acc_clk;
 
   for (genvar s = 0; s < 2; s++) begin : g_acc
-    logic        own_tail;
     logic [31:0] acc_in;
 
-    assign own_tail     = tail_valid && tail_slot == s;
-    assign acc_in       = own_tail ? tail_sum[31:0] : acc_sum[31:0];
-    assign acc_shift[s] = (product_valid && product_info.slot == s && !reduce_step)
-                        || own_tail
-                        || (drain_active && drain_slot == s);
+    assign acc_in       = tail_push[s] ? tail_sum[31:0] : acc_sum[31:0];
+    assign acc_shift[s] = sum_push[s] || tail_push[s] || drain_shift[s];
 
     qe_clock_gate u_gate (
       .clk,
@@ -374,35 +521,46 @@ module qe_lane
   end
 
   // FINAL COMPARE
+  // Each word pushed in the last row is registered as it is pushed, and
+  // compared with q and 2q in the next cycle, against constant words
+  // registered with it.
   logic        compare_valid;
   logic        compare_slot;
   logic [2:0]  compare_word;
+  logic [2:0]  compare_next;
+  logic [31:0] compare_value;
+  logic [31:0] compare_once;
+  logic [31:0] compare_twice;
   logic        borrow_once;
   logic        borrow_twice;
-  logic [31:0] compare_value;
   logic        below_once;
   logic        below_twice;
   logic        compare_done;
+  logic        first_holder;  // slot whose result has waited longer
+
+  assign compare_next = tail_valid ? 3'd7 : 3'(sum_step - 4'd1);
 
   always_ff @(posedge clk) begin
     if (rst)
       compare_valid <= 1'b0;
     else
-      compare_valid <= (product_valid && product_info.reduce && product_info.last && product_info.step != 4'd0)
+      compare_valid <= (sum_valid && sum_reduce && sum_last && sum_step != 4'd0)
                     || (tail_valid && tail_last);
   end
 
   always_ff @(posedge clk) begin
-    compare_slot <= tail_valid ? tail_slot : product_info.slot;
-    compare_word <= tail_valid ? 3'd7 : 3'(product_info.step - 4'd1);
+    compare_slot  <= tail_valid ? tail_push[1] : sum_slot;
+    compare_word  <= compare_next;
+    compare_value <= tail_valid ? tail_sum[31:0] : acc_sum[31:0];
+    compare_once  <= MODULUS[32*compare_next +: 32];
+    compare_twice <= MODULUS_TWICE[32*compare_next +: 32];
   end
 
-  assign compare_value = acc[compare_slot][7];
-  assign below_once    = 33'(compare_value) < 33'(MODULUS[32*compare_word +: 32])
-                                               + 33'(borrow_once && compare_word != 3'd0);
-  assign below_twice   = 33'(compare_value) < 33'(MODULUS_TWICE[32*compare_word +: 32])
-                                               + 33'(borrow_twice && compare_word != 3'd0);
-  assign compare_done  = compare_valid && compare_word == 3'd7;
+  assign below_once   = compare_value < compare_once
+                     || (compare_value == compare_once && borrow_once && compare_word != 3'd0);
+  assign below_twice  = compare_value < compare_twice
+                     || (compare_value == compare_twice && borrow_twice && compare_word != 3'd0);
+  assign compare_done = compare_valid && compare_word == 3'd7;
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
@@ -411,133 +569,186 @@ module qe_lane
     end
   end
 
-  // DRAIN
-  logic [2:0]        drain_word;
-  logic              drain_borrow;
-  logic [1:0]        drain_excess;
-  logic [31:0]       drain_subtrahend;
-  logic [32:0]       drain_diff;
-  logic              drain_end;
-  logic [1:0]        done;
-  logic              older;
-  logic [1:0]        result_clk;
-  logic [1:0][255:0] result;
-  logic [1:0][15:0]  result_tag;
-  logic              pick;
-  logic              taken;
-
-  assign drain_begin[0] = holding[0] && !done[0] && !drain_active;
-  assign drain_begin[1] = holding[1] && !done[1] && !drain_active && !drain_begin[0];
-
-  always_comb begin
-    case (drain_excess)
-      2'd1:    drain_subtrahend = MODULUS[32*drain_word +: 32];
-      2'd2:    drain_subtrahend = MODULUS_TWICE[32*drain_word +: 32];
-      default: drain_subtrahend = '0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (rst)
+      first_holder <= 1'b0;
+    else if (compare_done)
+      first_holder <= holding[!compare_slot] ? !compare_slot : compare_slot;
   end
 
-  assign drain_diff = {1'b0, acc[drain_slot][0]} - {1'b0, drain_subtrahend} - 33'(drain_borrow);
-  assign drain_end  = drain_active && drain_word == 3'd7;
+  // DRAIN
+  // The subtract of excess times q is split at the borrow: the first stage
+  // forms each word's difference with and without a borrow in, the second
+  // picks one by the borrow of the word before.
+  logic        out_full;  // output register drained into or holding a result
+  logic        drain_active;
+  logic [2:0]  drain_word;
+  logic [1:0]  drain_excess;
+  logic [1:0]  subtrahend_excess;
+  logic [2:0]  subtrahend_word;
+  logic [31:0] drain_subtrahend;
+  logic [31:0] drain_minuend;
+  logic        drain_end;
+  logic        result_shift;
+  logic        result_last;
+  logic [32:0] result_difference;
+  logic [32:0] result_decrement;  // the difference less one
+  logic        result_borrow;
+  logic [31:0] result_word;
+  logic        result_clk;
+  logic        taken;
+
+  assign drain_begin[0] = holding[0] && !out_full && (!holding[1] || !first_holder);
+  assign drain_begin[1] = holding[1] && !out_full && (!holding[0] || first_holder);
+
+  assign drain_active = |drain_shift;
+  assign drain_end    = drain_active && drain_word == 3'd7;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_active <= 1'b0;
-      drain_word   <= '0;
+      drain_shift <= '0;
+      drain_word  <= '0;
     end else if (|drain_begin) begin
-      drain_active <= 1'b1;
-      drain_word   <= '0;
+      drain_shift <= drain_begin;
+      drain_word  <= '0;
     end else if (drain_active) begin
-      drain_active <= !drain_end;
-      drain_word   <= drain_word + 3'd1;
+      drain_shift <= drain_end ? '0 : drain_shift;
+      drain_word  <= drain_word + 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|drain_begin) begin
-      drain_slot   <= drain_begin[1];
+  always_ff @(posedge clk)
+    if (|drain_begin)
       drain_excess <= excess[drain_begin[1]];
-      drain_borrow <= 1'b0;
-    end else if (drain_active) begin
-      drain_borrow <= drain_diff[32];
+
+  // Both operands are registered a cycle ahead of their use. A word is read
+  // at index 0 as the drain begins, and at index 1 ahead of each shift.
+  assign subtrahend_excess = |drain_begin ? excess[drain_begin[1]] : drain_excess;
+  assign subtrahend_word   = |drain_begin ? 3'd0 : drain_word + 3'd1;
+
+  always_ff @(posedge clk) begin
+    case (subtrahend_excess)
+      2'd1:    drain_subtrahend <= MODULUS[32*subtrahend_word +: 32];
+      2'd2:    drain_subtrahend <= MODULUS_TWICE[32*subtrahend_word +: 32];
+      default: drain_subtrahend <= '0;
+    endcase
+
+    if (|drain_begin)
+      drain_minuend <= acc[drain_begin[1]][0];
+    else
+      drain_minuend <= acc[drain_shift[1]][1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_shift <= 1'b0;
+      result_last  <= 1'b0;
+    end else begin
+      result_shift <= drain_active;
+      result_last  <= drain_end;
     end
   end
 
-  // RESULT REGISTERS
-  for (genvar s = 0; s < 2; s++) begin : g_result
-    qe_clock_gate u_gate (
-      .clk,
-      .enable    (drain_active && drain_slot == s),
-      .scan_en,
-      .gated_clk (result_clk[s])
-    );
-
-    logic [255:0] value;
-
-    always_ff @(posedge result_clk[s])
-      value <= {drain_diff[31:0], value[255:32]};
-
-    assign result[s] = value;
-
-    always_ff @(posedge clk)
-      if (drain_begin[s])
-        result_tag[s] <= run_tag[s];
+  always_ff @(posedge clk) begin
+    result_difference <= {1'b0, drain_minuend} - {1'b0, drain_subtrahend};
+    result_decrement  <= {1'b0, drain_minuend} - {1'b0, drain_subtrahend} - 33'd1;
   end
 
-  assign pick      = done[1] && (!done[0] || older);
-  assign out_valid = |done;
-  assign out_data  = result[pick];
-  assign out_tag   = result_tag[pick];
-  assign taken     = out_valid && out_ready;
+  assign result_word = result_borrow ? result_decrement[31:0] : result_difference[31:0];
 
   always_ff @(posedge clk) begin
-    if (rst)
-      older <= 1'b0;
-    else if (drain_end)
-      older <= !drain_slot;
+    if (|drain_begin)
+      result_borrow <= 1'b0;
+    else if (result_shift)
+      result_borrow <= result_borrow ? result_decrement[32] : result_difference[32];
   end
+
+  // RESULT REGISTER
+  // One register serves both slots; the other slot's result waits in its
+  // accumulator until this one is taken.
+  qe_clock_gate u_result_gate (
+    .clk,
+    .enable    (result_shift),
+    .scan_en,
+    .gated_clk (result_clk)
+  );
+
+  logic [255:0] result;
+  logic [15:0]  result_tag;
+
+  always_ff @(posedge result_clk)
+    result <= {result_word, result[255:32]};
+
+  always_ff @(posedge clk)
+    if (|drain_begin)
+      result_tag <= run_tag[drain_begin[1]];
+
+  assign taken = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_full  <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      if (|drain_begin)
+        out_full <= 1'b1;
+      else if (taken)
+        out_full <= 1'b0;
+
+      if (result_last)
+        out_valid <= 1'b1;
+      else if (taken)
+        out_valid <= 1'b0;
+    end
+  end
+
+  assign out_data = result;
+  assign out_tag  = result_tag;
 
   // SLOT CONTROL
   logic release_job;
 
-  assign release_job = product_valid && reduce_step && product_info.last;
+  assign release_job = product_valid && product_reduce_step && product_info.last;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
+    always_comb begin
+      if (load[s])
+        loaded_next[s] = 1'b1;
+      else if (release_job && product_info.slot == s)
+        loaded_next[s] = 1'b0;
+      else
+        loaded_next[s] = loaded[s];
+
+      if (start && phase_slot == s)
+        running_next[s] = 1'b1;
+      else if (compare_done && compare_slot == s)
+        running_next[s] = 1'b0;
+      else
+        running_next[s] = running[s];
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         loaded[s]  <= 1'b0;
         started[s] <= 1'b0;
         running[s] <= 1'b0;
         holding[s] <= 1'b0;
-        done[s]    <= 1'b0;
         row[s]     <= '0;
       end else begin
-        if (load[s])
-          loaded[s] <= 1'b1;
-        else if (release_job && product_info.slot == s)
-          loaded[s] <= 1'b0;
+        loaded[s]  <= loaded_next[s];
+        running[s] <= running_next[s];
 
         if (start && phase_slot == s)
           started[s] <= 1'b1;
         else if (release_job && product_info.slot == s)
           started[s] <= 1'b0;
 
-        if (start && phase_slot == s)
-          running[s] <= 1'b1;
-        else if (compare_done && compare_slot == s)
-          running[s] <= 1'b0;
-
         if (compare_done && compare_slot == s)
           holding[s] <= 1'b1;
         else if (drain_begin[s])
           holding[s] <= 1'b0;
 
-        if (drain_end && drain_slot == s)
-          done[s] <= 1'b1;
-        else if (taken && pick == s)
-          done[s] <= 1'b0;
-
-        if (issue && phase_reduce && phase_step == 4'd7 && phase_slot == s)
+        if (issue && phase_reduce && phase_hot[7] && phase_slot == s)
           row[s] <= row[s] + 3'd1;
       end
     end

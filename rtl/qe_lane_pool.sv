@@ -113,13 +113,27 @@ module qe_lane_pool
   end
 
   // RESULT CHOICE
-  logic         grant_any;
-  logic [255:0] grant_data;
-  logic [15:0]  grant_tag;
-  logic         result_clk;
+  // The lane to take from is chosen a cycle ahead, so that the result mux
+  // starts at registers. A lane taken now is passed over, since its out_valid
+  // still shows the result that leaves.
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] grant;
+  logic             grant_any;
+  logic [255:0]     grant_data;
+  logic [15:0]      grant_tag;
+  logic             result_clk;
 
-  assign lane_out_ready = lane_out_valid & (~lane_out_valid + LANES'(1));
-  assign grant_any      = |lane_out_valid;
+  assign candidate = lane_out_valid & ~grant;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      grant <= '0;
+    else
+      grant <= candidate & (~candidate + LANES'(1));
+  end
+
+  assign lane_out_ready = grant;
+  assign grant_any      = |grant;
 
   always_comb begin
     grant_data = '0;

@@ -122,7 +122,7 @@ module qe_lane_tb;
     if (lane_in_valid && lane_in_ready) begin
       lane_expect[lane_in.tag]   = lane_in;
       lane_accepted[lane_in.tag] = cycle;
-      lane_waited[lane_in.tag]   = lane_in_wait;
+      lane_waited[lane_in.tag]   = 32'(lane_in_wait);
       void'(lane_queue.pop_front());
     end
     if (lane_queue.size() > 0) begin
@@ -354,6 +354,7 @@ module qe_lane_tb;
   endfunction
 
   // SEQUENCE
+  logic [15:0] order_tags[$];
   real         lane_rate;
   real         pool_rate;
   int unsigned lone_latency;
@@ -423,17 +424,21 @@ module qe_lane_tb;
     lane_ready_mode = 0;
     lane_wait_empty(2000);
 
-    // Order: two jobs into an idle lane finish in the order they came
+    // Order: three jobs into an idle lane finish in the order they came. The
+    // third runs in slot 0 while the second's result waits in slot 1, so both
+    // slots hold a result when the output is freed.
     lane_reset_figures();
     lane_ready_mode = 2;
-    lane_queue.push_back(random_job());
-    lane_queue.push_back(random_job());
-    job = lane_queue[0];
-    repeat (700) @(posedge clk);
+    for (int n = 0; n < 3; n++)
+      lane_queue.push_back(random_job());
+    order_tags.delete();
+    foreach (lane_queue[n])
+      order_tags.push_back(lane_queue[n].tag);
+    repeat (1000) @(posedge clk);
     lane_ready_mode = 0;
     lane_wait_empty(100);
-    if (lane_order.size() != 2 || lane_order[0] != job.tag)
-      report("two held results left the lane out of order");
+    if (lane_order != order_tags)
+      report("three held results left the lane out of order");
 
     // Pool: every client full, priority 2 > 1 > 0
     for (int n = 0; n < 8 * LANES; n++)
