@@ -26,7 +26,8 @@ read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # SYNTHESIS
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $::env(SYNTH_DIR)/stages
 
 report_results
 report_cell_usage > $::env(SYNTH_DIR)/cell_usage.rpt

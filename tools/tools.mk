@@ -23,4 +23,18 @@ PNR_SCRIPT = $(LAYPNR) -no_splash -no_init -threads $(THREADS) -exit
 SIMULATE = $(POPPY) sim
 
 # EQUIVALENCE
-PROVE_EQUIVALENT = $(EQCHECK) --config
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY = $(subst '$(space)','$(comma)$(space)',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+WRITE_REFERENCE = $(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS)
+write_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) | $(PNR_SCRIPT) /dev/stdin
+DROP_PORTS = python3 tools/drop_ports.py
+EQUIV_JOB = sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|'
+
+# The checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the design's real build folder, and the job files name
+# paths below it. Exit 2 is no answer and fails like any other.
+prove_equivalent = cd "$$(realpath $(BUILD))" && { $(EQCHECK) --config equiv/$(1).yaml > equiv/$(1).log 2>&1; \
+	status=$$?; grep -h Verdict equiv/$(1).log | tail -1; exit $$status; }
