@@ -11,7 +11,7 @@ export SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v s
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture early check-floorplan clean FORCE model unit sim bench ci
+.PHONY: all synth floorplan place picture early check-floorplan equiv clean FORCE model unit sim bench ci
 all: place
 
 # SYNTHESIS
@@ -56,6 +56,7 @@ $(STAMPS)/place: $(BUILD)/floorplan.def FORCE
 synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth
+	@rm -rf $(@D)/stages
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/synth.log
@@ -99,6 +100,24 @@ check-floorplan: $(BUILD)/placed.def
 	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# EQUIVALENCE
+# The synthesized netlist is proved against the RTL, and the placed one against
+# the synthesized one flop by flop, with scan_en low. Stitching drives the scan
+# outputs, so they leave both netlists of the second proof.
+EQUIV := $(BUILD)/equiv
+
+equiv: $(BUILD)/synth/synth.v $(BUILD)/placed.def
+	@rm -rf $(EQUIV)
+	@mkdir -p $(EQUIV)
+	$(WRITE_REFERENCE) -o $(EQUIV)/reference.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 || { cat $(EQUIV)/reference.log; exit 1; }
+	$(call write_netlist,$(FLOW_RESULTS)/3_place.odb,$(EQUIV)/placed_full.v) > $(EQUIV)/placed_full.log
+	$(DROP_PORTS) $(BUILD)/synth/synth.v $(EQUIV)/synth.v scan_out
+	$(DROP_PORTS) $(EQUIV)/placed_full.v $(EQUIV)/placed.v scan_out
+	$(EQUIV_JOB) tools/equiv_rtl.yaml > $(EQUIV)/rtl.yaml
+	$(EQUIV_JOB) tools/equiv_placed.yaml > $(EQUIV)/placed.yaml
+	$(call prove_equivalent,rtl)
+	$(call prove_equivalent,placed)
+
 # MODEL AND CASES
 model:
 	python3 model/test_qe_model.py
@@ -136,7 +155,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench
 
 # CONTINUOUS INTEGRATION
-ci: model unit sim bench check-floorplan early
+ci: model unit sim bench check-floorplan early equiv
 	@echo "1 passed, 0 failed: ci"
 
 clean:
