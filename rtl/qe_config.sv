@@ -385,12 +385,18 @@ module qe_config
 
   assign in_pass = (phase == PH_QPASS) || (phase == PH_LPASS);
 
-  // The chunk counts follow the batch registers through two register stages;
-  // they are first used at the end of NEWTON, many cycles after BATCH.
+  // The chunk counts follow the batch registers through three register
+  // stages; they are first used at the end of NEWTON, long after BATCH.
+  logic [19:0] block_groups;
+
   always_ff @(posedge clk) begin
     groups          <= 4'((7'(batch_p) + 7'd3) >> 2);
-    quotient_chunks <= (20'(batch_nb) * 20'(groups)) << 2;
-    linear_chunks   <= (20'(batch_nb) * 20'(groups + 4'd1)) << 2;
+    block_groups    <= ({4'd0, batch_nb} & {20{groups[0]}})
+                     + ({3'd0, batch_nb, 1'd0} & {20{groups[1]}})
+                     + ({2'd0, batch_nb, 2'd0} & {20{groups[2]}})
+                     + ({1'd0, batch_nb, 3'd0} & {20{groups[3]}});
+    quotient_chunks <= {block_groups[17:0], 2'd0};
+    linear_chunks   <= {block_groups[17:0] + {2'd0, batch_nb}, 2'd0};
   end
 
   assign freed_report[0] = half_freed[0] && in_pass && (reports_due != '0);

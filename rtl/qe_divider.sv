@@ -83,16 +83,26 @@ module qe_divider
     C_STATE
   } c_source_t;
 
+  // Points of a mask in increasing index, two bits each, first in the low bits.
   function automatic logic [7:0] mask_points(input logic [3:0] mask);
-    logic [1:0] count;
-    mask_points = '0;
-    count = '0;
-    for (int t = 0; t < 4; t++) begin
-      if (mask[t]) begin
-        mask_points[2*count +: 2] = 2'(t);
-        count = count + 2'd1;
-      end
-    end
+    case (mask)
+      4'd0:    mask_points = 8'h00;
+      4'd1:    mask_points = 8'h00;
+      4'd2:    mask_points = 8'h01;
+      4'd3:    mask_points = 8'h04;
+      4'd4:    mask_points = 8'h02;
+      4'd5:    mask_points = 8'h08;
+      4'd6:    mask_points = 8'h09;
+      4'd7:    mask_points = 8'h24;
+      4'd8:    mask_points = 8'h03;
+      4'd9:    mask_points = 8'h0c;
+      4'd10:   mask_points = 8'h0d;
+      4'd11:   mask_points = 8'h34;
+      4'd12:   mask_points = 8'h0e;
+      4'd13:   mask_points = 8'h38;
+      4'd14:   mask_points = 8'h39;
+      default: mask_points = 8'he4;
+    endcase
   endfunction
 
   function automatic logic [2:0] mask_size(input logic [3:0] mask);
@@ -522,22 +532,22 @@ module qe_divider
     end
 
   // operand addresses and sources
+  logic [7:0] address_points;
+  logic [2:0] address_stages;
+  logic [1:0] address_engine;
+  logic [1:0] address_last;
+  logic [1:0] address_previous;
+
+  assign address_points   = stage_point[sel_half][sel_slot];
+  assign address_stages   = slot_stages[sel_half][sel_slot];
+  assign address_engine   = sel_engine[1:0];
+  assign address_last     = 2'(address_stages - 3'd1);
+  assign address_previous = address_engine - 2'd1;
+
   always_ff @(posedge clk) begin
     if (seq_state == SEQ_ADDRESS) begin
-      logic [7:0] slot_points;
-      logic [2:0] stages;
-      logic [1:0] engine;
-      logic [1:0] last_stage;
-      logic [1:0] previous_stage;
-
-      slot_points    = stage_point[sel_half][sel_slot];
-      stages         = slot_stages[sel_half][sel_slot];
-      engine         = sel_engine[1:0];
-      last_stage     = 2'(stages - 3'd1);
-      previous_stage = engine - 2'd1;
-
-      sel_step   <= sel_merge_next ? issued[sel_half][sel_slot][MERGE_ENGINE][5:0] : issued[sel_half][sel_slot][engine][5:0];
-      sel_stages <= stages;
+      sel_step   <= sel_merge_next ? issued[sel_half][sel_slot][MERGE_ENGINE][5:0] : issued[sel_half][sel_slot][address_engine][5:0];
+      sel_stages <= address_stages;
       sel_linear <= linear_mode[sel_half];
       sel_merge  <= sel_merge_next;
       sel_last   <= last_range[sel_half];
@@ -554,25 +564,25 @@ module qe_divider
         c_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
         c_macro        <= 2'd1;
       end else if (sel_merge_next) begin
-        read_mask      <= 4'b0001 << slot_points[2*last_stage +: 2];
+        read_mask      <= 4'b0001 << address_points[{address_last, 1'b0} +: 2];
         coef_read      <= 1'b0;
         coef_read_addr <= '0;
         a_source       <= A_POWER;
         a_point        <= '0;
         b_coef         <= 1'b0;
-        b_macro        <= slot_points[2*last_stage +: 2];
+        b_macro        <= address_points[{address_last, 1'b0} +: 2];
         c_source       <= C_ZERO;
         c_macro        <= '0;
       end else begin
-        read_mask      <= (4'b0001 << slot_points[2*engine +: 2]) | ((engine != 2'd0) ? (4'b0001 << slot_points[2*previous_stage +: 2]) : 4'b0000);
-        coef_read      <= (engine == 2'd0);
-        coef_read_addr <= {issued[sel_half][sel_slot][engine][5:0], sel_slot};
+        read_mask      <= (4'b0001 << address_points[{address_engine, 1'b0} +: 2]) | ((address_engine != 2'd0) ? (4'b0001 << address_points[{address_previous, 1'b0} +: 2]) : 4'b0000);
+        coef_read      <= (address_engine == 2'd0);
+        coef_read_addr <= {issued[sel_half][sel_slot][address_engine][5:0], sel_slot};
         a_source       <= A_POINT;
-        a_point        <= slot_points[2*engine +: 2];
+        a_point        <= address_points[{address_engine, 1'b0} +: 2];
         b_coef         <= 1'b0;
-        b_macro        <= slot_points[2*engine +: 2];
-        c_source       <= (engine == 2'd0) ? C_COEF : C_STATE;
-        c_macro        <= slot_points[2*previous_stage +: 2];
+        b_macro        <= address_points[{address_engine, 1'b0} +: 2];
+        c_source       <= (address_engine == 2'd0) ? C_COEF : C_STATE;
+        c_macro        <= address_points[{address_previous, 1'b0} +: 2];
       end
     end
   end
@@ -613,7 +623,6 @@ module qe_divider
 
   // JOB REGISTERS
   logic         capture;
-  logic         operand_clk;
   logic         position_zero;
   logic [6:0]   merge_offset;
   logic [7:0]   ring_entry;
@@ -623,6 +632,7 @@ module qe_divider
   logic [255:0] next_c;
   logic [15:0]  next_tag;
   logic         job_accumulate;
+  logic         operand_clk;
 
   assign capture       = (seq_state == SEQ_CAPTURE);
   assign position_zero = sel_last && (sel_step == 6'd63);
