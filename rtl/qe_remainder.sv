@@ -496,7 +496,13 @@ module qe_remainder
   logic [3:0][1:0]         capture_operand;
   logic [3:0][SELECTS-1:0] capture_select;
 
-  assign fetch_current = fetch_operands[fetch_operand];
+  always_comb begin
+    case (fetch_operand)
+      2'd1:    fetch_current = fetch_operands[1];
+      2'd2:    fetch_current = fetch_operands[2];
+      default: fetch_current = fetch_operands[0];
+    endcase
+  end
 
   // Each macro has one port, so reads wait while a result is written.
   assign fetch_go = fetch_active && !write_coming;
