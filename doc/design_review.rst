@@ -5,7 +5,8 @@ The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below was shown with a
 failing case and changed the plan. The last column names the bench run or
 flow run that covers the finding and its outcome so far. Bench runs are named
-by their ``+test`` argument (tb/README.rst).
+by their ``+test`` argument (tb/README.rst); "passes" means in the simulator
+and in the bench sign-off, at the commit that the README names.
 
 Findings on the first plan
 --------------------------
@@ -30,7 +31,7 @@ Findings on the first plan
        of unsent pulses.
      - ``chain``: forwarding while the own consumer stalls, two entries freed
        in one cycle, 8 back-to-back packets; the downstream model asserts
-       that its buffer never overflows.
+       that its buffer never overflows. Passes.
    * - R2
      - high
      - One instance reset alone: its credit counter goes to zero and the
@@ -39,7 +40,7 @@ Findings on the first plan
      - Link initialization after reset; credits announced only on receiving
        it; neighbors leave a row reset fewer cycles apart than its delay;
        credits of dropped packets stay lost until a row reset.
-     - ``reset_mid``, ``reset_min``.
+     - ``reset_mid``, ``reset_min``. Pass.
    * - R3
      - high
      - z arrives right after the last quotient chunk and the linearization
@@ -48,7 +49,7 @@ Findings on the first plan
      - Phase barriers: scalars only after every stage is checked and the last
        h window has left; a new ``BATCH`` waits until the previous batch has
        ended.
-     - ``barrier``.
+     - ``barrier``. Passes.
    * - R4
      - high
      - A group of one polynomial, one-point sets or five lanes bring one
@@ -56,8 +57,8 @@ Findings on the first plan
        stale carry gives a wrong quotient.
      - Issue rules per stage engine: a stage issues only with its own carry
        written and the next stage's read of the old carry done.
-     - ``shapes``, ``single``. The five-lane and one-lane builds are not run
-       yet.
+     - ``shapes``, ``single``: pass. The lane unit bench passes with one
+       and five lanes; the top bench was not run at those sizes.
    * - R5
      - medium
      - The row's east end returns no credits, so a fourth enumeration stops
@@ -65,35 +66,37 @@ Findings on the first plan
        not yet emitted.
      - The east terminator returns a credit for each packet; accumulate jobs
        into a window issue only while the window is in the ring.
-     - ``chain`` (three re-enumerations), ``stall`` (30,000 cycles).
+     - ``chain`` (three re-enumerations), ``stall`` (30,000 cycles). Pass.
    * - R6
      - high
      - With h streamed after all f_p, no L coefficient completes until h
        arrives, and for N = 512 the ring fills and the pass deadlocks.
      - Range-major order in both passes; each linearization range ends with
        the same range of h.
-     - ``single`` (N = 1,024).
+     - ``single`` (N = 1,024). Passes.
    * - R7
      - medium
      - An enumeration packet followed in the next cycle by one for the new
        number is decoded against the old number.
      - The number is held beside the west decode and loaded as the
        enumeration packet leaves the port register.
-     - ``chain``.
+     - ``chain``. Passes.
    * - R8
      - medium
      - The merge needs gamma^p for 32 polynomials with no storage;
        recomputing them costs a fourth multiply per coefficient.
      - The four powers of each group arrive with its chunk, into the power
        set of the chunk's half.
-     - ``workload``: FIGURE cycles_per_coefficient against 408 / LANES.
+     - ``workload``: FIGURE cycles_per_coefficient against 408 / LANES;
+       204.00 with two lanes, at the bound.
    * - R9
      - high
      - Two 64x256 macros stack to 93.6 um against 94.5 um on each side of a
        35 um band in a 224 um outline, with no room for halos.
      - The outline must hold the stacks with halos; the band narrows across
        the state column; the floorplan script asserts the fit.
-     - The floorplan stage and the floorplan check.
+     - The floorplan stage asserts the fit (state column 101.6 um in
+       110.3 um a side); the floorplan check passes.
    * - R10
      - high
      - At FF, a port register 30 ps early in one instance against one 30 ps
@@ -113,7 +116,8 @@ Findings on the first plan
        450 left by the straps.
      - Pins over about 80 um of edge, 60:40 on M4 and M6; M6 straps stop
        short of the pin columns.
-     - Pin placement with a track count per layer, and the twin-pin check.
+     - Pin placement reports the tracks per layer (334 pairs on M4, 222 on
+       M6); the floorplan check holds every east pin to its twin. Passes.
    * - R13
      - medium
      - The macros' 50 ps hold, from a typical-only view at FF, fails 1,944
@@ -157,7 +161,8 @@ Findings of the second review
      - The receiver of ``LINK_INIT`` drops its unsent pulses and stays silent
        for six cycles before it announces; the sender ignores credit pulses
        from its reset until four cycles after it sent ``LINK_INIT``.
-     - ``reset_mid`` (the downstream blocked with entries occupied).
+     - ``reset_mid`` (the downstream blocked with entries occupied), and the
+       chain unit bench at the exact cycles. Pass.
    * - R17
      - high
      - The linearization needs gamma^p for up to 32 polynomials while the
@@ -183,7 +188,7 @@ Findings of the second review
        exactly. A check of the last stage alone passes a false opening.
      - Every stage's remainder is compared with the Newton coefficient of the
        claimed evaluations; a mismatch in any stage marks the polynomial.
-     - ``errors`` (polynomial 2 has the common offset).
+     - ``errors`` (polynomial 2 has the common offset). Passes.
 
 Findings on the revised plan
 ----------------------------
@@ -210,14 +215,14 @@ position 0, and the issue rules of the stage engines.
        reads the old value and overwrites the first.
      - ``qe_merge`` has its own modular adder and a queue of eight results,
        and adds one result at a time into the ring.
-     - ``workload`` and ``shapes`` (first chunk of each pass).
+     - ``workload`` and ``shapes`` (first chunk of each pass). Pass.
    * - R21
      - medium
      - Two job slots held for the whole 290-cycle latency give one multiply
        per 145 cycles, or 108.75 cycles per coefficient.
      - A job slot is freed when its last product issues; the final carry and
        subtracts finish in a tail stage.
-     - ``workload``: FIGURE cycles_per_coefficient.
+     - ``workload``: FIGURE cycles_per_coefficient, 204.00 with two lanes.
    * - R22
      - medium
      - ``BATCH`` entered a 256-cycle clear in which own packets waited, so
@@ -225,7 +230,8 @@ position 0, and the issue rules of the stage engines.
        result slot delayed a forwarded result packet to 5 cycles.
      - Clearing happens after reset and after each batch; forwarded packets
        take precedence over local slots.
-     - ``chain`` (latency of forwarded packets on both chains).
+     - ``chain`` (latency of forwarded packets on both chains), and the chain
+       unit bench. Pass.
    * - R23
      - medium
      - An instance whose ingress buffer is full is reset alone: its upstream
@@ -240,12 +246,14 @@ position 0, and the issue rules of the stage engines.
      - Reports only while chunks of the pass remain to be bound; a
        ``CHUNK_HEAD`` is taken only in a pass.
      - Every batch run; the source sends each chunk as soon as a report
-       arrives.
+       arrives. The config unit bench counts the reports of every pass,
+       with reports held back. Pass.
    * - R25
      - medium
      - ``Z`` sent after the first ``LPOWER`` gives scalars from a stale z.
      - ``Z`` must come before the first ``LPOWER``.
      - ``barrier`` (``Z`` directly after the last quotient coefficient).
+       Passes.
    * - R26
      - low
      - NB = 16,385 gives a range index beyond the 16-bit field.
@@ -257,4 +265,4 @@ position 0, and the issue rules of the stage engines.
        contradicted "a reset instance drives no valid".
      - The reset section gives the cycles at which outputs are quiet and
        inputs are dropped.
-     - ``reset_min``.
+     - ``reset_min``. Passes.

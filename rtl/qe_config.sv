@@ -89,12 +89,19 @@ module qe_config
 
   assign any_half_free = (half_state[0] == HALF_FREE) || (half_state[1] == HALF_FREE);
 
+  // Phase flags are registered beside the phase, so that own_ready and the
+  // report count start from registers.
+  logic in_idle;
+  logic in_clear;
+  logic in_pass;
+  logic in_lscalar;
+
   always_comb begin
     case (packet_type)
-      PKT_BATCH:      own_ready = (phase == PH_IDLE);
-      PKT_CHUNK_HEAD: own_ready = any_half_free && ((phase == PH_QPASS) || (phase == PH_LPASS));
-      PKT_LPOWER:     own_ready = (phase == PH_LSCALAR) && !lpower_valid;
-      default:        own_ready = (phase != PH_CLEAR);
+      PKT_BATCH:      own_ready = in_idle;
+      PKT_CHUNK_HEAD: own_ready = any_half_free && in_pass;
+      PKT_LPOWER:     own_ready = in_lscalar && !lpower_valid;
+      default:        own_ready = !in_clear;
     endcase
   end
 
@@ -111,23 +118,37 @@ module qe_config
   assign take_lpower     = take && (packet_type == PKT_LPOWER);
 
   // PHASE
-  logic clear_finished;
+  logic   clear_finished;
+  phase_t next_phase;
+
+  always_comb begin
+    next_phase = phase;
+    case (phase)
+      PH_CLEAR:   if (clear_finished && ring_cleared) next_phase = PH_IDLE;
+      PH_IDLE:    if (take_batch) next_phase = PH_SETUP;
+      PH_SETUP:   if (take_setup_go) next_phase = PH_NEWTON;
+      PH_NEWTON:  if (newton_done) next_phase = PH_QPASS;
+      PH_QPASS:   if (qpass_done) next_phase = PH_QCHECK;
+      PH_QCHECK:  if (qcheck_done) next_phase = PH_LSCALAR;
+      PH_LSCALAR: if (lscalar_done) next_phase = PH_LPASS;
+      PH_LPASS:   if (batch_done) next_phase = PH_CLEAR;
+      default:    next_phase = PH_IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= PH_CLEAR;
+      phase      <= PH_CLEAR;
+      in_idle    <= 1'b0;
+      in_clear   <= 1'b1;
+      in_pass    <= 1'b0;
+      in_lscalar <= 1'b0;
     end else begin
-      case (phase)
-        PH_CLEAR:   if (clear_finished && ring_cleared) phase <= PH_IDLE;
-        PH_IDLE:    if (take_batch) phase <= PH_SETUP;
-        PH_SETUP:   if (take_setup_go) phase <= PH_NEWTON;
-        PH_NEWTON:  if (newton_done) phase <= PH_QPASS;
-        PH_QPASS:   if (qpass_done) phase <= PH_QCHECK;
-        PH_QCHECK:  if (qcheck_done) phase <= PH_LSCALAR;
-        PH_LSCALAR: if (lscalar_done) phase <= PH_LPASS;
-        PH_LPASS:   if (batch_done) phase <= PH_CLEAR;
-        default:    phase <= PH_IDLE;
-      endcase
+      phase      <= next_phase;
+      in_idle    <= (next_phase == PH_IDLE);
+      in_clear   <= (next_phase == PH_CLEAR);
+      in_pass    <= (next_phase == PH_QPASS) || (next_phase == PH_LPASS);
+      in_lscalar <= (next_phase == PH_LSCALAR);
     end
   end
 
@@ -381,9 +402,9 @@ module qe_config
   logic [19:0] linear_chunks;
   logic [19:0] reports_due;
   logic [1:0]  freed_report;
-  logic        in_pass;
-
-  assign in_pass = (phase == PH_QPASS) || (phase == PH_LPASS);
+  logic [19:0] next_due;
+  logic        due_any;
+  logic        due_more;
 
   // The chunk counts follow the batch registers through three register
   // stages; they are first used at the end of NEWTON, long after BATCH.
@@ -399,18 +420,26 @@ module qe_config
     linear_chunks   <= {block_groups[17:0] + {2'd0, batch_nb}, 2'd0};
   end
 
-  assign freed_report[0] = half_freed[0] && in_pass && (reports_due != '0);
-  assign freed_report[1] = half_freed[1] && in_pass && (reports_due > 20'(freed_report[0]));
+  // due_any and due_more say whether one or two reports are still due; they
+  // are registered with the count.
+  assign freed_report[0] = half_freed[0] && in_pass && due_any;
+  assign freed_report[1] = half_freed[1] && in_pass && (freed_report[0] ? due_more : due_any);
+
+  always_comb begin
+    if (rst || take_batch)
+      next_due = '0;
+    else if (phase == PH_NEWTON && newton_done)
+      next_due = quotient_chunks - 20'd2;
+    else if (phase == PH_LSCALAR && lscalar_done)
+      next_due = linear_chunks - 20'd2;
+    else
+      next_due = reports_due - 20'(freed_report[0]) - 20'(freed_report[1]);
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || take_batch)
-      reports_due <= '0;
-    else if (phase == PH_NEWTON && newton_done)
-      reports_due <= quotient_chunks - 20'd2;
-    else if (phase == PH_LSCALAR && lscalar_done)
-      reports_due <= linear_chunks - 20'd2;
-    else
-      reports_due <= reports_due - 20'(freed_report[0]) - 20'(freed_report[1]);
+    reports_due <= next_due;
+    due_any     <= (next_due != '0);
+    due_more    <= (next_due > 20'd1);
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_report

@@ -275,8 +275,12 @@ module qe_merge
   // MODULAR ADD
   // The sum and q are taken 32 bits a cycle; the difference runs one word
   // behind the sum, and the borrow out of the last word picks the result.
-  assign modulus_index = 3'(add_step - 4'd1);
-  assign modulus_word  = MODULUS[32*modulus_index +: 32];
+  // The word of q that step s subtracts is looked up in step s - 1.
+  assign modulus_index = add_step[2:0];
+
+  always_ff @(posedge clk)
+    modulus_word <= MODULUS[32*modulus_index +: 32];
+
   assign add_out       = {1'b0, sum_word[31:0]} + {1'b0, diff_word[31:0]} + {32'd0, add_carry};
   assign sub_out       = {1'b0, sum_word[255:224]} - {1'b0, modulus_word} - {32'd0, sub_borrow};
 
