@@ -22,6 +22,11 @@ set_design_rules -same_polarity -keep_macros
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
+# The estimate came out 150 to 200 ps faster than placed timing on the lanes'
+# adders, so synthesis builds against 150 ps more setup uncertainty than the
+# constraints give.
+set_clock_uncertainty -setup 170 [get_clocks clk]
+
 # Clock gates that are enabled in every state would otherwise be folded away.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
