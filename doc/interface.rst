@@ -315,7 +315,8 @@ source avoids this by sending a chunk only against a report.
 A half is reported free only after the last multiply that reads its
 coefficients or its powers has been issued and every stage result of its
 chunk is written, so that the next chunk's powers can never reach a product
-of the last one. Each pass opens with one ``HALF_FREE`` report for each half,
+of the last one. A ``CHUNK_HEAD`` binds the free half with the lower index.
+Each pass opens with one ``HALF_FREE`` report for each half, half 0 first,
 and a half that becomes free again is reported only while the pass has given
 fewer reports than it has chunks, so a pass of C chunks gives exactly C
 reports. Reports that wait behind a stalled result chain are counted, never
