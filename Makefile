@@ -150,9 +150,9 @@ sim:
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
 
-# SIGN-OFF OF THE BENCH
+# SIGN-OFF OF THE BENCH AND ITS MUTANTS
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants
 
 # CONTINUOUS INTEGRATION
 ci: model unit sim bench check-floorplan early equiv
