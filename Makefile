@@ -90,6 +90,11 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/picture.tcl
 
+# The README's picture is this image, copied by hand after a run that the
+# README names.
+doc/placed.png: $(BUILD)/placed.png
+	cp $< $@
+
 # CHECKS
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $<

@@ -12,4 +12,4 @@ read_def $::env(DEF)
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution 0.3 $::env(IMAGE)
