@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. A run names the commit whose
+design files it used; "tree before X" marks a run on changes that commit X
+took in. Slacks are at SS in the functional mode, with scan flops, clock
+gates, 5% OCV and the 20 ps setup uncertainty, on ideal clocks and placement
+parasitics, from the layout tool's own timer, before any timing repair: they
+are no sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design files
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core (um)
+     - record
+   * - s1
+     - tree before 1ebd98d, LANES 4
+     - synthesis
+     - 104,641
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r01_sizing.rst
+   * - p1
+     - tree before 1ebd98d, LANES 4
+     - placement
+     - 131,290 placed
+     - -272
+     - -163.8
+     - -37.6
+     - not run
+     - not run
+     - 205.2 x 256.2
+     - r02_first_placement.rst
+   * - p2
+     - tree before 7b24144, LANES 2
+     - placement
+     - 90,180
+     - -266
+     - -103.4
+     - -38.1
+     - not run
+     - not run
+     - 196.3 x 245.2
+     - r03_closing_in.rst
+   * - p3
+     - 7b24144
+     - placement
+     - 91,836
+     - -170
+     - -56.0
+     - -38.8
+     - not run
+     - not run
+     - 
+     - r03_closing_in.rst
+   * - p4
+     - a42cadf
+     - placement
+     - 94,370 (111,265 placed)
+     - -95
+     - -10.5
+     - -38.1
+     - not run
+     - not run
+     - 198.2 x 247.6
+     - r03_closing_in.rst
