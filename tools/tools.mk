@@ -22,6 +22,9 @@ PNR_SCRIPT = $(LAYPNR) -no_splash -no_init -threads $(THREADS) -exit
 # SIMULATION
 SIMULATE = $(POPPY) sim
 
+# Files, top and cache folder. Netlists carry no time unit of their own.
+simulate_top = $(SIMULATE) $(1) --top $(2) --seed 1 --threads $(THREADS) --timescale 1ns/1ps --cache $(3)
+
 # EQUIVALENCE
 comma := ,
 empty :=
