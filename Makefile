@@ -11,7 +11,7 @@ export SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v s
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture early check-floorplan equiv clean FORCE model unit sim bench ci
+.PHONY: all synth floorplan place picture early check-floorplan equiv scan-sim reset-sim clean FORCE model unit sim bench ci
 all: place
 
 # SYNTHESIS
@@ -123,6 +123,43 @@ equiv: $(BUILD)/synth/synth.v $(BUILD)/placed.def
 	$(call prove_equivalent,rtl)
 	$(call prove_equivalent,placed)
 
+# SCAN SHIFT AND RESET SIMULATION
+# The placed netlist runs on behavioural cell models made from the Liberty
+# functions, with the memory and clock gate models of the bench. Another
+# netlist or RTL can be checked with SIM_NETLIST or SIM_RTL; overriding
+# RTL_FILES instead would restart synthesis.
+GATE_SIM := build/scansim
+SIM_NETLIST ?= $(GATE_SIM)/placed.v
+SIM_RTL ?= $(RTL_FILES)
+GATE_MODELS := $(GATE_SIM)/cells.v tb/models/*.sv
+
+$(GATE_SIM)/placed.v: $(BUILD)/placed.def
+	@mkdir -p $(@D)
+	$(call write_netlist,$(FLOW_RESULTS)/3_place.odb,$@) > $(GATE_SIM)/netlist.log
+
+$(GATE_SIM)/cells.v: $(GATE_SIM)/placed.v scripts/cell_models.py
+	python3 scripts/cell_models.py $< $@ --liberty $(SLOW_LIBS) --given tb/models/*.sv
+
+# A broken chain fails the trace, and the shift is still simulated so that
+# both verdicts are seen.
+scan-sim: $(GATE_SIM)/cells.v
+	@python3 scripts/scan_chains.py $(SIM_NETLIST) --liberty $(SLOW_LIBS) > $(GATE_SIM)/chains.args; \
+		trace=$$?; \
+		$(call simulate_top,$(SIM_NETLIST) $(GATE_MODELS) tests/scan/scan_shift_tb.sv,scan_shift_tb,$(GATE_SIM)/cache) \
+			$$(cat $(GATE_SIM)/chains.args) > $(GATE_SIM)/scan.log 2>&1; \
+		status=$$?; grep -E '^(chain|SCAN)|ERROR' $(GATE_SIM)/scan.log; \
+		[ $$trace -eq 0 ] && [ $$status -eq 0 ]
+
+# The netlist drives each scan output from the last flop of its chain, which
+# holds data and has no reset, so the netlist run leaves scan_out unchecked.
+reset-sim: $(GATE_SIM)/cells.v
+	@$(call simulate_top,$(SIM_RTL) tb/models/*.sv tests/reset/reset_x_tb.sv,reset_x_tb,$(GATE_SIM)/cache) \
+		> $(GATE_SIM)/reset_rtl.log 2>&1; \
+		status=$$?; echo "rtl: $$(grep -oE 'RESET (PASS|FAIL).*' $(GATE_SIM)/reset_rtl.log)"; [ $$status -eq 0 ]
+	@$(call simulate_top,$(SIM_NETLIST) $(GATE_MODELS) tests/reset/reset_x_tb.sv,reset_x_tb,$(GATE_SIM)/cache) \
+		+scan_out_unchecked > $(GATE_SIM)/reset_placed.log 2>&1; \
+		status=$$?; echo "placed: $$(grep -oE 'RESET (PASS|FAIL).*' $(GATE_SIM)/reset_placed.log)"; [ $$status -eq 0 ]
+
 # MODEL AND CASES
 model:
 	python3 model/test_qe_model.py
@@ -160,7 +197,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants
 
 # CONTINUOUS INTEGRATION
-ci: model unit sim bench check-floorplan early equiv
+ci: model unit sim reset-sim bench check-floorplan scan-sim early equiv
 	@echo "1 passed, 0 failed: ci"
 
 clean:
