@@ -107,6 +107,8 @@ instance k+1 abut the east pins of instance k.
      - scan chain outputs
 
 A packet is one beat: valid high for one cycle with its header and payload.
+While ``scan_en`` is low, ``scan_out`` carries the last flop of each chain and
+is data: it is not defined, and may be unknown after reset.
 The east port registers load only with a packet, so ``*_out_header`` and
 ``*_out_payload`` hold their last packet's value while ``*_out_valid`` is low.
 Credit outputs are high for one cycle per credit.
