@@ -330,7 +330,14 @@ def barrier(rng):
 
 
 def wide(rng):
-    return [make_batch(rng, 32, 1, masks=[0b1] * 32)]
+    # One-point sets in groups 0 to 3 except polynomial 2, whose four points
+    # stay in its mask for a later batch of two; sets of one to four points in
+    # groups 4 to 7, so that state entries 16 to 31 take Newton steps.
+    masks = [1 << p % 4 for p in range(16)]
+    masks[2] = 0b1111
+    masks += [0b0011, 0b0001, 0b1111, 0b0110, 0b1011, 0b0010, 0b1100, 0b0101,
+              0b1110, 0b1001, 0b0111, 0b1000, 0b1101, 0b1010, 0b0100, 0b0011]
+    return [make_batch(rng, 32, 4, masks=masks)]
 
 
 def edges(rng):

@@ -192,6 +192,146 @@ module glasgow_qe_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // HALF MODEL
+  // Every state of the two coefficient halves that the reports, chunk heads and coefficients seen so far
+  // allow. A state holds for each half whether it is bound and how many of its reports are still to come
+  // (bits 1:0, 3:2 and 5:4), the chunk heads sent but not yet bound (bits 7:6), whether the newest chunk
+  // still lacks its last COEF on the pins (bit 8) and, once that chunk is bound, its half (bit 9).
+  localparam int HALF_STATES = 1024;
+
+  bit          half_possible [HALF_STATES];
+  bit          half_pass = 1'b0;
+  int unsigned half_opening = 0;
+  logic [7:0]  newest_last_entry = 8'd255;
+  int unsigned last_group = 0;  // its LPOWER_FREE opens the linearization pass
+
+  function automatic bit half_free_allowed(input logic [9:0] state, input int h);
+    return state[h] && !(state[8] && state[7:6] == 2'd0 && state[9] == 1'(h));
+  endfunction
+
+  // Add what can happen unseen: a bound half whose chunk has all its coefficients is freed and owes a
+  // report, a waiting head binds the free half with the lower index.
+  function automatic void half_closure();
+    bit changed;
+    do begin
+      changed = 1'b0;
+      for (int s = 0; s < HALF_STATES; s++) begin
+        logic [9:0] state;
+        logic [9:0] next;
+        state = 10'(s);
+        if (half_possible[s]) begin
+          for (int h = 0; h < 2; h++) begin
+            if (half_free_allowed(state, h)) begin
+              next    = state;
+              next[h] = 1'b0;
+              if (next[2+2*h +: 2] != 2'd3)
+                next[2+2*h +: 2] = next[2+2*h +: 2] + 2'd1;
+              changed |= !half_possible[next];
+              half_possible[next] = 1'b1;
+            end
+          end
+          if (state[7:6] != 2'd0 && state[1:0] != 2'b11) begin
+            next      = state;
+            next[7:6] = state[7:6] - 2'd1;
+            next[9]   = state[0];
+            if (state[0])
+              next[1] = 1'b1;
+            else
+              next[0] = 1'b1;
+            changed |= !half_possible[next];
+            half_possible[next] = 1'b1;
+          end
+        end
+      end
+    end while (changed);
+  endfunction
+
+  // Both halves free, each with its opening report to come.
+  function automatic void half_open();
+    for (int s = 0; s < HALF_STATES; s++)
+      half_possible[s] = 1'b0;
+    half_possible[10'b00_00_01_01_00] = 1'b1;
+    half_pass    = 1'b1;
+    half_opening = 2;
+  endfunction
+
+  function automatic void half_head(input logic [1:0] kind);
+    bit next [HALF_STATES];
+    if (!half_pass)
+      return;
+    newest_last_entry = (kind == CHUNK_H) ? 8'd63 : 8'd255;
+    for (int s = 0; s < HALF_STATES; s++)
+      next[s] = 1'b0;
+    for (int s = 0; s < HALF_STATES; s++) begin
+      logic [9:0] state;
+      state = 10'(s);
+      if (half_possible[s]) begin
+        if (state[7:6] != 2'd3)
+          state[7:6] = state[7:6] + 2'd1;
+        state[8] = 1'b1;
+        next[state] = 1'b1;
+      end
+    end
+    half_possible = next;
+    half_closure();
+  endfunction
+
+  function automatic void half_filled();
+    bit next [HALF_STATES];
+    if (!half_pass)
+      return;
+    for (int s = 0; s < HALF_STATES; s++)
+      next[s] = 1'b0;
+    for (int s = 0; s < HALF_STATES; s++) begin
+      logic [9:0] state;
+      state = 10'(s);
+      if (half_possible[s]) begin
+        state[8] = 1'b0;
+        next[state] = 1'b1;
+      end
+    end
+    half_possible = next;
+    half_closure();
+  endfunction
+
+  function automatic void half_report(input logic [255:0] payload);
+    bit          next [HALF_STATES];
+    bit          any;
+    int unsigned half;
+    half = 32'(payload[0]);
+    if (payload[255:1] != '0)
+      error($sformatf("HALF_FREE payload %h has bits above the half", payload));
+    if (!half_pass) begin
+      error($sformatf("HALF_FREE for half %0d outside a pass", half));
+      return;
+    end
+    if (half_opening != 0) begin
+      if (half != 2 - half_opening)
+        error($sformatf("opening HALF_FREE number %0d of the pass names half %0d, expected half %0d",
+                        3 - half_opening, half, 2 - half_opening));
+      half_opening--;
+    end
+    any = 1'b0;
+    for (int s = 0; s < HALF_STATES; s++)
+      next[s] = 1'b0;
+    for (int s = 0; s < HALF_STATES; s++) begin
+      logic [9:0] state;
+      state = 10'(s);
+      if (half_possible[s] && state[2+2*half +: 2] != 2'd0) begin
+        state[2+2*half +: 2] = state[2+2*half +: 2] - 2'd1;
+        next[state] = 1'b1;
+        any = 1'b1;
+      end
+    end
+    if (!any) begin
+      error($sformatf("HALF_FREE for half %0d, which is free and reported or still lacks coefficients", half));
+      half_pass = 1'b0;
+      return;
+    end
+    half_possible = next;
+    half_closure();
+  endfunction
+
   // RESULT CHECK
   logic [271:0] expected_results [$];
   bit           numbered = 1'b0;
@@ -200,6 +340,7 @@ module glasgow_qe_tb;
   int unsigned  status_used  [0:255];
   int unsigned  half_free_cycles [$];
   int unsigned  hcoef_count = 0;
+  int unsigned  wcoef_count = 0;
 
   function automatic void clear_status();
     for (int code = 0; code < 256; code++) begin
@@ -208,6 +349,8 @@ module glasgow_qe_tb;
     end
     half_free_cycles.delete();
     hcoef_count = 0;
+    wcoef_count = 0;
+    half_pass   = 1'b0;
   endfunction
 
   initial clear_status();
@@ -218,10 +361,18 @@ module glasgow_qe_tb;
     code = header[7:0];
     if (header[15:12] == PKT_HCOEF)
       hcoef_count++;
+    if (header[15:12] == PKT_WCOEF)
+      wcoef_count++;
     if (header[15:12] == PKT_STATUS) begin
       status_count[code]++;
-      if (code == ST_HALF_FREE)
+      if (code == ST_SETUP_DONE)
+        half_open();
+      if (code == ST_LPOWER_FREE && 32'(payload[2:0]) == last_group)
+        half_open();
+      if (code == ST_HALF_FREE) begin
         half_free_cycles.push_back(cycle);
+        half_report(payload);
+      end
       if (code == ST_SETUP_DONE || code == ST_HALF_FREE || code == ST_LPOWER_FREE)
         return;
     end
@@ -235,6 +386,11 @@ module glasgow_qe_tb;
                       due[271:256], due[255:0]));
     results_checked++;
   endfunction
+
+  // last COEF of the newest chunk on the west pins
+  always @(posedge clk)
+    if (cmd_in_valid === 1'b1 && numbered && cmd_in_header == {PKT_COEF, number, newest_last_entry})
+      half_filled();
 
   // Packets on the east pins: the instance's own results against the list, all else against the forwarded stream.
   always @(posedge clk) begin
@@ -485,6 +641,7 @@ module glasgow_qe_tb;
       if (i == COMMAND_DEPTH - 1)
         fatal($sformatf("%s: cmd.hex has no end record", name));
     end
+    last_group = (case_p + 3) / 4 - 1;
     $display("CASE %s: P %0d, NT %0d, N %0d, %0d results", name, case_p, case_nt, 256 * case_nb, count);
   endtask
 
@@ -555,6 +712,8 @@ module glasgow_qe_tb;
 
       case (record[275:272])
         4'd0: begin
+          if (header[15:12] == PKT_CHUNK_HEAD)
+            half_head(payload[1:0]);
           if (header[15:12] == PKT_CHUNK_HEAD && payload[1:0] == CHUNK_QUOTIENT) begin
             chunk_free.push_back(free_arrival);
             chunk_polys.push_back((case_p - 4 * payload[6:4] < 4) ? case_p - 4 * payload[6:4] : 4);
@@ -777,13 +936,18 @@ module glasgow_qe_tb;
     cycle_limit = 4000000;
     row_start(8);
     enumerate(4'd2);
+
+    // The largest batch leaves a four-point mask at polynomial 2, which the short groups after it lack.
+    run_case("wide");
+    if (case_masks[2] != 4'b1111)
+      error("wide does not leave a four-point mask at polynomial 2");
+
     start_case("small", "small2");
     finish_case("small and small2");
     if (command_memory[0][275:272] != 4'd0 || command_memory[0][271:268] != PKT_BATCH)
       error("small2 does not begin with BATCH");
     check_tags_adjacent("last quotient COEF and Z", TAG_COEF, TAG_Z);
     check_tags_adjacent("last packet of small and BATCH of small2", TAG_LAST, TAG_BATCH);
-    run_case("wide");
     final_checks();
   endtask
 
@@ -898,6 +1062,29 @@ module glasgow_qe_tb;
 
     // new number and the batch again, on the credits that were kept
     enumerate(4'd6);
+    run_case("small");
+
+    // Reset while W leaves, in the division by (X - z), then a new number and another batch.
+    relink_west();
+    wait_quiet();
+    start_case("small2");
+    start = cycle;
+    while (wcoef_count == 0) begin
+      if (cycle - start > WAIT_LIMIT)
+        fatal("reset_mid: no WCOEF came");
+      @(negedge clk);
+    end
+    abort = 1'b1;
+    u_west_cmd.flush();
+    u_west_res.flush();
+    first_high = cycle + 2;
+    apply_resets(-1, -1, first_high, first_high + 4, -1, -1);
+    abort_case();
+    idle(400);
+    wait_drained();
+    relink_west();
+    wait_quiet();
+    enumerate(4'd9);
     run_case("small");
 
     relink_west();
