@@ -511,7 +511,8 @@ Collisions and order
 - ``BATCH`` clears every evaluation to zero. Points, weights, masks and z
   keep their values until they are written again.
 - An ``EVAL`` at a point outside the polynomial's mask is stored and never
-  read. Mask bits at or above NT, h-chunk entries of 64 or more, and entries of
+  read. The mask of a polynomial at or above P keeps whatever value it had,
+  also bits at or above NT, and is never used. Mask bits at or above NT, h-chunk entries of 64 or more, and entries of
   a chunk sent twice are not allowed. ``SETUP_GO`` before all
   evaluations of a mask have arrived takes the missing ones as zero.
 - ``LPOWER`` packets of the next group that arrive before ``LPOWER_FREE`` wait
