@@ -67,13 +67,14 @@ module qe_cmd_chain
   assign numbered_next = numbered || west_enum;
   assign number_next   = west_enum ? west_header[3:0] : number;
 
+  // The port register takes the pins in every cycle: a load enable from the
+  // valid pin would reach 272 flops through a buffer tree within the input
+  // budget. The valid bit beside it says what the register holds.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      west_header  <= in_header;
-      west_payload <= in_payload;
-      west_own     <= numbered_next && (in_header[15:12] >= PKT_BATCH) && (in_header[15:12] <= PKT_LPOWER)
-                      && (in_header[11:8] == number_next);
-    end
+    west_header  <= in_header;
+    west_payload <= in_payload;
+    west_own     <= numbered_next && (in_header[15:12] >= PKT_BATCH) && (in_header[15:12] <= PKT_LPOWER)
+                    && (in_header[11:8] == number_next);
   end
 
   // WEST DECODE

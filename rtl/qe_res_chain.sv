@@ -53,11 +53,12 @@ module qe_res_chain
     end
   end
 
+  // The port register takes the pins in every cycle: a load enable from the
+  // valid pin would reach 272 flops through a buffer tree within the input
+  // budget. The valid bit beside it says what the register holds.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      west_header  <= in_header;
-      west_payload <= in_payload;
-    end
+    west_header  <= in_header;
+    west_payload <= in_payload;
   end
 
   // INGRESS BUFFER
