@@ -77,3 +77,14 @@ are no sign-off figures.
      - not run
      - 198.2 x 247.6
      - r03_closing_in.rst
+   * - c1
+     - a42cadf
+     - trial clock tree and repair
+     - 
+     - -303 (ports), -53 inside
+     - 
+     - 1.5
+     - not run
+     - not run
+     - 198.2 x 247.6
+     - r06_trial_clock_tree.rst
