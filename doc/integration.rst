@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the team that places ``glasgow_qe`` in the accelerator.
 The ports and the packet protocol are specified in the interface
-specification (doc/interface.rst); the plan (doc/plan.rst) gives the inside.
+specification; the design plan gives the inside.
 
 Placement in the row
 --------------------

@@ -3,8 +3,7 @@ Glasgow-QE design plan
 
 Glasgow-QE is the Shplonk quotient engine of a KZG proof accelerator. One
 instance computes, for up to 32 polynomials over the BN254 scalar field, the
-quotient h and the witness W described in the interface specification
-(doc/interface.rst). It is hardened once in ASAP7 as the macro
+quotient h and the witness W described in the interface specification. It is hardened once in ASAP7 as the macro
 ``glasgow_qe`` and placed 32 times by abutment, in four rows of eight, on one
 clock ``clk`` of 690 ps at SS, 0.63 V, 100 C. ``qe_pair`` is the integration
 top of two abutted instances and their clock tap.
