@@ -5,7 +5,7 @@ The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below was shown with a
 failing case and changed the plan. The last column names the bench run or
 flow run that covers the finding and its outcome so far. Bench runs are named
-by their ``+test`` argument (tb/README.rst); "passes" means in the simulator
+by their ``+test`` argument, as the testbench notes list them; "passes" means in the simulator
 and in the bench sign-off, at the commit that the README names.
 
 Findings on the first plan
