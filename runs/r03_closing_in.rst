@@ -44,9 +44,10 @@ the merge's word of q come from registers. A trial with 250 ps of margin
 gave -127 ps, inside the spread between placements of one netlist, so the
 margin stays at 150 ps.
 
-The flow's optional timing repair at placement made p3 worse (-159 to -128
-ps on the same database), because it removed 5,000 to 8,000 buffers and then
-legalized; it is not used. Timing repair runs after the clock tree, which
+The flow's optional timing repair at placement gained little or lost: on p3
+it left -159 ps of -170, and on the first placement with the synthesis
+margin it turned -78 ps into -128, after removing 5,000 to 8,000 buffers and
+legalizing again. It is not used. Timing repair runs after the clock tree, which
 the flow does not reach yet.
 
 ::
