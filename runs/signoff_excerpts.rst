@@ -2,7 +2,7 @@ Sign-off excerpts
 =================
 
 Lines of the sign-off command's output from the CI run on a clean checkout
-of commit b09d4a8 (design files as at 4caf857). No whole sign-off run has
+of commit b09d4a8; later commits changed documents only. No whole sign-off run has
 been made yet; these are the partial runs that CI makes.
 
 Bench sign-off with mutants::
