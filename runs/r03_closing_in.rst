@@ -41,8 +41,9 @@ synthesis estimate had called them met, 150 to 200 ps faster than the placed
 timer. From p4 on, synthesis builds against 150 ps of extra setup
 uncertainty, and the phase flags of the configuration, its report counts and
 the merge's word of q come from registers. A trial with 250 ps of margin
-gave -127 ps, inside the spread between placements of one netlist, so the
-margin stays at 150 ps.
+gave -127 ps, and one with the full-adder cell on the dont-use list -143 ps,
+both inside the spread between placements of similar netlists, so neither
+was kept and the margin stays at 150 ps.
 
 The flow's optional timing repair at placement gained little or lost: on p3
 it left -159 ps of -170, and on the first placement with the synthesis
