@@ -9,6 +9,10 @@ foreach line [split [read $config] \n] {
 close $config
 
 set failures 0
+if {$::env(STAGE) ni {floorplan placed final}} {
+    puts "FAIL: STAGE is floorplan, placed or final, not $::env(STAGE)"
+    exit 1
+}
 proc check {condition message} {
     global failures
     if {[uplevel 1 [list expr $condition]]} {
@@ -91,6 +95,42 @@ if {$::env(STAGE) eq "floorplan"} {
     check {abs($utilization - 62) <= 2 && [dict get $settings CORE_UTILIZATION] == 62} \
         [format "utilization %.1f%% as synthesized (%.1f%% with scan flops), setting %s, target 62" \
             $utilization [expr {100.0 * $scan_area / $core_area}] [dict get $settings CORE_UTILIZATION]]
+}
+
+# Buffers and repair have grown the final layout, so its core is held to the
+# synthesized netlist's cells instead.
+if {$::env(STAGE) eq "final"} {
+    set db [ord::get_db]
+    set area 0.0
+    set cells 0
+    set unknown {}
+    set netlist [open $::env(SYNTH)]
+    while {[gets $netlist line] >= 0} {
+        if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\(} $line -> name]} continue
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            if {$name ne "module"} {
+                dict set unknown $name 1
+            }
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        incr cells
+    }
+    close $netlist
+    check {$cells > 0 && [dict size $unknown] == 0} "$cells cells read from the synthesized netlist (unknown: [lrange [dict keys $unknown] 0 4])"
+
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+        set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core_area [expr {[$core dx] * double([$core dy])}]
+    set utilization [expr {100.0 * $area / $core_area}]
+    check {abs($utilization - 62) <= 2 && [dict get $settings CORE_UTILIZATION] == 62} \
+        [format "utilization %.1f%% as synthesized (%.1f%% with the final cells, no fill or taps), setting %s, target 62" \
+            $utilization [expr {100.0 * $placed_area / $core_area}] [dict get $settings CORE_UTILIZATION]]
 }
 
 # MACROS
@@ -233,7 +273,7 @@ set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_cells
@@ -242,7 +282,7 @@ foreach inst [$block getInsts] {
 check {$slvt_cells <= 0.32 * $cells} [format "SLVT cells %.1f%% of %d, at most 32%%" [expr {100.0 * $slvt_cells / $cells}] $cells]
 
 # SCAN CHAINS
-if {$::env(STAGE) eq "placed"} {
+if {$::env(STAGE) in {placed final}} {
     set scan_flops {}
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -250,7 +290,8 @@ if {$::env(STAGE) eq "placed"} {
         }
     }
     # The scan input or flop output reaches the next scan input or the scan
-    # output through any tree of buffers that repair has put on the net.
+    # output through any tree of buffers or inverters that repair has put on
+    # the net. The shift simulation takes care of the polarity.
     proc next_in_chain {net port} {
         set reached {}
         set nets [list $net]
@@ -264,7 +305,7 @@ if {$::env(STAGE) eq "placed"} {
                 set pin [[$iterm getMTerm] getName]
                 if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
                     lappend reached [$iterm getInst]
-                } elseif {[regexp {^(BUF|HB)} [$master getName]] && $pin eq "A"} {
+                } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && $pin eq "A"} {
                     lappend nets [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
