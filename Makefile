@@ -105,6 +105,30 @@ check-floorplan: $(BUILD)/placed.def
 	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# FINAL LAYOUT CHECKS
+# The floorplan and scan checks again, and the clock tree in each mode, on the
+# final DEF with the flow's extracted parasitics. An empty CHECK_SPEF times on
+# placement estimates, and the output marks every figure so. Every check runs
+# before the verdict, and each log stays in the checks folder.
+CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECKS := $(BUILD)/checks
+
+.PHONY: checks
+checks: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
+		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
+	echo "floorplan and scan:"; grep -E '^(FAIL|Error|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
+	for mode in func shift; do \
+		DEF=$(CHECK_DEF) SPEF='$(CHECK_SPEF)' MODE=$$mode SDC=constraints/$(DESIGN)_$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' \
+			$(PNR_SCRIPT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || status=1; \
+		grep -E '^(FAIL|Error|mode |class |(port registers|macro clock pins|other registers) +[0-9]|[0-9]+ failures)' \
+			$(CHECKS)/clock_tree_$$mode.log; \
+	done; \
+	exit $$status
+
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and the placed one against
 # the synthesized one flop by flop, with scan_en low. Stitching drives the scan
