@@ -79,6 +79,46 @@ foreach pin [all_registers -clock_pins -rise_clock $clock] {
     dict set rising [get_full_name $pin] 1
 }
 
+# CLOCK NETS
+# A clock net left out of the parasitics would time with no wire at all, so
+# no driver on the way from the sinks back to the clock pin may be missing
+# from them, in whole or in part.
+set drivers {}
+set clock_nets {}
+set pins $sinks
+while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} continue
+    set name [get_full_name $net]
+    if {[dict exists $clock_nets $name]} continue
+    dict set clock_nets $name 1
+    foreach port [get_ports -quiet -of_objects $net] {
+        dict set drivers [get_full_name $port] 1
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] 1
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} {
+                lappend pins $input
+            }
+        }
+    }
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set counts [lmap line $annotation { expr {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count] ? $count : [continue]} }]
+set listed [lmap line $annotation { expr {[regexp {^ (\S+)$} $line -> pin] ? [string map {\\ ""} $pin] : [continue]} }]
+if {[llength $counts] != 2 || [tcl::mathop::+ {*}$counts] != [llength $listed]} {
+    puts "FAIL: the parasitic annotation report has an unknown form"
+    exit 1
+}
+set bare [lmap pin $listed { expr {[dict exists $drivers $pin] ? $pin : [continue]} }]
+check {[llength $bare] == 0} \
+    "[dict size $clock_nets] clock nets carry parasitics, [llength $bare] clock drivers without ([lrange $bare 0 4]), [llength $listed] drivers without in all"
+
 # PORT REGISTERS
 # A port register's data pin is reached from an input, or its clock pin
 # starts a path to an output, through combinational cells alone. All arcs are
