@@ -120,11 +120,11 @@ checks: $(CHECK_DEF)
 	@status=0; \
 	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
 		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
-	echo "floorplan and scan:"; grep -E '^(FAIL|Error|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
+	echo "floorplan and scan:"; grep -E '^(FAIL|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
 	for mode in func shift; do \
 		DEF=$(CHECK_DEF) SPEF='$(CHECK_SPEF)' MODE=$$mode SDC=constraints/$(DESIGN)_$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' \
 			$(PNR_SCRIPT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || status=1; \
-		grep -E '^(FAIL|Error|mode |class |(port registers|macro clock pins|other registers) +[0-9]|[0-9]+ failures)' \
+		grep -E '^(FAIL|Error|\[ERROR|mode |class |(port registers|macro clock pins|other registers) +[0-9]|[0-9]+ failures)' \
 			$(CHECKS)/clock_tree_$$mode.log; \
 	done; \
 	exit $$status
