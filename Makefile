@@ -202,3 +202,27 @@ ci: model unit sim reset-sim bench check-floorplan scan-sim early equiv
 
 clean:
 	rm -rf $(BUILD)
+
+# PAIR
+# Two abutted instances and their south tap, signed off with the block's
+# views. Its RTL lies in rtl/pair/, out of the block's wildcard.
+PAIR := qe_pair
+PAIR_BUILD := build/$(PAIR)
+PAIR_RTL_FILES := $(RTL_FILES) rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
+PAIR_BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/pair/qe_pair_tb.sv
+PAIR_MODELS := tb/models/*.sv tb/pair/BUFx12_ASAP7_75t_L.sv
+PAIR_RUNS := batch cases chain reset_row reset_pair
+
+.PHONY: pair-sim pair-bench
+pair-sim:
+	@mkdir -p $(PAIR_BUILD)/sim
+	@for run in $(PAIR_RUNS); do \
+		$(SIMULATE) $(PAIR_RTL_FILES) $(PAIR_MODELS) $(PAIR_BENCH_FILES) --top qe_pair_tb --seed 1 \
+			--threads $(THREADS) --cache $(PAIR_BUILD)/sim/cache +test=$$run +period_ns=0.69 > $(PAIR_BUILD)/sim/$$run.log 2>&1; \
+		status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(PAIR_BUILD)/sim/$$run.log | tail -1); \
+		echo "$$run: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+pair-bench:
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/signoff-bench --only lock,design,bench
