@@ -41,3 +41,8 @@ EQUIV_JOB = sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@DESIGN@|$(DESIGN)|' -e
 # paths below it. Exit 2 is no answer and fails like any other.
 prove_equivalent = cd "$$(realpath $(BUILD))" && { $(EQCHECK) --config equiv/$(1).yaml > equiv/$(1).log 2>&1; \
 	status=$$?; grep -h Verdict equiv/$(1).log | tail -1; exit $$status; }
+
+# PAIR SYNTHESIS
+# The instances stay boxes; only the tap buffers are cells of the pair.
+PAIR_SYNTHESIZE = DESIGN_NAME=$(PAIR) RTL_FILES='$(PAIR_SYNTH_FILES)' SYNTH_LIBS='$(PAIR_SYNTH_LIBS)' \
+	SYNTH_DIR=$(PAIR_BUILD)/synth NUM_CORES=$(THREADS) $(GATESYN) tools/pair_synth.tcl
