@@ -226,3 +226,16 @@ pair-sim:
 
 pair-bench:
 	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/signoff-bench --only lock,design,bench
+
+# PAIR SYNTHESIS
+PAIR_SYNTH_FILES := rtl/qe_pkg.sv rtl/glasgow_qe.sv rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
+PAIR_SYNTH_LIBS := $(LIBERTY)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+
+.PHONY: pair-synth
+pair-synth: $(PAIR_BUILD)/synth/synth.v
+
+$(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
+	@mkdir -p $(@D)
+	$(PAIR_SYNTHESIZE) > $(PAIR_BUILD)/synth/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth/synth.log; exit 1; }
+	@grep -c BUFx12_ASAP7_75t_L $@
