@@ -3,3 +3,38 @@ export PLATFORM = asap7
 export DESIGN_NAME = qe_pair
 export ASAP7_USE_VT = LVT
 export CORNER = WC
+
+export PAIR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PAIR_PLATFORM)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PAIR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export SC_GDS = $(PAIR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# The block's views; a trial abstract can stand in through BLOCK_VIEWS.
+export BLOCK_VIEWS ?= build/glasgow_qe/views
+export BLOCK_LEF = $(BLOCK_VIEWS)/glasgow_qe.lef
+export BLOCK_GDS = $(BLOCK_VIEWS)/glasgow_qe.gds
+
+export SYNTH_NETLIST = build/qe_pair/synth/synth.v
+export RESULTS = build/qe_pair/final
+export REPORTS = build/qe_pair/reports
+
+# FLOORPLAN
+# Two block outlines side by side over the tap strip, which holds 40 rows.
+export PLACE_SITE = asap7sc7p5t
+export TAP_STRIP_HEIGHT = 10.8
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# POWER GRID
+# M8 and M9 model the chip grid over the pair: pairs of VDD and VSS straps,
+# fed at the bumps listed in the pair section of the integration notes.
+export GRID_M8_PITCH = 40
+export GRID_M8_OFFSET = 20
+export GRID_M9_PITCH = 50
+export GRID_M9_OFFSET = 12.5
+export GRID_STRAP_WIDTH = 1.6
+
+# ROUTING
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
