@@ -239,3 +239,10 @@ $(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
 	@mkdir -p $(@D)
 	$(PAIR_SYNTHESIZE) > $(PAIR_BUILD)/synth/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth/synth.log; exit 1; }
 	@grep -c BUFx12_ASAP7_75t_L $@
+
+# PAIR LAYOUT
+# Blocks abutted, tap buffers, pins, the chip grid on M8 and M9, and the
+# strip's routing; BLOCK_VIEWS=folder takes a trial abstract of the block.
+.PHONY: pair-layout
+pair-layout: $(PAIR_BUILD)/synth/synth.v
+	$(MAKE) --no-print-directory -f flow/pair/config.mk -f flow/pair/layout.mk layout PNR='$(PNR_SCRIPT)'
