@@ -55,3 +55,47 @@ The hand-off is the GDS, the LEF abstract, Liberty models at SS, TT and FF
 written from the routed and extracted macro, the final netlist, SPEF and the
 SDC of each mode. The memories have a typical timing view only, so every
 timing figure that involves them is an estimate with a 10% derate.
+
+The pair
+--------
+
+``qe_pair`` is the integration level of two instances, ``u_west`` and
+``u_east``, placed side by side with no gap, so that the east pins of the
+west instance touch the west pins of the east one. Its ports are those of the
+block: the west instance's west pins, the east instance's east pins, ``clk``,
+``rst`` and ``scan_en``. The scan chains run through both, west
+``scan_out`` into east ``scan_in``. The pair is signed off with the block's
+LEF, GDS and Liberty views, and its bench drives both instances at once
+from a row source and a terminator.
+
+A tap strip of 10.8 um runs under both blocks. It holds one buffer each for
+``clk``, ``rst`` and ``scan_en`` (``BUFx12_ASAP7_75t_L``, behind the
+``qe_tap_buffer`` wrapper). Since every block has its south pins near its
+southwest corner, the buffer stands halfway between a pin and its twin,
+about 101 um from each, which is the only place from which both wires can
+be equal; the pair's own ``clk``, ``rst`` and ``scan_en`` pins are on the
+south edge below their buffers. The buffer adds its delay to both
+instances alike and no cycle, so the reset timing of the interface
+specification holds at the pair's pins.
+
+The outer pins of the pair are copies of the blocks' pins, with the same
+layer, track and shape, so a third block abuts the pair as it would a block.
+The layout script moves the M6 and M7 tracks by the strip's height so that
+the blocks' pins stay on the pair's tracks.
+
+Power grid
+~~~~~~~~~~
+
+M8 and M9 model the chip grid. M8 runs east to west with straps of 1.6 um,
+VSS at y = 20 um and every 40 um above it, VDD 20 um above each; it starts
+above the strip and crosses every M7 supply pin of the blocks. M9 runs south
+to north with straps of 1.6 um, VSS at x = 12.5 um and every 50 um, VDD
+25 um east of each; it also joins the strip's M2 rails. The bumps sit on a
+100 um pitch on M9:
+
+- VDD at x = 37.5, 137.5, 237.5 and 337.5 um, y = 60 and 160 um;
+- VSS at x = 62.5, 162.5, 262.5 and 362.5 um, y = 110 and 210 um.
+
+These positions are the feed points of the pair's IR drop check. The grid
+was built and routed against a trial abstract of the block written from its
+database after the clock tree, not yet against the released views.
