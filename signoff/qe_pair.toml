@@ -70,6 +70,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
+# POWER
+# The chip's bumps over the pair, on its M9 straps; see the pair section of
+# the integration notes.
+[power]
+sources.VDD = [["M9", 37.5, 60.0], ["M9", 37.5, 160.0], ["M9", 137.5, 60.0], ["M9", 137.5, 160.0], ["M9", 237.5, 60.0], ["M9", 237.5, 160.0], ["M9", 337.5, 60.0], ["M9", 337.5, 160.0]]
+sources.VSS = [["M9", 62.5, 110.0], ["M9", 62.5, 210.0], ["M9", 162.5, 110.0], ["M9", 162.5, 210.0], ["M9", 262.5, 110.0], ["M9", 262.5, 210.0], ["M9", 362.5, 110.0], ["M9", 362.5, 210.0]]
+
 # HARDENED INSTANCES
 [[macro]]
 name = "glasgow_qe"
