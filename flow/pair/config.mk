@@ -1,18 +1,13 @@
 # DESIGN
-export PLATFORM = asap7
 export DESIGN_NAME = qe_pair
-export ASAP7_USE_VT = LVT
-export CORNER = WC
 
 export PAIR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF = $(PAIR_PLATFORM)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PAIR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-export SC_GDS = $(PAIR_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 
 # The block's views; a trial abstract can stand in through BLOCK_VIEWS.
 export BLOCK_VIEWS ?= build/glasgow_qe/views
 export BLOCK_LEF = $(BLOCK_VIEWS)/glasgow_qe.lef
-export BLOCK_GDS = $(BLOCK_VIEWS)/glasgow_qe.gds
 
 export SYNTH_NETLIST = build/qe_pair/synth/synth.v
 export RESULTS = build/qe_pair/final
