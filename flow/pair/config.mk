@@ -14,7 +14,7 @@ export RESULTS = build/qe_pair/final
 export REPORTS = build/qe_pair/reports
 
 # FLOORPLAN
-# Two block outlines side by side over the tap strip, which holds 40 rows.
+# Two block outlines side by side over the tap strip, 40 rows high.
 export PLACE_SITE = asap7sc7p5t
 export TAP_STRIP_HEIGHT = 10.8
 export TAP_CELL = TAPCELL_ASAP7_75t_L
