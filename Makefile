@@ -226,3 +226,47 @@ ci: model unit sim reset-sim bench check-floorplan scan-sim early equiv
 
 clean:
 	rm -rf $(BUILD)
+
+# PAIR
+# Two abutted instances and their south tap, signed off with the block's
+# views. Its RTL lies in rtl/pair/, out of the block's wildcard.
+PAIR := qe_pair
+PAIR_BUILD := build/$(PAIR)
+PAIR_RTL_FILES := $(RTL_FILES) rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
+PAIR_BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/pair/qe_pair_tb.sv
+PAIR_MODELS := tb/models/*.sv tb/pair/BUFx12_ASAP7_75t_L.sv
+PAIR_RUNS := batch cases chain reset_row reset_pair
+
+.PHONY: pair-sim pair-bench
+pair-sim:
+	@mkdir -p $(PAIR_BUILD)/sim
+	@for run in $(PAIR_RUNS); do \
+		$(SIMULATE) $(PAIR_RTL_FILES) $(PAIR_MODELS) $(PAIR_BENCH_FILES) --top qe_pair_tb --seed 1 \
+			--threads $(THREADS) --cache $(PAIR_BUILD)/sim/cache +test=$$run +period_ns=0.69 > $(PAIR_BUILD)/sim/$$run.log 2>&1; \
+		status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(PAIR_BUILD)/sim/$$run.log | tail -1); \
+		echo "$$run: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+pair-bench:
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/signoff-bench --only lock,design,bench
+
+# PAIR SYNTHESIS
+PAIR_SYNTH_FILES := rtl/qe_pkg.sv rtl/glasgow_qe.sv rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
+PAIR_SYNTH_LIBS := $(LIBERTY)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+
+.PHONY: pair-synth
+pair-synth: $(PAIR_BUILD)/synth/synth.v
+
+$(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
+	@mkdir -p $(@D)
+	$(PAIR_SYNTHESIZE) > $(PAIR_BUILD)/synth/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth/synth.log; exit 1; }
+	@grep -c BUFx12_ASAP7_75t_L $@
+
+# PAIR LAYOUT
+# Blocks abutted, tap buffers, pins, the chip grid on M8 and M9, and the
+# strip's routing; BLOCK_VIEWS=folder takes a trial abstract of the block.
+.PHONY: pair-layout
+pair-layout: $(PAIR_BUILD)/synth/synth.v
+	$(MAKE) --no-print-directory -f flow/pair/config.mk -f flow/pair/layout.mk layout PNR='$(PNR_SCRIPT)'
