@@ -1,5 +1,6 @@
 set period 690
 source constraints/glasgow_qe_clock.sdc
+source constraints/glasgow_qe_drive.sdc
 source constraints/glasgow_qe_ports.sdc
 
 # SCAN PORTS

@@ -6,6 +6,7 @@ source constraints/glasgow_qe_clock.sdc
 # clock gates' test enables carry no path.
 set_case_analysis 0 [get_ports scan_en]
 
+source constraints/glasgow_qe_drive.sdc
 source constraints/glasgow_qe_ports.sdc
 
 # SCAN PORTS

@@ -1,14 +1,8 @@
-# PORT ELECTRICAL
+# PORT GROUPS
 set chain_inputs [get_ports {cmd_in_valid cmd_in_header* cmd_in_payload* cmd_out_credit res_in_valid res_in_header* res_in_payload* res_out_credit}]
 set chain_outputs [get_ports {cmd_out_valid cmd_out_header* cmd_out_payload* cmd_in_credit res_out_valid res_out_header* res_out_payload* res_in_credit}]
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
-
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst scan_en}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $chain_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
-set_load 2.0 $chain_outputs
-set_load 2.0 $scan_outputs
 
 # MEAN CLOCK ARRIVAL
 # The helper lies beside the installed sign-off command. The make flow passes
