@@ -84,6 +84,54 @@ $(BUILD)/placed.def: $(STAMPS)/place
 
 # Clock tree, routing and sign-off stages follow placement here.
 
+# HAND-OFF VIEWS
+# Each corner's model is written in a session that loads only that corner's
+# libraries. The kit has one set of extraction rules, so one SPEF serves all
+# three corners. VIEWS_STAGE=4_cts tries the views out on the clock tree
+# database, with placement estimates for the wires and no GDS, in a folder of
+# its own.
+.PHONY: views
+VIEWS_STAGE ?= 6_final
+VIEWS := $(BUILD)/views$(if $(filter 6_final,$(VIEWS_STAGE)),,_$(VIEWS_STAGE))
+VIEWS_DB := $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_PARASITICS := $(if $(filter 6_final,$(VIEWS_STAGE)),extracted,estimated)
+VIEWS_SAMPLES := cmd_in_valid cmd_out_valid res_in_payload[0] res_out_credit
+
+view_libs = $(foreach vt,LVT RVT SLVT,\
+	$(LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
+
+# Corner, library corner
+view_model = echo "views: $(1) model"; CORNER=$(1) CORNER_LIBS='$(call view_libs,$(2))' DATABASE=$(VIEWS_DB) \
+	SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_SDC=constraints/$(DESIGN)_views.sdc MODEL=$(VIEWS)/$(DESIGN)_$(1).lib \
+	$(PNR_SCRIPT) flow/views_model.tcl > $(VIEWS)/logs/model_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/model_$(1).log; exit 1; }
+
+# Mode
+view_sdc = echo "views: $(1) constraints"; SS_LIBS='$(call view_libs,SS)' TT_LIBS='$(call view_libs,TT)' FF_LIBS='$(call view_libs,FF)' \
+	DATABASE=$(VIEWS_DB) SPEF=$(VIEWS)/$(DESIGN).spef MODE_SDC=constraints/$(DESIGN)_$(1).sdc \
+	OUT_SDC=$(VIEWS)/$(DESIGN)_$(1).sdc $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$(1).log 2>&1 \
+	|| { tail -20 $(VIEWS)/logs/sdc_$(1).log; exit 1; }
+
+views: $(VIEWS_DB)
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/logs
+	@echo "views: $(VIEWS_PARASITICS) parasitics, netlist and abstract from $(VIEWS_STAGE)"
+	@DATABASE=$< VIEWS=$(VIEWS) PARASITICS=$(VIEWS_PARASITICS) CORNER_LIBS='$(call view_libs,SS)' \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS)/logs/layout.log 2>&1 || { tail -20 $(VIEWS)/logs/layout.log; exit 1; }
+	@$(call view_sdc,func)
+	@$(call view_sdc,shift)
+	@$(call view_model,ss,SS)
+	@$(call view_model,tt,TT)
+	@$(call view_model,ff,FF)
+	$(if $(filter 6_final,$(VIEWS_STAGE)),cp $(FLOW_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS)/$(DESIGN).gds)
+	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
+		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')
+
 # PICTURE
 picture: $(BUILD)/placed.png
 
