@@ -54,7 +54,10 @@ Hand-off views
 ``make views`` writes the hand-off into ``build/glasgow_qe/views/`` from the
 routed database of the layout flow:
 
-- ``glasgow_qe.gds``: a copy of the final GDS that the flow writes.
+- ``glasgow_qe.gds``: a copy of the final GDS that the flow writes. The kit
+  has no layout for the memories, so ``fakeram_256x64`` and
+  ``fakeram7_64x256`` stand in it as empty cells, to be replaced by the
+  memories' own layouts.
 - ``glasgow_qe.lef``: the abstract. The chain and scan pins are on M4 and M6
   as placed, ``clk``, ``rst`` and ``scan_en`` on M5 at the south edge, and
   the supplies are the M7 straps. M1 to M7 are blocked over the whole
@@ -110,6 +113,7 @@ Not checked
 ~~~~~~~~~~~
 
 - The models against flat timing of the netlist and SPEF at the top.
+- The GDS, which is copied as the flow writes it.
 - The abstract against the GDS, beyond the layers of its pins and
   obstructions; the abstract carries no antenna figures.
 - The shift mode, for which no model is written, and power, which the models
