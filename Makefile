@@ -264,9 +264,63 @@ $(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
 	$(PAIR_SYNTHESIZE) > $(PAIR_BUILD)/synth/synth.log 2>&1 || { tail -20 $(PAIR_BUILD)/synth/synth.log; exit 1; }
 	@grep -c BUFx12_ASAP7_75t_L $@
 
+# BLOCK VIEWS FOR THE PAIR
+# The pair is laid out and signed off with the views that make views writes,
+# which decides itself whether they are current. BLOCK_VIEWS=folder takes
+# trial views from a folder that already holds them instead.
+BLOCK_VIEWS ?= build/glasgow_qe/views
+BLOCK_VIEW_FILES := $(addprefix $(BLOCK_VIEWS)/glasgow_qe,.lef .gds _ss.lib _tt.lib _ff.lib)
+
+.PHONY: pair-views
+pair-views:
+ifeq ($(BLOCK_VIEWS),build/glasgow_qe/views)
+	@$(MAKE) --no-print-directory views || \
+		{ echo "pair-views: make views failed or does not exist yet; the pair needs the block's views in $(BLOCK_VIEWS), or BLOCK_VIEWS=folder with trial views"; exit 1; }
+endif
+	@for view in $(BLOCK_VIEW_FILES); do \
+		[ -f $$view ] || { echo "pair-views: $$view is missing"; exit 1; }; \
+	done
+
 # PAIR LAYOUT
 # Blocks abutted, tap buffers, pins, the chip grid on M8 and M9, and the
-# strip's routing; BLOCK_VIEWS=folder takes a trial abstract of the block.
-.PHONY: pair-layout
-pair-layout: $(PAIR_BUILD)/synth/synth.v
-	$(MAKE) --no-print-directory -f flow/pair/config.mk -f flow/pair/layout.mk layout PNR='$(PNR_SCRIPT)'
+# strip's routing, then the GDS with the block's and the kit's cells in it.
+# Each restarts only when its inputs' content changes.
+PAIR_STAMPS := $(PAIR_BUILD)/stamps
+PAIR_FINAL := $(PAIR_BUILD)/final
+PAIR_LAYOUT_FILES := $(sort $(wildcard flow/pair/*))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PAIR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(BLOCK_VIEWS)/glasgow_qe.lef
+# The kit's cells come first, so every cell in the block's GDS that is the
+# kit's is written once, from the kit.
+PAIR_GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(BLOCK_VIEWS)/glasgow_qe.gds
+
+$(PAIR_STAMPS)/route: $(PAIR_BUILD)/synth/synth.v pair-views FORCE
+	$(call stamp,$(PAIR_BUILD)/synth/synth.v $(BLOCK_VIEWS)/glasgow_qe.lef $(PAIR_LAYOUT_FILES),$(BLOCK_VIEWS))
+
+$(PAIR_STAMPS)/gds: $(PAIR_FINAL)/qe_pair.def pair-views FORCE
+	$(call stamp,$(PAIR_FINAL)/qe_pair.def $(PAIR_LEFS) $(PAIR_GDS_LIBRARIES) scripts/pair_gds.py,$(PLATFORM_DIR))
+
+.PHONY: pair-route pair-layout pair-gds
+pair-route pair-layout: $(PAIR_FINAL)/qe_pair.def
+
+$(PAIR_FINAL)/qe_pair.def: $(PAIR_STAMPS)/route
+	$(MAKE) --no-print-directory -f flow/pair/config.mk -f flow/pair/layout.mk layout \
+		PNR='$(PNR_SCRIPT)' BLOCK_VIEWS=$(BLOCK_VIEWS)
+
+pair-gds: $(PAIR_FINAL)/qe_pair.gds
+
+$(PAIR_FINAL)/qe_pair.gds: $(PAIR_STAMPS)/gds
+	@mkdir -p $(PAIR_BUILD)/reports
+	python3 scripts/pair_gds.py --def $(PAIR_FINAL)/qe_pair.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PAIR_LEFS) --gds $(PAIR_GDS_LIBRARIES) -o $@ \
+		> $(PAIR_BUILD)/reports/gds.log 2>&1 || { cat $(PAIR_BUILD)/reports/gds.log; exit 1; }
+	@grep '^GDS:' $(PAIR_BUILD)/reports/gds.log
+
+# PAIR EARLY SIGN-OFF
+# Constraints in both modes and the strip's taps, on the routed DEF, with the
+# block's Liberty views.
+.PHONY: pair-early
+pair-early: $(PAIR_FINAL)/qe_pair.def
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/early --early $< -D views=$(BLOCK_VIEWS)

@@ -1,6 +1,10 @@
 include = "signoff/qe_pair.limits.toml"
 design = "designs/qe_pair.json"
 
+# The block's views; a trial set stands in with -D views=FOLDER.
+[vars]
+views = "build/glasgow_qe/views"
+
 [files]
 synth = "build/qe_pair/synth/synth.v"
 def = "build/qe_pair/final/qe_pair.def"
@@ -80,9 +84,9 @@ sources.VSS = [["M9", 62.5, 110.0], ["M9", 62.5, 210.0], ["M9", 162.5, 110.0], [
 # HARDENED INSTANCES
 [[macro]]
 name = "glasgow_qe"
-lef = "build/glasgow_qe/views/glasgow_qe.lef"
-gds = "build/glasgow_qe/views/glasgow_qe.gds"
-lib = { slow = "build/glasgow_qe/views/glasgow_qe_ss.lib", typical = "build/glasgow_qe/views/glasgow_qe_tt.lib", fast = "build/glasgow_qe/views/glasgow_qe_ff.lib" }
+lef = "$views/glasgow_qe.lef"
+gds = "$views/glasgow_qe.gds"
+lib = { slow = "$views/glasgow_qe_ss.lib", typical = "$views/glasgow_qe_tt.lib", fast = "$views/glasgow_qe_ff.lib" }
 
 # MEMORIES
 # Inside each instance; the block's views carry them, and the bench simulates
