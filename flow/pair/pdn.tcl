@@ -12,6 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name chip -voltage_domains CORE -pins M9
 add_pdn_stripe -grid chip -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid chip -layer M2 -width 0.018 -followpins
+# M5 straps tie the strip's rails together, so that a tap buffer draws over
+# all of them; a single rail to the next M9 strap dropped 1.8%.
+add_pdn_stripe -grid chip -layer M5 -width $::env(STRIP_STRAP_WIDTH) -spacing $::env(STRIP_STRAP_SPACING) \
+    -pitch $::env(STRIP_STRAP_PITCH) -offset $::env(STRIP_STRAP_OFFSET)
 add_pdn_stripe -grid chip -layer M8 -width $::env(GRID_STRAP_WIDTH) \
     -spacing [expr {$::env(GRID_M8_PITCH) / 2.0 - $::env(GRID_STRAP_WIDTH)}] \
     -pitch $::env(GRID_M8_PITCH) -offset $::env(GRID_M8_OFFSET)
@@ -19,6 +23,7 @@ add_pdn_stripe -grid chip -layer M9 -width $::env(GRID_STRAP_WIDTH) \
     -spacing [expr {$::env(GRID_M9_PITCH) / 2.0 - $::env(GRID_STRAP_WIDTH)}] \
     -pitch $::env(GRID_M9_PITCH) -offset $::env(GRID_M9_OFFSET)
 add_pdn_connect -grid chip -layers {M1 M2}
+add_pdn_connect -grid chip -layers {M2 M5}
 add_pdn_connect -grid chip -layers {M2 M9}
 # Default V8 arrays break the GDS's wire rules; this pitch keeps them apart.
 add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch {0.114 0.114}
