@@ -35,6 +35,15 @@ foreach layer_name {M6 M7} {
     make_tracks $layer_name -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 
+# The east block's south pins stand on the pair's M5 tracks only if the block
+# is a whole number of M5 pitches wide; the router finds no access otherwise.
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+if {[$master getWidth] % $m5_pitch != 0} {
+    error [format "Floorplan: the block is %.3f um wide, no whole number of M5 pitches of %.3f um, so the east block's south pins miss the M5 tracks" \
+        $block_width [expr {$m5_pitch / double($dbu)}]]
+}
+
 # BLOCKS
 # Abutted: the east block's west edge is the west block's east edge, both on
 # the strip's top edge.
