@@ -90,8 +90,10 @@ M8 and M9 model the chip grid. M8 runs east to west with straps of 1.6 um,
 VSS at y = 20 um and every 40 um above it, VDD 20 um above each; it starts
 above the strip and crosses every M7 supply pin of the blocks. M9 runs south
 to north with straps of 1.6 um, VSS at x = 12.5 um and every 50 um, VDD
-25 um east of each; it also joins the strip's M2 rails. The bumps sit on a
-100 um pitch on M9:
+25 um east of each; it also joins the strip's M2 rails. In the strip, M5
+straps of 0.12 um on a 5.4 um pitch tie the rails of each supply together,
+so that a tap buffer draws over all the strip's rails rather than its own
+row's. The bumps sit on a 100 um pitch on M9:
 
 - VDD at x = 37.5, 137.5, 237.5 and 337.5 um, y = 60 and 160 um;
 - VSS at x = 62.5, 162.5, 262.5 and 362.5 um, y = 110 and 210 um.
@@ -99,3 +101,33 @@ to north with straps of 1.6 um, VSS at x = 12.5 um and every 50 um, VDD
 These positions are the feed points of the pair's IR drop check. The grid
 was built and routed against a trial abstract of the block written from its
 database after the clock tree, not yet against the released views.
+
+Layout and GDS
+~~~~~~~~~~~~~~
+
+The pair's layout reads the block's released views: its LEF abstract for
+the layout, its GDS for the pair's GDS, and its Liberty views for sign-off.
+The make targets of the pair ask the block's views target for them first,
+so a clean checkout builds the block before the pair, and stops with a
+message naming the missing views when they cannot be made. A folder of trial
+views can stand in for both the layout and the sign-off description.
+
+The block must be a whole number of M5 pitches (0.048 um) wide. Abutment
+moves the east block's ``clk``, ``rst`` and ``scan_en`` pins, which lie on
+M5, by the block's width, and only then do they stay on the pair's M5
+tracks, where the router can reach them; the layout stops with the width
+and the pitch otherwise. The same holds for every block of a row.
+
+The pair's GDS is streamed from its routed DEF with the platform's KLayout
+layer map. Every placed cell is replaced by its layout: the kit's cells from
+the kit's GDS, and ``glasgow_qe`` from the block's GDS. Cells inside the
+block's GDS that are the kit's are taken from the kit once, so the pair's
+GDS holds one copy of each. Vias keep the shapes that the DEF gives them,
+and the stream stops if the block's GDS uses a via's name for other shapes.
+
+Sign-off sees the outer pins and the seam as nets without wires, since the
+pins cover or touch the blocks' pins and the blocks' obstructions cover
+their whole outline. The parasitics check therefore finds no parasitics on
+those 1,668 nets, and the port buffer check finds the outer ports joined to
+the blocks' pins with no buffer of the pair's between; each block buffers
+its own ports inside.

@@ -88,3 +88,14 @@ are no sign-off figures.
      - not run
      - 198.2 x 247.6
      - r06_trial_clock_tree.rst
+   * - q1
+     - 96dfb4d, pair with trial views of the block after a trial clock tree
+     - pair routed, GDS
+     - 3 buffers, 2 blocks
+     - -201 (sign-off, trial views)
+     - -15.4 (sign-off)
+     - -125 at FF (sign-off)
+     - 0
+     - 0
+     - die 404.6 x 262.7
+     - r10_pair_layout.rst
