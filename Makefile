@@ -288,19 +288,19 @@ endif
 PAIR_STAMPS := $(PAIR_BUILD)/stamps
 PAIR_FINAL := $(PAIR_BUILD)/final
 PAIR_LAYOUT_FILES := $(sort $(wildcard flow/pair/*))
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-PAIR_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+PAIR_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PAIR_LEFS := $(PAIR_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PAIR_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(BLOCK_VIEWS)/glasgow_qe.lef
 # The kit's cells come first, so every cell in the block's GDS that is the
 # kit's is written once, from the kit.
-PAIR_GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+PAIR_GDS_LIBRARIES := $(foreach vt,R L SL,$(PAIR_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(BLOCK_VIEWS)/glasgow_qe.gds
 
 $(PAIR_STAMPS)/route: $(PAIR_BUILD)/synth/synth.v pair-views FORCE
 	$(call stamp,$(PAIR_BUILD)/synth/synth.v $(BLOCK_VIEWS)/glasgow_qe.lef $(PAIR_LAYOUT_FILES),$(BLOCK_VIEWS))
 
 $(PAIR_STAMPS)/gds: $(PAIR_FINAL)/qe_pair.def pair-views FORCE
-	$(call stamp,$(PAIR_FINAL)/qe_pair.def $(PAIR_LEFS) $(PAIR_GDS_LIBRARIES) scripts/pair_gds.py,$(PLATFORM_DIR))
+	$(call stamp,$(PAIR_FINAL)/qe_pair.def $(PAIR_LEFS) $(PAIR_GDS_LIBRARIES) scripts/pair_gds.py,$(PAIR_PLATFORM_DIR))
 
 .PHONY: pair-route pair-layout pair-gds
 pair-route pair-layout: $(PAIR_FINAL)/qe_pair.def
@@ -313,7 +313,7 @@ pair-gds: $(PAIR_FINAL)/qe_pair.gds
 
 $(PAIR_FINAL)/qe_pair.gds: $(PAIR_STAMPS)/gds
 	@mkdir -p $(PAIR_BUILD)/reports
-	python3 scripts/pair_gds.py --def $(PAIR_FINAL)/qe_pair.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	python3 scripts/pair_gds.py --def $(PAIR_FINAL)/qe_pair.def --lyt $(PAIR_PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PAIR_LEFS) --gds $(PAIR_GDS_LIBRARIES) -o $@ \
 		> $(PAIR_BUILD)/reports/gds.log 2>&1 || { cat $(PAIR_BUILD)/reports/gds.log; exit 1; }
 	@grep '^GDS:' $(PAIR_BUILD)/reports/gds.log
