@@ -27,9 +27,10 @@ module qe_lane
   // (17-24), slot 1 products a_j b_i and m (25-33).
   localparam logic [5:0] LAST_PHASE = 6'd33;
 
-  // Issue to accumulate is five cycles, so when m is issued at step 8 the
-  // row's new t_0 has been pushed and shifted twice, to word 5.
-  localparam int REDUCE_TAP = 5;
+  // Issue to accumulate is six cycles, so when m is issued at step 8 the
+  // row's new t_0 has been pushed and shifted once, to word 6. A seventh
+  // cycle would end slot 1's final compare in its next start phase.
+  localparam int REDUCE_TAP = 6;
 
   localparam logic [255:0] MODULUS_TWICE = MODULUS << 1;
 
@@ -255,141 +256,222 @@ module qe_lane
     issue_row         <= row[phase_slot];
   end
 
-  // NIBBLE PRODUCTS
-  logic                  nibble_valid;
-  product_t              nibble_info;
-  logic [2:0]            nibble_row;
-  logic [7:0][3:0][11:0] nibble_product;  // nibble i of x times byte j of y
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      nibble_valid <= 1'b0;
-    else
-      nibble_valid <= issue_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    nibble_info <= issue_info;
-    nibble_row  <= issue_row;
-    for (int i = 0; i < 8; i++)
-      for (int j = 0; j < 4; j++)
-        nibble_product[i][j] <= 12'(factor_x[j][4*i +: 4]) * 12'(factor_y[i / 4][8*j +: 8]);
-  end
-
-  // CARRY-SAVE SUM
-  // The 32 nibble products are laid into 12 rows, three for each byte of y,
-  // in which no two overlap, and reduced to a sum and a carry row by five
-  // levels of full adders.
-  logic [11:0][63:0] rows;
-  logic [7:0][63:0]  level_1;
-  logic [5:0][63:0]  level_2;
-  logic [3:0][63:0]  level_3;
-  logic [2:0][63:0]  level_4;
-  logic [1:0][63:0]  level_5;
+  // BYTE PRODUCTS
+  // Each byte of y gives eight rows of x, reduced to three rows by three
+  // levels of full adders. A byte product is below 2^40, so 40 bits hold the
+  // rows without loss.
+  logic                   mul1_valid;
+  product_t               mul1_info;
+  logic [2:0]             mul1_row;
+  logic [3:0][2:0][39:0]  mul1_rows;  // byte j of y, three rows
 
   function automatic logic [1:0][63:0] full_add(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
     full_add[0] = a ^ b ^ c;
     full_add[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  always_comb begin
-    rows = '0;
-    for (int i = 0; i < 8; i++)
-      for (int j = 0; j < 4; j++)
-        rows[3*j + i % 3] = rows[3*j + i % 3] | (64'(nibble_product[i][j]) << (4*i + 8*j));
+  always_ff @(posedge clk) begin
+    if (rst)
+      mul1_valid <= 1'b0;
+    else
+      mul1_valid <= issue_valid;
   end
 
-  assign level_1[1:0] = full_add(rows[0], rows[1], rows[2]);
-  assign level_1[3:2] = full_add(rows[3], rows[4], rows[5]);
-  assign level_1[5:4] = full_add(rows[6], rows[7], rows[8]);
-  assign level_1[7:6] = full_add(rows[9], rows[10], rows[11]);
+  for (genvar j = 0; j < 4; j++) begin : g_byte
+    logic [7:0][63:0] bits;
+    logic [1:0][63:0] first_a;
+    logic [1:0][63:0] first_b;
+    logic [1:0][63:0] second_a;
+    logic [1:0][63:0] second_b;
+    logic [1:0][63:0] third;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      assign bits[b] = {32'd0, factor_x[j][31:16] & {16{factor_y[1][8*j + b]}},
+                               factor_x[j][15:0] & {16{factor_y[0][8*j + b]}}} << b;
+    end
+
+    assign first_a  = full_add(bits[0], bits[1], bits[2]);
+    assign first_b  = full_add(bits[3], bits[4], bits[5]);
+    assign second_a = full_add(first_a[0], first_a[1], first_b[0]);
+    assign second_b = full_add(first_b[1], bits[6], bits[7]);
+    assign third    = full_add(second_a[0], second_a[1], second_b[0]);
+
+    always_ff @(posedge clk) begin
+      mul1_rows[j][0] <= third[0][39:0];
+      mul1_rows[j][1] <= third[1][39:0];
+      mul1_rows[j][2] <= second_b[1][39:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul1_info <= issue_info;
+    mul1_row  <= issue_row;
+  end
+
+  // PRODUCT ROWS
+  // The twelve byte rows are reduced to four, and then to two. The rows add
+  // up to the product without wrapping, since no two of three rows that sum
+  // below 2^64 can both hold bit 63.
+  logic                  mul2_valid;
+  product_t              mul2_info;
+  logic [2:0]            mul2_row;
+  logic [3:0][63:0]      mul2_rows;
+  logic [11:0][63:0]     byte_rows;
+  logic [7:0][63:0]      level_1;
+  logic [5:0][63:0]      level_2;
+  logic [3:0][63:0]      level_3;
+
+  always_comb
+    for (int j = 0; j < 4; j++)
+      for (int r = 0; r < 3; r++)
+        byte_rows[3*j + r] = 64'(mul1_rows[j][r]) << (8*j);
+
+  assign level_1[1:0] = full_add(byte_rows[0], byte_rows[1], byte_rows[2]);
+  assign level_1[3:2] = full_add(byte_rows[3], byte_rows[4], byte_rows[5]);
+  assign level_1[5:4] = full_add(byte_rows[6], byte_rows[7], byte_rows[8]);
+  assign level_1[7:6] = full_add(byte_rows[9], byte_rows[10], byte_rows[11]);
   assign level_2[1:0] = full_add(level_1[0], level_1[1], level_1[2]);
   assign level_2[3:2] = full_add(level_1[3], level_1[4], level_1[5]);
   assign level_2[5:4] = level_1[7:6];
   assign level_3[1:0] = full_add(level_2[0], level_2[1], level_2[2]);
   assign level_3[3:2] = full_add(level_2[3], level_2[4], level_2[5]);
-  assign level_4[1:0] = full_add(level_3[0], level_3[1], level_3[2]);
-  assign level_4[2]   = level_3[3];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mul2_valid <= 1'b0;
+    else
+      mul2_valid <= mul1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    mul2_info <= mul1_info;
+    mul2_row  <= mul1_row;
+    mul2_rows <= level_3;
+  end
+
+  logic             mul3_valid;
+  product_t         mul3_info;
+  logic [1:0][63:0] mul3_rows;
+  logic [2:0][63:0] level_4;
+  logic [1:0][63:0] level_5;
+  logic             mul3_reduce_step;  // step 8 of a first half row
+  logic             mul3_last_reduce;  // step 7 of a second half row
+  logic [31:0]      mul3_addend;       // c_i, in place of m's low half at step 8
+
+  assign level_4[1:0] = full_add(mul2_rows[0], mul2_rows[1], mul2_rows[2]);
+  assign level_4[2]   = mul2_rows[3];
   assign level_5      = full_add(level_4[0], level_4[1], level_4[2]);
 
-  logic             save_valid;
-  product_t         save_info;
-  logic [2:0]       save_row;
-  logic [1:0][63:0] save_rows;
+  always_ff @(posedge clk) begin
+    if (rst)
+      mul3_valid <= 1'b0;
+    else
+      mul3_valid <= mul2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    mul3_info        <= mul2_info;
+    mul3_rows        <= level_5;
+    mul3_reduce_step <= !mul2_info.reduce && mul2_info.step[3];
+    mul3_last_reduce <= mul2_info.reduce && mul2_info.step == 4'd7;
+    mul3_addend      <= job_c[mul2_info.slot][32*mul2_row +: 32];
+  end
+
+  // The high half of the product before is kept as two rows, and is zero at
+  // the first product of a half row.
+  logic [1:0][31:0] previous_high;
+
+  always_ff @(posedge clk) begin
+    if (mul2_info.step == 4'd0)
+      previous_high <= '0;
+    else
+      previous_high <= {mul3_rows[1][63:32], mul3_rows[0][63:32]};
+  end
+
+  // REDUCTION WORD
+  // m is the low half of its product, summed in two 16-bit halves and then
+  // joined; it is first used eight cycles later.
+  logic [1:0][16:0] reduce_halves;
+  logic             reduce_valid;
+  logic             reduce_slot;
 
   always_ff @(posedge clk) begin
     if (rst)
-      save_valid <= 1'b0;
+      reduce_valid <= 1'b0;
     else
-      save_valid <= nibble_valid;
+      reduce_valid <= mul3_valid && mul3_reduce_step;
   end
 
   always_ff @(posedge clk) begin
-    save_info <= nibble_info;
-    save_row  <= nibble_row;
-    save_rows <= level_5;
+    reduce_slot      <= mul3_info.slot;
+    reduce_halves[0] <= 17'(mul3_rows[0][15:0]) + 17'(mul3_rows[1][15:0]);
+    reduce_halves[1] <= 17'(mul3_rows[0][31:16]) + 17'(mul3_rows[1][31:16]);
   end
 
-  // PRODUCT HALVES
-  // The two rows add up to the product without wrapping, so the high half
-  // cannot overflow; the carry out of the low half is kept apart.
-  logic [32:0] low_sum;
-  logic [31:0] high_sum;
-
-  assign low_sum  = 33'(save_rows[0][31:0]) + 33'(save_rows[1][31:0]);
-  assign high_sum = save_rows[0][63:32] + save_rows[1][63:32];
-
-  logic        product_valid;
-  product_t    product_info;
-  logic        product_reduce_step;  // step 8 of the first half row
-  logic [31:0] product_low;          // c_i in place of m at step 8
-  logic        product_carry;        // carry of the low half into the high word
-  logic [31:0] product_high;         // high word less that carry
-  logic        save_reduce_step;
-
-  assign save_reduce_step = !save_info.reduce && save_info.step[3];
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      product_valid <= 1'b0;
-    else
-      product_valid <= save_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    product_info        <= save_info;
-    product_reduce_step <= save_reduce_step;
-    product_low         <= save_reduce_step ? job_c[save_info.slot][32*save_row +: 32] : low_sum[31:0];
-    product_carry       <= low_sum[32];
-    product_high        <= high_sum;
-  end
-
-  // ACCUMULATOR READ
-  // The word to add is read a cycle before the sum, and a push lands one
-  // cycle after the sum, so from the third product of a half row on it is
-  // found at index 2. The selects are decoded a stage ahead. The high word of
-  // the previous product, then in the product registers, is added here.
+  // TAIL HIGH WORD
+  // The high half of a second half row's last product is added to word 8
+  // ahead of time, in a carry-save stage and an adder stage.
   logic [1:0][31:0] top_word;
   logic [1:0][1:0]  top_carry;
+  logic [31:0]      tail_top;
+  logic             tail_rows_take;
+  logic [1:0][63:0] tail_rows_next;
+  logic [1:0][32:0] tail_rows;
+  logic [17:0]      tail_low;
+  logic [16:0]      tail_high_plain;
+  logic [16:0]      tail_high_carried;
+  logic [33:0]      tail_high;
+
+  assign tail_rows_next = full_add(64'(tail_top), 64'(mul3_rows[0][63:32]), 64'(mul3_rows[1][63:32]));
+
+  always_ff @(posedge clk) begin
+    tail_top       <= top_word[mul2_info.slot];
+    tail_rows_take <= mul3_last_reduce;
+    if (mul3_last_reduce) begin
+      tail_rows[0] <= tail_rows_next[0][32:0];
+      tail_rows[1] <= tail_rows_next[1][32:0];
+    end
+  end
+
+  assign tail_low          = 18'(tail_rows[0][16:0]) + 18'(tail_rows[1][16:0]);
+  assign tail_high_plain   = 17'(tail_rows[0][32:17]) + 17'(tail_rows[1][32:17]);
+  assign tail_high_carried = 17'(tail_rows[0][32:17]) + 17'(tail_rows[1][32:17]) + 17'd1;
+
+  always_ff @(posedge clk)
+    if (tail_rows_take)
+      tail_high <= {tail_low[17] ? tail_high_carried : tail_high_plain, tail_low[16:0]};
+
+  // ACCUMULATOR READ
+  // A word's column adds the low half of its product, the high half of the
+  // product before and the accumulator word, as five rows reduced to two.
+  // The word is read two cycles before the sum is complete, and a push lands
+  // one cycle after that, so from the third product of a half row on it is
+  // found at index 2. The word enters at the last level of adders, and its
+  // selects are decoded a stage ahead.
   logic [1:0][3:0]  read_select;  // top word, word 0, word 1, word 2
-  logic             save_first;   // first product of a half row
   logic [31:0]      acc_read;
-  logic [32:0]      previous_high;
-  logic [32:0]      acc_word;
+  logic [31:0]      low_sum_row;
+  logic [31:0]      low_carry_row;
+  logic [1:0][63:0] column_first;
+  logic [1:0][63:0] column_second;
+  logic [1:0][63:0] read_rows_next;
+  logic             read_valid;
+  product_t         read_info;
+  logic             read_reduce_step;
+  logic [1:0][33:0] read_rows;
 
   // The first half of row 0 adds to zero.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      read_select[s][0] <= nibble_info.slot == 1'(s) && !nibble_info.reduce && nibble_info.step[3]
-                        && nibble_row != 3'd0;
-      read_select[s][1] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
-                        && nibble_info.step == 4'd0;
-      read_select[s][2] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
-                        && nibble_info.step == 4'd1;
-      read_select[s][3] <= nibble_info.slot == 1'(s) && (nibble_info.reduce || nibble_row != 3'd0)
-                        && nibble_info.step[3:1] != 3'd0 && !nibble_info.step[3];
+      read_select[s][0] <= mul2_info.slot == 1'(s) && !mul2_info.reduce && mul2_info.step[3]
+                        && mul2_row != 3'd0;
+      read_select[s][1] <= mul2_info.slot == 1'(s) && (mul2_info.reduce || mul2_row != 3'd0)
+                        && mul2_info.step == 4'd0;
+      read_select[s][2] <= mul2_info.slot == 1'(s) && (mul2_info.reduce || mul2_row != 3'd0)
+                        && mul2_info.step == 4'd1;
+      read_select[s][3] <= mul2_info.slot == 1'(s) && (mul2_info.reduce || mul2_row != 3'd0)
+                        && mul2_info.step[3:1] != 3'd0 && !mul2_info.step[3];
     end
-    save_first <= nibble_info.step == 4'd0;
   end
 
   always_comb begin
@@ -402,14 +484,30 @@ module qe_lane
     end
   end
 
-  assign previous_high = save_first ? '0 : 33'(product_high) + 33'(product_carry);
+  assign low_sum_row    = mul3_reduce_step ? mul3_addend : mul3_rows[0][31:0];
+  assign low_carry_row  = mul3_reduce_step ? '0 : mul3_rows[1][31:0];
+  assign column_first   = full_add(64'(low_sum_row), 64'(low_carry_row), 64'(previous_high[0]));
+  assign column_second  = full_add(column_first[0], column_first[1], 64'(previous_high[1]));
+  assign read_rows_next = full_add(column_second[0], column_second[1], 64'(acc_read));
 
-  always_ff @(posedge clk)
-    acc_word <= 33'(acc_read) + previous_high;
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_valid <= 1'b0;
+    else
+      read_valid <= mul3_valid;
+  end
 
-  // ACCUMULATE
-  // The word and the low product are summed a cycle ahead of the word carry,
-  // which is then the only value that passes from one word to the next.
+  always_ff @(posedge clk) begin
+    read_info        <= mul3_info;
+    read_reduce_step <= mul3_reduce_step;
+    read_rows[0]     <= read_rows_next[0][33:0];
+    read_rows[1]     <= read_rows_next[1][33:0];
+  end
+
+  // WORD SUM
+  // The column is summed by halves, the upper half both with and without the
+  // carry of the lower, so that the word carry is then the only value that
+  // passes from one word to the next.
   logic        sum_valid;
   logic [1:0]  sum_push;  // into the slot's words
   logic [1:0]  sum_top;   // step 8, into the slot's word 8
@@ -417,7 +515,14 @@ module qe_lane
   logic        sum_reduce;
   logic [3:0]  sum_step;
   logic        sum_last;
+  logic [17:0] sum_low;
+  logic [16:0] sum_high_plain;
+  logic [16:0] sum_high_carried;
   logic [33:0] word_sum;
+
+  assign sum_low          = 18'(read_rows[0][16:0]) + 18'(read_rows[1][16:0]);
+  assign sum_high_plain   = read_rows[0][33:17] + read_rows[1][33:17];
+  assign sum_high_carried = read_rows[0][33:17] + read_rows[1][33:17] + 17'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,20 +530,20 @@ module qe_lane
       sum_push  <= '0;
       sum_top   <= '0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= read_valid;
       for (int s = 0; s < 2; s++) begin
-        sum_push[s] <= product_valid && product_info.slot == 1'(s) && !product_reduce_step;
-        sum_top[s]  <= product_valid && product_info.slot == 1'(s) && product_reduce_step;
+        sum_push[s] <= read_valid && read_info.slot == 1'(s) && !read_reduce_step;
+        sum_top[s]  <= read_valid && read_info.slot == 1'(s) && read_reduce_step;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_slot   <= product_info.slot;
-    sum_reduce <= product_info.reduce;
-    sum_step   <= product_info.step;
-    sum_last   <= product_info.last;
-    word_sum   <= 34'(acc_word) + 34'(product_low);
+    sum_slot   <= read_info.slot;
+    sum_reduce <= read_info.reduce;
+    sum_step   <= read_info.step;
+    sum_last   <= read_info.last;
+    word_sum   <= {sum_low[17] ? sum_high_carried : sum_high_plain, sum_low[16:0]};
   end
 
   // WORD CARRY
@@ -455,11 +560,9 @@ module qe_lane
 
   // The last product of a second half row leaves its carry to be added to
   // word 8 in the cycle after its own, while the adder serves the other slot.
-  // Word 8 and that product's high word are summed when the product is.
   logic [1:0]  tail_push;  // into the slot's words
   logic        tail_valid;
   logic        tail_last;
-  logic [33:0] tail_high;
   logic [33:0] tail_sum;
 
   always_ff @(posedge clk) begin
@@ -470,11 +573,8 @@ module qe_lane
         tail_push[s] <= sum_valid && sum_reduce && sum_step == 4'd7 && sum_slot == 1'(s);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     tail_last <= sum_last;
-    if (product_info.reduce && product_info.step == 4'd7)
-      tail_high <= 34'(top_word[product_info.slot]) + 34'(product_high) + 34'(product_carry);
-  end
 
   assign tail_valid = |tail_push;
   assign tail_sum   = tail_high + 34'(word_carry);
@@ -490,8 +590,8 @@ module qe_lane
     end
 
     always_ff @(posedge clk)
-      if (save_valid && save_reduce_step && save_info.slot == s)
-        reduce_m[s] <= low_sum[31:0];
+      if (reduce_valid && reduce_slot == s)
+        reduce_m[s] <= {reduce_halves[1][15:0] + 16'(reduce_halves[0][16]), reduce_halves[0][15:0]};
   end
 
   // ACCUMULATOR WORDS
@@ -708,13 +808,13 @@ module qe_lane
   // SLOT CONTROL
   logic release_job;
 
-  assign release_job = product_valid && product_reduce_step && product_info.last;
+  assign release_job = mul3_valid && mul3_reduce_step && mul3_info.last;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_comb begin
       if (load[s])
         loaded_next[s] = 1'b1;
-      else if (release_job && product_info.slot == s)
+      else if (release_job && mul3_info.slot == s)
         loaded_next[s] = 1'b0;
       else
         loaded_next[s] = loaded[s];
@@ -740,7 +840,7 @@ module qe_lane
 
         if (start && phase_slot == s)
           started[s] <= 1'b1;
-        else if (release_job && product_info.slot == s)
+        else if (release_job && mul3_info.slot == s)
           started[s] <= 1'b0;
 
         if (compare_done && compare_slot == s)
