@@ -270,6 +270,35 @@ module qe_lane
     full_add[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Two rows are summed in blocks of 9, 9, 8 and 8 bits; each upper block is
+  // formed with and without a carry in and picked by the carry of the block
+  // below, since synthesis otherwise builds one long ripple chain.
+  function automatic logic [33:0] block_sum(input logic [33:0] a, input logic [33:0] b);
+    logic [9:0] block_0;
+    logic [9:0] block_1_plain;
+    logic [9:0] block_1_carried;
+    logic [8:0] block_2_plain;
+    logic [8:0] block_2_carried;
+    logic [7:0] block_3_plain;
+    logic [7:0] block_3_carried;
+    logic       carry_1;
+    logic       carry_2;
+
+    block_0         = 10'(a[8:0]) + 10'(b[8:0]);
+    block_1_plain   = 10'(a[17:9]) + 10'(b[17:9]);
+    block_1_carried = 10'(a[17:9]) + 10'(b[17:9]) + 10'd1;
+    block_2_plain   = 9'(a[25:18]) + 9'(b[25:18]);
+    block_2_carried = 9'(a[25:18]) + 9'(b[25:18]) + 9'd1;
+    block_3_plain   = a[33:26] + b[33:26];
+    block_3_carried = a[33:26] + b[33:26] + 8'd1;
+    carry_1         = block_0[9] ? block_1_carried[9] : block_1_plain[9];
+    carry_2         = carry_1 ? block_2_carried[8] : block_2_plain[8];
+    block_sum       = {carry_2 ? block_3_carried : block_3_plain,
+                       carry_1 ? block_2_carried[7:0] : block_2_plain[7:0],
+                       block_0[9] ? block_1_carried[8:0] : block_1_plain[8:0],
+                       block_0[8:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst)
       mul1_valid <= 1'b0;
@@ -389,23 +418,51 @@ module qe_lane
   end
 
   // REDUCTION WORD
-  // m is the low half of its product, summed in two 16-bit halves and then
-  // joined; it is first used eight cycles later.
-  logic [1:0][16:0] reduce_halves;
+  // m is the low half of its product: its two rows are taken, summed by
+  // bytes, and the byte carries then added. It is first used eight cycles
+  // after it is written.
+  logic             reduce_take;
+  logic             reduce_sum_valid;
   logic             reduce_valid;
+  logic             reduce_take_slot;
+  logic             reduce_sum_slot;
   logic             reduce_slot;
+  logic [1:0][31:0] reduce_rows;
+  logic [3:0][8:0]  reduce_bytes;
+  logic [3:0]       reduce_carry;
+  logic [31:0]      reduce_word;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      reduce_valid <= 1'b0;
-    else
-      reduce_valid <= mul3_valid && mul3_reduce_step;
+    if (rst) begin
+      reduce_take      <= 1'b0;
+      reduce_sum_valid <= 1'b0;
+      reduce_valid     <= 1'b0;
+    end else begin
+      reduce_take      <= mul3_valid && mul3_reduce_step;
+      reduce_sum_valid <= reduce_take;
+      reduce_valid     <= reduce_sum_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    reduce_slot      <= mul3_info.slot;
-    reduce_halves[0] <= 17'(mul3_rows[0][15:0]) + 17'(mul3_rows[1][15:0]);
-    reduce_halves[1] <= 17'(mul3_rows[0][31:16]) + 17'(mul3_rows[1][31:16]);
+    reduce_take_slot <= mul3_info.slot;
+    reduce_sum_slot  <= reduce_take_slot;
+    reduce_slot      <= reduce_sum_slot;
+    if (mul3_reduce_step)
+      reduce_rows <= {mul3_rows[1][31:0], mul3_rows[0][31:0]};
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_reduce_byte
+    always_ff @(posedge clk)
+      reduce_bytes[k] <= 9'(reduce_rows[0][8*k +: 8]) + 9'(reduce_rows[1][8*k +: 8]);
+
+    if (k == 0) begin : g_first
+      assign reduce_carry[k] = 1'b0;
+    end else begin : g_next
+      assign reduce_carry[k] = reduce_bytes[k-1][8] || (&reduce_bytes[k-1][7:0] && reduce_carry[k-1]);
+    end
+
+    assign reduce_word[8*k +: 8] = reduce_bytes[k][7:0] + 8'(reduce_carry[k]);
   end
 
   // TAIL HIGH WORD
@@ -417,9 +474,6 @@ module qe_lane
   logic             tail_rows_take;
   logic [1:0][63:0] tail_rows_next;
   logic [1:0][32:0] tail_rows;
-  logic [17:0]      tail_low;
-  logic [16:0]      tail_high_plain;
-  logic [16:0]      tail_high_carried;
   logic [33:0]      tail_high;
 
   assign tail_rows_next = full_add(64'(tail_top), 64'(mul3_rows[0][63:32]), 64'(mul3_rows[1][63:32]));
@@ -433,13 +487,9 @@ module qe_lane
     end
   end
 
-  assign tail_low          = 18'(tail_rows[0][16:0]) + 18'(tail_rows[1][16:0]);
-  assign tail_high_plain   = 17'(tail_rows[0][32:17]) + 17'(tail_rows[1][32:17]);
-  assign tail_high_carried = 17'(tail_rows[0][32:17]) + 17'(tail_rows[1][32:17]) + 17'd1;
-
   always_ff @(posedge clk)
     if (tail_rows_take)
-      tail_high <= {tail_low[17] ? tail_high_carried : tail_high_plain, tail_low[16:0]};
+      tail_high <= block_sum(34'(tail_rows[0]), 34'(tail_rows[1]));
 
   // ACCUMULATOR READ
   // A word's column adds the low half of its product, the high half of the
@@ -505,9 +555,8 @@ module qe_lane
   end
 
   // WORD SUM
-  // The column is summed by halves, the upper half both with and without the
-  // carry of the lower, so that the word carry is then the only value that
-  // passes from one word to the next.
+  // The column is summed a cycle ahead of the word carry, which is then the
+  // only value that passes from one word to the next.
   logic        sum_valid;
   logic [1:0]  sum_push;  // into the slot's words
   logic [1:0]  sum_top;   // step 8, into the slot's word 8
@@ -515,14 +564,7 @@ module qe_lane
   logic        sum_reduce;
   logic [3:0]  sum_step;
   logic        sum_last;
-  logic [17:0] sum_low;
-  logic [16:0] sum_high_plain;
-  logic [16:0] sum_high_carried;
   logic [33:0] word_sum;
-
-  assign sum_low          = 18'(read_rows[0][16:0]) + 18'(read_rows[1][16:0]);
-  assign sum_high_plain   = read_rows[0][33:17] + read_rows[1][33:17];
-  assign sum_high_carried = read_rows[0][33:17] + read_rows[1][33:17] + 17'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -543,7 +585,7 @@ module qe_lane
     sum_reduce <= read_info.reduce;
     sum_step   <= read_info.step;
     sum_last   <= read_info.last;
-    word_sum   <= {sum_low[17] ? sum_high_carried : sum_high_plain, sum_low[16:0]};
+    word_sum   <= block_sum(read_rows[0], read_rows[1]);
   end
 
   // WORD CARRY
@@ -591,7 +633,7 @@ module qe_lane
 
     always_ff @(posedge clk)
       if (reduce_valid && reduce_slot == s)
-        reduce_m[s] <= {reduce_halves[1][15:0] + 16'(reduce_halves[0][16]), reduce_halves[0][15:0]};
+        reduce_m[s] <= reduce_word;
   end
 
   // ACCUMULATOR WORDS
