@@ -78,7 +78,6 @@ module qe_merge
   // PASS CONTROL
   // The phase flags are registered here, so the unit follows the phase one
   // cycle late; the window counters clear outside the passes.
-  phase_t      phase_q;
   logic        h_mode;
   logic        w_mode;
   logic        in_pass;
@@ -87,18 +86,17 @@ module qe_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_q <= PH_IDLE;
-      h_mode  <= 1'b0;
-      w_mode  <= 1'b0;
+      h_mode   <= 1'b0;
+      w_mode   <= 1'b0;
+      in_clear <= 1'b0;
     end else begin
-      phase_q <= phase;
-      h_mode  <= (phase == PH_QPASS) || (phase == PH_QCHECK);
-      w_mode  <= (phase == PH_LPASS);
+      h_mode   <= (phase == PH_QPASS) || (phase == PH_QCHECK);
+      w_mode   <= (phase == PH_LPASS);
+      in_clear <= (phase == PH_CLEAR);
     end
   end
 
-  assign in_pass  = h_mode || w_mode;
-  assign in_clear = (phase_q == PH_CLEAR);
+  assign in_pass = h_mode || w_mode;
 
   always_ff @(posedge clk)
     window_count <= {batch_nb, 2'b00};
@@ -125,6 +123,8 @@ module qe_merge
   logic [2:0]                      queue_write;
   logic [2:0]                      queue_read;
   logic [3:0]                      queue_count;
+  logic [3:0]                      queue_count_next;
+  logic                            queue_any;  // queue_count is not zero
   logic                            queue_push;
   logic                            queue_pop;
 
@@ -148,17 +148,21 @@ module qe_merge
     assign queue_window[e] = stored[265:264];
   end
 
+  assign queue_count_next = queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      queue_any   <= 1'b0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 3'd1;
       if (queue_pop)
         queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_count <= queue_count_next;
+      queue_any   <= queue_count_next != 4'd0;
     end
   end
 
@@ -190,16 +194,15 @@ module qe_merge
   ring_state_t  ring_state;
   logic [1:0]   ring_wait;
   logic [3:0]   add_step;
-  logic         adding;
-  logic         subtracting;
+  logic         adding;       // word pairs summed, steps 0-7
+  logic         carrying;     // sums carried, steps 1-8
+  logic         borrowing;    // differences borrowed, steps 3-10
   logic [7:0]   op_entry;
   logic [1:0]   op_window;
   logic [255:0] sum_word;
   logic [255:0] diff_word;
   logic         add_carry;
   logic         sub_borrow;
-  logic [32:0]  add_out;
-  logic [32:0]  sub_out;
   logic [2:0]   modulus_index;
   logic [31:0]  modulus_word;
   logic         take_request;
@@ -209,8 +212,8 @@ module qe_merge
   logic [255:0] take_data;
   logic         acc_done;
 
-  assign queue_pop  = (ring_state == RING_IDLE) && !clearing && (queue_count != 4'd0);
-  assign take_start = (ring_state == RING_IDLE) && !clearing && (queue_count == 4'd0) && take_request;
+  assign queue_pop  = (ring_state == RING_IDLE) && !clearing && queue_any;
+  assign take_start = (ring_state == RING_IDLE) && !clearing && !queue_any && take_request;
   assign take_done  = (ring_state == RING_TAKE_CAPTURE);
   assign acc_done   = (ring_state == RING_ACC_WRITE);
 
@@ -221,7 +224,8 @@ module qe_merge
       ring_wait   <= '0;
       add_step    <= '0;
       adding      <= 1'b0;
-      subtracting <= 1'b0;
+      carrying    <= 1'b0;
+      borrowing   <= 1'b0;
     end else begin
       case (ring_state)
         RING_IDLE:
@@ -244,8 +248,9 @@ module qe_merge
         RING_ACC_ADD: begin
           add_step    <= add_step + 4'd1;
           adding      <= (add_step < 4'd7);
-          subtracting <= (add_step < 4'd8);
-          if (add_step == 4'd8)
+          carrying    <= (add_step < 4'd8);
+          borrowing   <= (add_step > 4'd1) && (add_step < 4'd10);
+          if (add_step == 4'd10)
             ring_state <= RING_ACC_WRITE;
         end
         RING_TAKE_ZERO: begin
@@ -273,34 +278,87 @@ module qe_merge
   end
 
   // MODULAR ADD
-  // The sum and q are taken 32 bits a cycle; the difference runs one word
-  // behind the sum, and the borrow out of the last word picks the result.
-  // The word of q that step s subtracts is looked up in step s - 1.
-  assign modulus_index = add_step[2:0];
+  // The sum and q are taken 32 bits a cycle, each word in two stages: its
+  // bytes are summed without a carry in, and the next stage adds the byte
+  // carries, so that four gates pass the carry from word to word. The
+  // difference follows the sum the same way, two steps behind, and the
+  // borrow out of the last word picks the result. The word of q that step s
+  // subtracts is looked up in step s - 1.
+  logic [3:0][8:0]  pair_sum;
+  logic [4:0]       byte_carry;
+  logic             carry_out;
+  logic [31:0]      carried_word;
+  logic [3:0][8:0]  pair_difference;
+  logic [4:0]       byte_borrow;
+  logic             borrow_out;
+  logic [31:0]      borrowed_word;
+  logic             sum_clk;
+  logic             diff_clk;
+
+  assign modulus_index = 3'(add_step - 4'd1);
 
   always_ff @(posedge clk)
     modulus_word <= MODULUS[32*modulus_index +: 32];
 
-  assign add_out       = {1'b0, sum_word[31:0]} + {1'b0, diff_word[31:0]} + {32'd0, add_carry};
-  assign sub_out       = {1'b0, sum_word[255:224]} - {1'b0, modulus_word} - {32'd0, sub_borrow};
+  assign byte_carry[0]  = add_carry;
+  assign byte_borrow[0] = sub_borrow;
+
+  for (genvar k = 0; k < 4; k++) begin : g_byte
+    always_ff @(posedge clk) begin
+      pair_sum[k]        <= 9'(sum_word[8*k +: 8]) + 9'(diff_word[8*k +: 8]);
+      pair_difference[k] <= {1'b0, sum_word[224 + 8*k +: 8]} - {1'b0, modulus_word[8*k +: 8]};
+    end
+
+    assign byte_carry[k+1]         = pair_sum[k][8] || (&pair_sum[k][7:0] && byte_carry[k]);
+    assign carried_word[8*k +: 8]  = pair_sum[k][7:0] + 8'(byte_carry[k]);
+    assign byte_borrow[k+1]        = pair_difference[k][8] || (pair_difference[k][7:0] == '0 && byte_borrow[k]);
+    assign borrowed_word[8*k +: 8] = pair_difference[k][7:0] - 8'(byte_borrow[k]);
+  end
+
+  assign carry_out  = byte_carry[4];
+  assign borrow_out = byte_borrow[4];
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      diff_word <= queue_data[queue_read];
-    end else if (ring_state == RING_ACC_CAPTURE) begin
-      sum_word   <= ring_rdata;
+    if (ring_state == RING_ACC_CAPTURE) begin
       add_carry  <= 1'b0;
       sub_borrow <= 1'b0;
-    end else if (ring_state == RING_ACC_ADD) begin
-      if (adding) begin
-        sum_word  <= {add_out[31:0], sum_word[255:32]};
-        add_carry <= add_out[32];
-      end
-      if (subtracting)
-        sub_borrow <= sub_out[32];
-      diff_word <= {sub_out[31:0], diff_word[255:32]};
+    end else begin
+      if (carrying)
+        add_carry <= carry_out;
+      if (borrowing)
+        sub_borrow <= borrow_out;
     end
   end
+
+  // The sum register takes the ring word and then shifts the addend's
+  // partner out at the bottom and the carried words in at the top; the
+  // difference register does the same with the addend and the differences.
+  qe_clock_gate u_sum_gate (
+    .clk,
+    .enable    ((ring_state == RING_ACC_CAPTURE) || adding || carrying),
+    .scan_en,
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk)
+    if (ring_state == RING_ACC_CAPTURE)
+      sum_word <= ring_rdata;
+    else
+      sum_word <= {carried_word, sum_word[255:32]};
+
+  qe_clock_gate u_diff_gate (
+    .clk,
+    .enable    (queue_pop || (ring_state == RING_ACC_ADD)),
+    .scan_en,
+    .gated_clk (diff_clk)
+  );
+
+  // The select is the ring state rather than the pop, which comes late.
+  always_ff @(posedge diff_clk)
+    if (ring_state == RING_ACC_ADD)
+      diff_word <= {borrowed_word, diff_word[255:32]};
+    else
+      diff_word <= queue_data[queue_read];
 
   always_ff @(posedge clk)
     if (ring_state == RING_TAKE_CAPTURE)
@@ -431,13 +489,16 @@ module qe_merge
     end
   end
 
+  // Whether the carry is zero is found as it is loaded, from the result
+  // register, so the final status does not wait on a 256-bit reduction.
   always_ff @(posedge clk)
-    if (rst || !w_mode)
-      carry <= '0;
-    else if (emit_state == EMIT_RESULT && division_result)
-      carry <= result_data;
-
-  assign carry_nonzero = (carry != '0);
+    if (rst || !w_mode) begin
+      carry         <= '0;
+      carry_nonzero <= 1'b0;
+    end else if (emit_state == EMIT_RESULT && division_result) begin
+      carry         <= result_data;
+      carry_nonzero <= result_data != '0;
+    end
 
   always_ff @(posedge clk)
     if (rst)
@@ -446,7 +507,16 @@ module qe_merge
       h_emitted_all <= h_mode && ({2'b00, window_emitted} == window_count);
 
   // DIVISION JOBS
-  assign job_valid = (emit_state == EMIT_JOB);
+  // job_valid is a flop beside the emission state, since the pool's operand
+  // select fans out from it.
+  always_ff @(posedge clk)
+    if (rst || !in_pass)
+      job_valid <= 1'b0;
+    else if (emit_state == EMIT_TAKE_WAIT && take_done && w_mode)
+      job_valid <= 1'b1;
+    else if (job_ready)
+      job_valid <= 1'b0;
+
   assign job_a     = z_value;
   assign job_b     = carry;
   assign job_c     = take_data;
@@ -475,14 +545,28 @@ module qe_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The packet register is clock gated by its load, so that the result
+  // chain's ready reaches one gate rather than every payload bit.
+  logic packet_load;
+  logic packet_clk;
+
+  assign packet_load = status_ready[0] || status_ready[1] || own_accept;
+
+  qe_clock_gate u_packet_gate (
+    .clk,
+    .enable    (packet_load),
+    .scan_en,
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     if (status_ready[0]) begin
       local_header  <= {PKT_STATUS, instance_number, status_code[0]};
       local_payload <= {224'd0, status_payload[0]};
     end else if (status_ready[1]) begin
       local_header  <= {PKT_STATUS, instance_number, status_code[1]};
       local_payload <= {224'd0, status_payload[1]};
-    end else if (own_accept) begin
+    end else begin
       local_header  <= own_header;
       if (h_mode)
         local_payload <= take_data;
