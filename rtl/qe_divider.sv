@@ -648,22 +648,62 @@ module qe_divider
     end
   end
 
+  // The sources are decoded into one-hot selects in the cycle after they are
+  // set, at least four cycles before the capture, and the selects are kept
+  // in four copies, one for each quarter of the words, to bound their load.
+  logic [3:0][13:0] a_select;  // points, powers of each half, state macro 0, -Z_T(z)
+  logic [3:0][5:0]  b_select;  // coefficient halves, state macros
+  logic [3:0][5:0]  c_select;  // coefficient halves, state macros
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 4; j++)
+        a_select[q][j] <= (a_source == A_POINT) && (a_point == 2'(j));
+      for (int h = 0; h < 2; h++)
+        for (int k = 0; k < 4; k++)
+          a_select[q][4 + 4*h + k] <= (a_source == A_POWER) && (sel_half == 1'(h)) && (sel_slot == 2'(k));
+      a_select[q][12] <= (a_source == A_STATE);
+      a_select[q][13] <= (a_source == A_NEG_ZT);
+      for (int h = 0; h < 2; h++) begin
+        b_select[q][h] <= b_coef && (sel_half == 1'(h));
+        c_select[q][h] <= (c_source == C_COEF) && (sel_half == 1'(h));
+      end
+      for (int j = 0; j < 4; j++) begin
+        b_select[q][2 + j] <= !b_coef && (b_macro == 2'(j));
+        c_select[q][2 + j] <= (c_source == C_STATE) && (!sel_linear || position_zero) && (c_macro == 2'(j));
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [63:0] a_part;
+    logic [63:0] b_part;
+    logic [63:0] c_part;
+
+    always_comb begin
+      a_part = ({64{a_select[q][12]}} & state_rdata[0][64*q +: 64])
+             | ({64{a_select[q][13]}} & neg_zt[64*q +: 64]);
+      b_part = '0;
+      c_part = '0;
+      for (int j = 0; j < 4; j++) begin
+        a_part = a_part | ({64{a_select[q][j]}} & points[j][64*q +: 64]);
+        b_part = b_part | ({64{b_select[q][2 + j]}} & state_rdata[j][64*q +: 64]);
+        c_part = c_part | ({64{c_select[q][2 + j]}} & state_rdata[j][64*q +: 64]);
+      end
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < 4; k++)
+          a_part = a_part | ({64{a_select[q][4 + 4*h + k]}} & powers[h][k][64*q +: 64]);
+        b_part = b_part | ({64{b_select[q][h]}} & coef_rdata[h][64*q +: 64]);
+        c_part = c_part | ({64{c_select[q][h]}} & coef_rdata[h][64*q +: 64]);
+      end
+    end
+
+    assign next_a[64*q +: 64] = a_part;
+    assign next_b[64*q +: 64] = b_part;
+    assign next_c[64*q +: 64] = c_part;
+  end
+
   always_comb begin
-    case (a_source)
-      A_POINT: next_a = points[a_point];
-      A_POWER: next_a = powers[sel_half][sel_slot];
-      A_STATE: next_a = state_rdata[0];
-      default: next_a = neg_zt;
-    endcase
-
-    next_b = b_coef ? coef_rdata[sel_half] : state_rdata[b_macro];
-
-    case (c_source)
-      C_COEF:  next_c = coef_rdata[sel_half];
-      C_STATE: next_c = (!sel_linear || position_zero) ? state_rdata[c_macro] : '0;
-      default: next_c = '0;
-    endcase
-
     if (sel_linear || sel_merge)
       next_tag = {TAG_ACCUM, 4'd0, window[1:0], ring_entry};
     else
@@ -686,7 +726,15 @@ module qe_divider
     job_accumulate <= sel_linear || sel_merge;
   end
 
-  assign job_valid = (seq_state == SEQ_ISSUE);
+  // job_valid is a flop that follows the sequence into SEQ_ISSUE, since the
+  // pool's operand select fans out from it.
+  always_ff @(posedge clk)
+    if (rst)
+      job_valid <= 1'b0;
+    else if (capture)
+      job_valid <= 1'b1;
+    else if (job_ready)
+      job_valid <= 1'b0;
 
   always_comb begin
     issue_hit = '0;
