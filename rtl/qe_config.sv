@@ -397,49 +397,83 @@ module qe_config
   // CHUNKS LEFT TO REPORT
   // Each pass opens with two reports and then reports a freed half only while
   // chunks remain unbound, so that a pass of C chunks gives exactly C reports.
-  logic [3:0]  groups;
-  logic [19:0] quotient_chunks;
-  logic [19:0] linear_chunks;
-  logic [19:0] reports_due;
-  logic [1:0]  freed_report;
-  logic [19:0] next_due;
-  logic        due_any;
-  logic        due_more;
+  logic [3:0]       groups;
+  logic [1:0][19:0] block_pairs;
+  logic [19:0]      block_groups;
+  logic [17:0]      linear_groups;
+  logic [19:0]      quotient_due;  // quotient chunks less the two opening reports
+  logic [19:0]      linear_due;
+  logic [19:0]      reports_due;
+  logic [19:0]      due_less_one;
+  logic [19:0]      due_less_two;
+  logic [3:0]       due_over;      // reports_due above 0, 1, 2, 3
+  logic [1:0]       freed_report;
+  logic [19:0]      next_due;
+  logic             next_any;
+  logic             next_more;
+  logic             due_any;
+  logic             due_more;
 
-  // The chunk counts follow the batch registers through three register
-  // stages; they are first used at the end of NEWTON, long after BATCH.
-  logic [19:0] block_groups;
-
+  // The chunk counts follow the batch registers through four and five
+  // register stages; they are first used at the end of NEWTON and LSCALAR,
+  // long after BATCH. A
+  // count of chunks is a multiple of four, so less two it ends in 2'b10 and
+  // is never below 2.
   always_ff @(posedge clk) begin
-    groups          <= 4'((7'(batch_p) + 7'd3) >> 2);
-    block_groups    <= ({4'd0, batch_nb} & {20{groups[0]}})
-                     + ({3'd0, batch_nb, 1'd0} & {20{groups[1]}})
-                     + ({2'd0, batch_nb, 2'd0} & {20{groups[2]}})
-                     + ({1'd0, batch_nb, 3'd0} & {20{groups[3]}});
-    quotient_chunks <= {block_groups[17:0], 2'd0};
-    linear_chunks   <= {block_groups[17:0] + {2'd0, batch_nb}, 2'd0};
+    groups         <= 4'((7'(batch_p) + 7'd3) >> 2);
+    block_pairs[0] <= ({4'd0, batch_nb} & {20{groups[0]}}) + ({3'd0, batch_nb, 1'd0} & {20{groups[1]}});
+    block_pairs[1] <= ({2'd0, batch_nb, 2'd0} & {20{groups[2]}}) + ({1'd0, batch_nb, 3'd0} & {20{groups[3]}});
+    block_groups   <= block_pairs[0] + block_pairs[1];
+    linear_groups  <= block_groups[17:0] + {2'd0, batch_nb};
+    quotient_due   <= {block_groups[17:0] - 18'd1, 2'b10};
+    linear_due     <= {linear_groups - 18'd1, 2'b10};
   end
 
   // due_any and due_more say whether one or two reports are still due; they
-  // are registered with the count.
+  // are registered with the count. The count less one and less two are
+  // formed beside the flags, so the flags only pick among them.
   assign freed_report[0] = half_freed[0] && in_pass && due_any;
   assign freed_report[1] = half_freed[1] && in_pass && (freed_report[0] ? due_more : due_any);
 
+  assign due_less_one = reports_due - 20'd1;
+  assign due_less_two = reports_due - 20'd2;
+
+  for (genvar k = 0; k < 4; k++) begin : g_due_over
+    assign due_over[k] = reports_due > 20'(k);
+  end
+
   always_comb begin
-    if (rst || take_batch)
-      next_due = '0;
-    else if (phase == PH_NEWTON && newton_done)
-      next_due = quotient_chunks - 20'd2;
-    else if (phase == PH_LSCALAR && lscalar_done)
-      next_due = linear_chunks - 20'd2;
-    else
-      next_due = reports_due - 20'(freed_report[0]) - 20'(freed_report[1]);
+    if (rst || take_batch) begin
+      next_due  = '0;
+      next_any  = 1'b0;
+      next_more = 1'b0;
+    end else if (phase == PH_NEWTON && newton_done) begin
+      next_due  = quotient_due;
+      next_any  = 1'b1;
+      next_more = 1'b1;
+    end else if (phase == PH_LSCALAR && lscalar_done) begin
+      next_due  = linear_due;
+      next_any  = 1'b1;
+      next_more = 1'b1;
+    end else if (freed_report == 2'b11) begin
+      next_due  = due_less_two;
+      next_any  = due_over[2];
+      next_more = due_over[3];
+    end else if (freed_report != 2'b00) begin
+      next_due  = due_less_one;
+      next_any  = due_over[1];
+      next_more = due_over[2];
+    end else begin
+      next_due  = reports_due;
+      next_any  = due_over[0];
+      next_more = due_over[1];
+    end
   end
 
   always_ff @(posedge clk) begin
     reports_due <= next_due;
-    due_any     <= (next_due != '0);
-    due_more    <= (next_due > 20'd1);
+    due_any     <= next_any;
+    due_more    <= next_more;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_report
