@@ -494,7 +494,7 @@ module qe_remainder
   logic [SELECTS-1:0]      push_select;
   logic [3:0]              capture_valid;
   logic [3:0][1:0]         capture_operand;
-  logic [3:0][SELECTS-1:0] capture_select;
+  logic [2:0][SELECTS-1:0] capture_select;
 
   always_comb begin
     case (fetch_operand)
@@ -565,9 +565,14 @@ module qe_remainder
       capture_valid <= {capture_valid[2:0], fetch_go};
   end
 
+  // The select of the capture stage is kept in four copies, one for each
+  // quarter of the operand, to bound its load.
+  logic [3:0][SELECTS-1:0] capture;
+
   always_ff @(posedge clk) begin
     capture_operand <= {capture_operand[2:0], fetch_operand};
-    capture_select  <= {capture_select[2:0], push_select};
+    capture_select  <= {capture_select[1:0], push_select};
+    capture         <= {4{capture_select[2]}};
   end
 
   // STATE MEMORY
@@ -598,24 +603,27 @@ module qe_remainder
   end
 
   // OPERAND CAPTURE
-  logic [SELECTS-1:0] capture;
-  logic [255:0]       operand_value;
-  logic [2:0]         operand_load;
+  logic [255:0] operand_value;
+  logic [2:0]   operand_load;
 
-  assign capture = capture_select[3];
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [63:0] part;
 
-  always_comb begin
-    operand_value = '0;
-    for (int j = 0; j < 4; j++) begin
-      operand_value = operand_value | ({256{capture[SEL_MEMORY + j]}} & state_rdata[j]);
-      operand_value = operand_value | ({256{capture[SEL_POINT + j]}} & points[j]);
-      operand_value = operand_value | ({256{capture[SEL_LPOWER + j]}} & lpowers[j]);
+    always_comb begin
+      part = '0;
+      for (int j = 0; j < 4; j++) begin
+        part = part | ({64{capture[q][SEL_MEMORY + j]}} & state_rdata[j][64*q +: 64]);
+        part = part | ({64{capture[q][SEL_POINT + j]}} & points[j][64*q +: 64]);
+        part = part | ({64{capture[q][SEL_LPOWER + j]}} & lpowers[j][64*q +: 64]);
+      end
+      for (int i = 0; i < 6; i++)
+        part = part | ({64{capture[q][SEL_WEIGHT + i]}} & pair_weights[i][64*q +: 64]);
+      part = part | ({64{capture[q][SEL_Z]}} & z_value[64*q +: 64]);
+      part = part | ({64{capture[q][SEL_NEG_ONE]}} & NEG_ONE[64*q +: 64]);
+      part = part | ({64{capture[q][SEL_MONT_ONE]}} & MONT_ONE[64*q +: 64]);
     end
-    for (int i = 0; i < 6; i++)
-      operand_value = operand_value | ({256{capture[SEL_WEIGHT + i]}} & pair_weights[i]);
-    operand_value = operand_value | ({256{capture[SEL_Z]}} & z_value);
-    operand_value = operand_value | ({256{capture[SEL_NEG_ONE]}} & NEG_ONE);
-    operand_value = operand_value | ({256{capture[SEL_MONT_ONE]}} & MONT_ONE);
+
+    assign operand_value[64*q +: 64] = part;
   end
 
   for (genvar x = 0; x < 3; x++) begin : g_operand
