@@ -122,6 +122,7 @@ module qe_merge
   logic [QUEUE_ENTRIES-1:0]        queue_clk;
   logic [2:0]                      queue_write;
   logic [2:0]                      queue_read;
+  logic [3:0][QUEUE_ENTRIES-1:0]   queue_head;  // queue_read one-hot, a copy for each quarter of the word
   logic [3:0]                      queue_count;
   logic [3:0]                      queue_count_next;
   logic                            queue_any;  // queue_count is not zero
@@ -154,13 +155,17 @@ module qe_merge
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_head  <= {4{QUEUE_ENTRIES'(1)}};
       queue_count <= '0;
       queue_any   <= 1'b0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 3'd1;
-      if (queue_pop)
+      if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
+        for (int q = 0; q < 4; q++)
+          queue_head[q] <= {queue_head[q][QUEUE_ENTRIES-2:0], queue_head[q][QUEUE_ENTRIES-1]};
+      end
       queue_count <= queue_count_next;
       queue_any   <= queue_count_next != 4'd0;
     end
@@ -353,12 +358,27 @@ module qe_merge
     .gated_clk (diff_clk)
   );
 
-  // The select is the ring state rather than the pop, which comes late.
+  // The select is the ring state rather than the pop, which comes late, and
+  // the queue entry is picked by the one-hot copies of the read pointer.
+  logic [255:0] queue_value;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [63:0] part;
+
+    always_comb begin
+      part = '0;
+      for (int e = 0; e < QUEUE_ENTRIES; e++)
+        part = part | ({64{queue_head[q][e]}} & queue_data[e][64*q +: 64]);
+    end
+
+    assign queue_value[64*q +: 64] = part;
+  end
+
   always_ff @(posedge diff_clk)
     if (ring_state == RING_ACC_ADD)
       diff_word <= {borrowed_word, diff_word[255:32]};
     else
-      diff_word <= queue_data[queue_read];
+      diff_word <= queue_value;
 
   always_ff @(posedge clk)
     if (ring_state == RING_TAKE_CAPTURE)
