@@ -37,8 +37,12 @@ multiplier latency after a_0 b_i is issued, and the products m n_j need m.
 The lane hides both with two multiplies in flight. It alternates half rows of
 its two jobs: the products a_j b_i and m of job A, then the products m n_j of
 job B, then those of job B's next row, and so on. Each job then has 8 or 9
-issue slots between a product and its first use, which covers a multiplier of
-up to 4 stages and the accumulate. A job slot is freed when the job's last
+issue slots between a product and its first use. A product takes six cycles
+from issue to the accumulator: the operand registers, three stages of
+carry-save adders, a stage that reduces the product's low half, the previous
+product's high half and the accumulator word to two rows, their sum, and the
+word carry. A seventh cycle would end slot 1's final compare in the cycle of
+its next start. A job slot is freed when the job's last
 product issues, and its final carry and subtracts finish in a separate tail
 stage, so that a queued job starts at once. With jobs queued the multiplier
 issues a product on every cycle, a lane finishes one multiply every 136

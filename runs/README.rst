@@ -88,3 +88,25 @@ are no sign-off figures.
      - not run
      - 198.2 x 247.6
      - r06_trial_clock_tree.rst
+   * - p5
+     - 5776c5f
+     - placement
+     - 88,350 (117,138 placed)
+     - -35
+     - -1.5
+     - -38.5
+     - not run
+     - not run
+     - 198.3 x 247.9
+     - r07_rtl_timing.rst
+   * - p6
+     - 318cffd
+     - placement
+     - 88,116 (115,578 placed)
+     - -79
+     - -2.8
+     - -37.8
+     - not run
+     - not run
+     - 198.5 x 247.9
+     - r07_rtl_timing.rst
