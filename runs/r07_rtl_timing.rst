@@ -3,8 +3,8 @@ Closing placed timing in the RTL
 
 The tree at 38e5545 was placed again as the starting point. It gave -157 ps
 and -28.7 ns, against -95 ps and -10.5 ns for p4: the same groups failed, by
-more, which is the spread between placements of similar netlists that r03
-describes. Each placement below was read by unit from the endpoints of its
+more, which is the spread between placements of similar netlists that "Closing
+in on the clock at placement" describes. Each placement below was read by unit from the endpoints of its
 violating paths, with the worst path of each group traced cell by cell.
 Slacks are measured as in the runs table: at SS, with scan flops, clock gates,
 5% OCV and the 20 ps setup uncertainty, on placement parasitics, before any
@@ -172,7 +172,7 @@ p5 had met came out 40 to 80 ps long, among them the configuration's 20-bit
 chunk-count add (-79), the lane's tail and word adders (-58, -48), the
 divider's read mask (-59) and the remainder's stage check (-54). None of
 these changed between the two trees, so this is the spread between
-placements, here larger than the 30 to 50 ps that r03 gives.
+placements, here larger than the 30 to 50 ps seen before.
 
 Synthesis gave 88,752 cells and 33,202 registers at the start, 88,350 cells
 and 34,696 registers at p5, and 88,116 cells and 34,791 registers at p6. The workload run's
@@ -195,11 +195,11 @@ the 20 in control logic. Four mutants survived:
    * - survivor
      - answer
    * - the reset of the merge's division flag
-     - as in r05
+     - as in "First mutation run"
    * - the start step of an unused divider engine
-     - as in r05
+     - as in "First mutation run"
    * - a divider stage skipping idle steps with its last job in flight
-     - as in r05
+     - as in "First mutation run"
    * - bit 11 of the registered quotient chunk count, stuck at 0
      - new, since the count is now a register of its own. The bit is set
        only in a pass of at least 2,052 quotient chunks, which no run of the
