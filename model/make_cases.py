@@ -315,6 +315,13 @@ def errors(rng):
     return [make_batch(rng, 4, 2, masks=[0b11] * 4, faults={1: "value", 2: "offset"})]
 
 
+def triple(rng):
+    # Three points in T, which no other case has, with one- and two-point sets
+    # in the first group and a short second group of one polynomial, so that
+    # c_p takes one or two points outside each set.
+    return [make_batch(rng, 5, 3, masks=[0b010, 0b110, 0b101, 0b110, 0b100])]
+
+
 def small(rng):
     return [make_batch(rng, 2, 1, masks=[0b1, 0b1], z_slot="after_last_coef")]
 
@@ -358,6 +365,7 @@ CASES = {
     "shapes": shapes,
     "single": single,
     "errors": errors,
+    "triple": triple,
     "small": small,
     "small2": small2,
     "barrier": barrier,
