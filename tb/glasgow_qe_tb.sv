@@ -12,6 +12,13 @@ module glasgow_qe_tb;
   localparam int CASE_LIMIT     = 3000000;
   localparam int QUIET_LIMIT    = 4000;
 
+  // stall run
+  localparam int STALL_FROM       = 100;
+  localparam int STALL_HOLD       = 80000;
+  localparam int STALL_BACKGROUND = 31;
+  localparam int STALL_PERIOD     = 1000;
+  localparam int STALL_LENGTH     = 2000;
+
   // tags of packets whose send and arrival cycles are checked
   localparam int TAG_ENUM     = 1;
   localparam int TAG_TAKEN    = 2;
@@ -497,11 +504,11 @@ module glasgow_qe_tb;
     start = cycle;
     while (!quiet()) begin
       if (cycle - start > QUIET_LIMIT)
-        fatal($sformatf({"links not idle: west credits %0d/%0d owed %0d/%0d queued %0d/%0d waiting %0d/%0d, ",
-                         "east occupancy %0d/%0d pending %0d/%0d"},
-                        u_west_cmd.credits, u_west_res.credits, u_west_cmd.owed, u_west_res.owed,
-                        u_west_cmd.queued(), u_west_res.queued(), u_west_cmd.waiting(), u_west_res.waiting(),
-                        u_east_cmd.occupancy(), u_east_res.occupancy(), u_east_cmd.pending, u_east_res.pending));
+        fatal({$sformatf("links not idle: west credits %0d/%0d owed %0d/%0d queued %0d/%0d waiting %0d/%0d, ",
+                         u_west_cmd.credits, u_west_res.credits, u_west_cmd.owed, u_west_res.owed,
+                         u_west_cmd.queued(), u_west_res.queued(), u_west_cmd.waiting(), u_west_res.waiting()),
+               $sformatf("east occupancy %0d/%0d pending %0d/%0d",
+                         u_east_cmd.occupancy(), u_east_res.occupancy(), u_east_cmd.pending, u_east_res.pending)});
       @(negedge clk);
     end
     idle(8);
@@ -956,20 +963,34 @@ module glasgow_qe_tb;
     cycle_limit = 3000000;
     row_start(8);
     enumerate(4'd4);
-    start_case("small");
+    start_case("triple");
+
+    // The chunks in both halves finish in the long stall, so their reports wait together.
     start = cycle;
-    while (hcoef_count == 0) begin
+    while (hcoef_count < STALL_FROM) begin
       if (cycle - start > WAIT_LIMIT)
-        fatal("stall: no HCOEF came");
+        fatal($sformatf("stall: %0d HCOEF packets came, not %0d", hcoef_count, STALL_FROM));
       @(negedge clk);
     end
     u_east_res.set_stall(1'b1);
-    idle(30000);
+    idle(STALL_HOLD);
     if (u_east_res.occupancy() != INGRESS_ENTRIES)
       error($sformatf("stall: %0d result entries taken during the stall, expected all 8",
                       u_east_res.occupancy()));
     u_east_res.set_stall(1'b0);
-    finish_case("small");
+
+    // random stalls on both chains, with forwarded traffic, for the rest of the batch
+    u_west_cmd.set_background(STALL_BACKGROUND);
+    u_west_res.set_background(STALL_BACKGROUND);
+    u_east_cmd.set_pressure(STALL_PERIOD, STALL_LENGTH);
+    u_east_res.set_pressure(STALL_PERIOD, STALL_LENGTH);
+    finish_case("triple");
+    if (case_nt != 3)
+      error($sformatf("stall: the case has %0d points, expected 3", case_nt));
+    u_east_cmd.set_pressure(0, 0);
+    u_east_res.set_pressure(0, 0);
+    u_west_cmd.set_background(0);
+    u_west_res.set_background(0);
     final_checks();
   endtask
 
@@ -979,6 +1000,7 @@ module glasgow_qe_tb;
     int unsigned first_high;
     int unsigned first_low;
     int unsigned link;
+    int unsigned start;
     wait_quiet();
     u_east_cmd.set_stall(1'b1);
     u_east_res.set_stall(1'b1);
@@ -1092,6 +1114,43 @@ module glasgow_qe_tb;
     final_checks();
   endtask
 
+  // Fill the instance from a stalled east neighbor, send LINK_INIT from the west and free the east entries
+  // offset cycles from it, so that the instance's ingress drains while it counts the announcement.
+  task automatic relink_draining(input int offset);
+    int unsigned sent_cmd;
+    int unsigned sent_res;
+    int unsigned link;
+    int unsigned start;
+    wait_quiet();
+    u_east_cmd.set_stall(1'b1);
+    u_east_res.set_stall(1'b1);
+    sent_cmd = u_west_cmd.sent_total;
+    sent_res = u_west_res.sent_total;
+    for (int i = 0; i < 2 * INGRESS_ENTRIES; i++) begin
+      u_west_cmd.push({4'd14, 4'd9, 8'(i)}, random_word());
+      u_west_res.push(other_result(8'(i)), random_word());
+    end
+    start = cycle;
+    while (u_west_cmd.sent_total - sent_cmd != 2 * INGRESS_ENTRIES ||
+           u_west_res.sent_total - sent_res != 2 * INGRESS_ENTRIES ||
+           u_east_cmd.occupancy() != INGRESS_ENTRIES || u_east_res.occupancy() != INGRESS_ENTRIES) begin
+      if (cycle - start > QUIET_LIMIT)
+        fatal($sformatf("relink: %0d and %0d packets sent, %0d and %0d held east, expected 16 and 8",
+                        u_west_cmd.sent_total - sent_cmd, u_west_res.sent_total - sent_res,
+                        u_east_cmd.occupancy(), u_east_res.occupancy()));
+      @(negedge clk);
+    end
+    idle(8);
+
+    link = cycle + 16;
+    u_west_cmd.relink_at(link);
+    u_west_res.relink_at(link);
+    wait_cycle(link + offset);
+    u_east_cmd.set_stall(1'b0);
+    u_east_res.set_stall(1'b0);
+    wait_quiet();
+  endtask
+
   task automatic test_chain();
     int unsigned at;
     real         rate;
@@ -1149,6 +1208,10 @@ module glasgow_qe_tb;
 
     // CREDITS AT ZERO AND AT FULL
     credit_audit("chain");
+
+    // LINK_INIT WHILE THE INGRESS DRAINS
+    for (int offset = -12; offset <= 0; offset += 2)
+      relink_draining(offset);
 
     // SUSTAINED RATE
     for (int i = 0; i < 64; i++) begin

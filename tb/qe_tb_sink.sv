@@ -30,6 +30,9 @@ module qe_tb_sink
   int unsigned hold = 1;             // cycles from arrival to the earliest launch
   int unsigned drain_period = 1;
   int unsigned last_free = 0;
+  int unsigned pressure = 0;         // one cycle in this many starts a random stall, 0 for none
+  int unsigned pressure_length = 0;
+  int unsigned pressure_left = 0;
 
   // link initialization
   int unsigned link_expected = 0;
@@ -65,6 +68,13 @@ module qe_tb_sink
 
   function automatic void set_drain(input int unsigned period);
     drain_period = period;
+  endfunction
+
+  // Stalls of 1 to length cycles, one starting in about every period cycles.
+  function automatic void set_pressure(input int unsigned period, input int unsigned length);
+    pressure        = period;
+    pressure_length = length;
+    pressure_left   = 0;
   endfunction
 
   function automatic int occupancy();
@@ -128,8 +138,14 @@ module qe_tb_sink
           entries.push_back(c);
       end
 
+      // random stalls
+      if (pressure_left != 0)
+        pressure_left--;
+      else if (pressure != 0 && $urandom_range(pressure - 1) == 0)
+        pressure_left = $urandom_range(pressure_length, 1);
+
       // launch from the buffer head
-      if (!stall && entries.size() > 0 && c >= entries[0] + hold && c >= last_free + drain_period) begin
+      if (!stall && pressure_left == 0 && entries.size() > 0 && c >= entries[0] + hold && c >= last_free + drain_period) begin
         void'(entries.pop_front());
         pending++;
         last_free = c;
