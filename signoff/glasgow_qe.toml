@@ -68,3 +68,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# COVERAGE EXCLUSIONS
+# Each is a point that no input on the ports reaches.
+[[coverage.exclude]]
+module = "qe_config"
+text = ["default: next_phase = PH_IDLE"]
+reason = "the phase resets to CLEAR and is loaded only with the eight phase codes, so the other eight values of its four bits never occur"
+
+[[coverage.exclude]]
+module = "qe_remainder"
+text = ["default: has_job = 1'b0"]
+reason = "stage_program is loaded only from slot_program, which resets to 0 and takes only the five program codes 0 to 4"
+
+[[coverage.exclude]]
+module = "qe_remainder"
+text = ["if (fetch_current.index < 3'd6)"]
+reason = "a weight operand's index is the pair index a(a-1)/2 + b of s_k and a lower member of its mask, with b < a <= 3, so it is at most 5"
+
+[[coverage.exclude]]
+module = "qe_lane"
+text = ["first_holder <= holding[!compare_slot]"]
+reason = "the other slot still holds at a compare only if the output register has stayed full since that slot's compare; the register holds a result for about 12 cycles (an 8-word drain and a pool grant, which never waits), and a lane never gives three results that close, since each job issues 136 word products"
