@@ -13,10 +13,14 @@ SYNTHESIZE = DESIGN_NAME=$(DESIGN) RTL_FILES='$(RTL_FILES)' SYNTH_LIBS='$(SLOW_L
 # The flow's own make runs the layout's steps unconditionally (do- targets),
 # since the top Makefile decides by content what restarts. Marking the
 # netlist and its constraints as old keeps it from running its own synthesis.
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/flow \
+# Stages after placement read flow/layout.mk, which adds the clock tree,
+# repair and routing settings to flow/config.mk.
+pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(CURDIR)/$(BUILD)/flow \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+PNR_FLOW = $(call pnr_flow,flow/config.mk)
+PNR_LAYOUT_FLOW = $(call pnr_flow,flow/layout.mk)
 PNR_SCRIPT = $(LAYPNR) -no_splash -no_init -threads $(THREADS) -exit
 
 # SIMULATION
