@@ -1,0 +1,26 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CORNERS
+# Clock tree, repair and routing time the slow and the fast corner together.
+# The memories have one view, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYOUT_SDC = $(SDC_FILE)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_finish.tcl
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFERS = 3
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Clock nets above the leaves, the trunk among them, stay on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
