@@ -27,6 +27,24 @@ proc snap {value grid origin rounding} {
     expr {$origin + int([tcl::mathfunc::$rounding [expr {double($value - $origin) / $grid}]]) * $grid}
 }
 
+# The memories' pins are M4 stubs at their edge, which the router reaches
+# only along a track: a macro moves by whole rows, up or down as given, until
+# its clock pin lies on an M4 track.
+proc on_track {inst y row_height step} {
+    set block [$inst getBlock]
+    set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set pin [[[$inst getMaster] findMTerm clk] getBBox]
+    set offset [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    for {set k 0} {$k < $pitch} {incr k} {
+        if {($y + $offset - [lindex $tracks 0]) % $pitch == 0} {
+            return $y
+        }
+        incr y [expr {$step * $row_height}]
+    }
+    error "Macro placement: no row puts [$inst getName] on the M4 tracks"
+}
+
 proc place_column {block macros x orient halo site_width row_height} {
     set core [$block getCoreArea]
     set x [snap $x $site_width [$core xMin] floor]
@@ -34,7 +52,7 @@ proc place_column {block macros x orient halo site_width row_height} {
     set y [$core yMin]
     foreach inst [lrange $macros 0 [expr {$half - 1}]] {
         $inst setOrient $orient
-        $inst setLocation $x [snap $y $row_height [$core yMin] ceil]
+        $inst setLocation $x [on_track $inst [snap $y $row_height [$core yMin] ceil] $row_height 1]
         $inst setPlacementStatus FIRM
         set y [expr {[[$inst getBBox] yMax] + 2 * $halo}]
     }
@@ -42,7 +60,7 @@ proc place_column {block macros x orient halo site_width row_height} {
     foreach inst [lreverse [lrange $macros $half end]] {
         set height [[$inst getMaster] getHeight]
         $inst setOrient $orient
-        $inst setLocation $x [snap [expr {$y - $height}] $row_height [$core yMin] floor]
+        $inst setLocation $x [on_track $inst [snap [expr {$y - $height}] $row_height [$core yMin] floor] $row_height -1]
         $inst setPlacementStatus FIRM
         set y [expr {[[$inst getBBox] yMin] - 2 * $halo}]
     }
