@@ -83,7 +83,8 @@ $(BUILD)/placed.def: $(STAMPS)/place
 	@grep -E '^(tns|wns|worst slack)' $(BUILD)/reports/placed_timing.log
 
 # CLOCK TREE AND ROUTING
-# Each stage restarts from the database of the one before it. Timing is
+# Each stage restarts from the database of the one before it, and writes its
+# own target last, so that a failed report restarts the stage. Timing is
 # reported with the functional SDC after the tree, at the slow corner for
 # setup and the fast one for hold.
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -94,13 +95,13 @@ report_layout = DATABASE=$(FLOW_RESULTS)/$(1) STAGE=$(2) PARASITICS=$(3) REPORTS
 	status=$$?; grep -E '^(latency|electrical|tns|wns|worst slack)' $(BUILD)/reports/$(2)_timing.log; exit $$status
 
 $(STAMPS)/cts: $(BUILD)/placed.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(LAYOUT_CONFIG) flow/port_registers.tcl flow/clock_prepare.tcl flow/clock_finish.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$< $(SDC_FILES) $(LAYOUT_CONFIG) flow/port_registers.tcl flow/keep_out.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/grt: $(BUILD)/cts.def FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG),$(DONT_USE_CELLS))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG),$(DONT_USE_CELLS))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)
@@ -111,24 +112,24 @@ cts: $(BUILD)/cts.def
 $(BUILD)/cts.def: $(STAMPS)/cts
 	$(PNR_LAYOUT_FLOW) clean_cts
 	$(PNR_LAYOUT_FLOW) do-cts
-	DATABASE=$(FLOW_RESULTS)/4_cts.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 	@mkdir -p $(BUILD)/reports
 	@$(call report_layout,4_cts.odb,cts,placement)
+	DATABASE=$(FLOW_RESULTS)/4_cts.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
 grt: $(BUILD)/global_route.guide
 
 $(BUILD)/global_route.guide: $(STAMPS)/grt
 	$(PNR_LAYOUT_FLOW) clean_route
 	$(PNR_LAYOUT_FLOW) do-grt
-	cp $(FLOW_RESULTS)/route.guide $@
 	@$(call report_layout,5_1_grt.odb,grt,global_routing)
+	cp $(FLOW_RESULTS)/route.guide $@
 
 route: $(BUILD)/routed.def
 
 $(BUILD)/routed.def: $(STAMPS)/route
 	$(PNR_LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	DATABASE=$(FLOW_RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 	@$(call report_layout,5_route.odb,route,extraction)
+	DATABASE=$(FLOW_RESULTS)/5_route.odb DEF=$@ $(PNR_SCRIPT) flow/write_def.tcl
 
 final: $(BUILD)/final/$(DESIGN).gds
 

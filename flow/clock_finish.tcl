@@ -1,32 +1,48 @@
 # MEMORY CLOCKS
-# Each memory hangs on the leaf of the register tree nearest its clock pin.
-# Leaves are searched from the clock port through buffers and inverters
-# only, so that no memory lands behind a clock gate.
+# Each memory gets a buffer of its own at its clock pin, fed from the net
+# nearest to it one level above the register leaves, so that it sees the
+# latency of its registers. The search runs from the clock port through
+# buffers and inverters only, so that no memory lands behind a clock gate.
+source $::env(DESIGN_DIR)/keep_out.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keep_out [macro_keep_out $block [expr {round($::env(MACRO_HALO) * $dbu)}]]
 
-set leaves {}
+set parents {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set driver [$net getFirstOutput]
+    set leaf_loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[regexp {^(BUF|INV)} [$master getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
-        } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $driver ne "NULL" && [lsearch -exact -index 2 $leaves $net] < 0} {
-            set box [[$driver getInst] getBBox]
-            lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        foreach load [$output getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr leaf_loads
+                break
+            }
+        }
+    }
+    if {$leaf_loads > 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend parents [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+            }
         }
     }
 }
-if {[llength $leaves] == 0} {
-    error "Clock finish: the tree has no leaf buffers"
+if {[llength $parents] == 0} {
+    error "Clock finish: the tree has no level above its leaves"
 }
 
+set k 0
 foreach name $::memory_clock_pins {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm clk]
@@ -34,17 +50,24 @@ foreach name $::memory_clock_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach parent $parents {
+        lassign $parent parent_x parent_y net
+        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $net]
         }
     }
-    $clock_pin connect [lindex $best 1]
-    puts [format "Clock finish: %s on %s, %.1f um away" $name [[lindex $best 1] getName] \
+    set net [lindex $best 1]
+    $clock_pin connect $net
+    lassign [free_point $x $y $keep_out $core $dbu] x y
+    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_CELL) -load_pins [get_pins [string map {\\ {}} $name]/clk] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name memory_clock_$k -net_name memory_clock_$k
+    puts [format "Clock finish: %s fed from %s, %.1f um away" $name [$net getName] \
         [expr {[lindex $best 0] / double($dbu)}]]
+    incr k
 }
+detailed_placement
 
 foreach cell [get_cells clock_trunk_*] {
     unset_dont_touch $cell

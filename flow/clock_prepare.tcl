@@ -4,41 +4,14 @@
 # the edge or inward. The legalizer then packs them and moves other cells
 # aside.
 source $::env(DESIGN_DIR)/port_registers.tcl
+source $::env(DESIGN_DIR)/keep_out.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
-set keep_out {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
-
-# Candidates stand a micron clear of the box, so that a cell centred there
-# stays out of it.
-proc free_point {x y keep_out core dbu} {
-    foreach box $keep_out {
-        lassign $box x_low y_low x_high y_high
-        if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
-        set best ""
-        foreach candidate [list [list [expr {$x_low - $dbu}] $y] [list [expr {$x_high + $dbu}] $y] \
-                [list $x [expr {$y_low - $dbu}]] [list $x [expr {$y_high + $dbu}]]] {
-            lassign $candidate cx cy
-            if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $cx $cy]
-            }
-        }
-        return [free_point [lindex $best 1] [lindex $best 2] $keep_out $core $dbu]
-    }
-    return [list $x $y]
-}
+set keep_out [macro_keep_out $block $halo]
 
 set port_paths [port_register_paths $block]
 foreach path $port_paths {

@@ -29,15 +29,40 @@ proc port_register_paths {block} {
 }
 
 # Repeaters are followed on every branch, since hold repair splits a port's
-# net into several chains.
+# net into several chains and puts buffers behind the gate too.
 proc input_registers {net} {
+    lassign [repeater_tree $net] cells registers ends
+    if {[llength $registers] > 0} {
+        return [list $cells $registers]
+    }
+
+    # One gate deep
+    foreach net $ends {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] || [is_repeater $inst]} continue
+            lassign [repeater_tree [output_net $inst]] gate_cells gate_registers
+            if {[llength $gate_registers] > 0} {
+                lappend cells $inst {*}$gate_cells
+                lappend registers {*}$gate_registers
+            }
+        }
+    }
+    return [list $cells $registers]
+}
+
+# Repeaters behind a net, the registers whose D pins they reach, and the
+# nets that were passed.
+proc repeater_tree {net} {
     set cells {}
     set registers {}
-    set nets [list $net]
     set ends {}
+    set nets [list $net]
     while {[llength $nets] > 0} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         lappend ends $net
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -50,24 +75,7 @@ proc input_registers {net} {
             }
         }
     }
-    if {[llength $registers] > 0} {
-        return [list $cells $registers]
-    }
-
-    # One gate deep
-    foreach net $ends {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential] || [is_repeater $inst]} continue
-            set gate_registers [data_registers [output_net $inst]]
-            if {[llength $gate_registers] > 0} {
-                lappend cells $inst
-                lappend registers {*}$gate_registers
-            }
-        }
-    }
-    return [list $cells $registers]
+    return [list $cells $registers $ends]
 }
 
 proc output_registers {net} {
@@ -84,20 +92,6 @@ proc output_registers {net} {
         set net [input_net $inst]
     }
     return [list $cells {}]
-}
-
-proc data_registers {net} {
-    set registers {}
-    if {$net eq "NULL"} {
-        return $registers
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
-            lappend registers [$iterm getInst]
-        }
-    }
-    return $registers
 }
 
 proc is_register {inst} {

@@ -24,8 +24,13 @@ switch $::env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extraction {
+        # The extracted values are read back for each corner, since the
+        # extractor annotates one corner only.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+        write_spef $::env(REPORTS)/${stage}.spef
+        read_spef -corner slow $::env(REPORTS)/${stage}.spef
+        read_spef -corner fast $::env(REPORTS)/${stage}.spef
     }
     default {
         error "Report: unknown parasitics $::env(PARASITICS)"
