@@ -98,10 +98,10 @@ $(STAMPS)/cts: $(BUILD)/placed.def FORCE
 	$(call stamp,$< $(SDC_FILES) $(LAYOUT_CONFIG) flow/port_registers.tcl flow/keep_out.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/grt: $(BUILD)/cts.def FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/report_layout.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/report_layout.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)

@@ -88,8 +88,10 @@ foreach name $trunk_buffers {
     lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $name/A]]]
 }
 
-# Double width and spacing on the trunk's nets up to the last buffer.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on the trunk's nets up to the last buffer. The width stays
+# single: M6 and M7 allow only 32 nm or 160 nm and up, and the router draws a
+# wire of any other width without its rule.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }

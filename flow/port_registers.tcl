@@ -100,7 +100,7 @@ proc is_register {inst} {
 }
 
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc output_net {inst} {
