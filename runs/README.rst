@@ -88,3 +88,43 @@ are no sign-off figures.
      - not run
      - 198.2 x 247.6
      - r06_trial_clock_tree.rst
+   * - c2
+     - tree before 53d1181
+     - clock tree and repair
+     - 
+     - -150
+     - 
+     - 
+     - not run
+     - not run
+     - 197.5 x 246.8
+     - r08_clock_tree_and_routing.rst
+   * - r1
+     - 9cd3c6c
+     - routed, GDS
+     - 
+     - +9.5 (sign-off +14.4)
+     - 0
+     - +6.0 (sign-off +4.7)
+     - 1,335
+     - 0
+     - 197.5 x 246.8
+     - r08_clock_tree_and_routing.rst
+   * - r2
+     - 78f4a84
+     - routed, GDS
+     - 127,803 and 103,504 fill
+     - +16.8 (sign-off +20.8)
+     - 0
+     - +5.0 (sign-off +5.1)
+     - 1,346
+     - 0
+     - 197.5 x 246.8
+     - r08_clock_tree_and_routing.rst
+
+From c2 on, slacks are after the clock tree and timing repair, on propagated
+clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
+the sign-off figures in brackets come from its slack check. Overflow is the
+global router's count of tracks over capacity, and DRC the detailed router's
+count of violations at its end; the core is the same as in p4. Area: 67% of
+the core placed, 73% routed, cells and macros together.
