@@ -126,5 +126,5 @@ From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
 the sign-off figures in brackets come from its slack check. Overflow is the
 global router's count of tracks over capacity, and DRC the detailed router's
-count of violations at its end; the core is the same as in p4. Area: 67% of
-the core placed, 73% routed, cells and macros together.
+count of violations at its end. Cells and macros fill 67% of the core
+placed and 73% routed.
