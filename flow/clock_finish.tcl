@@ -1,0 +1,93 @@
+# MEMORY CLOCKS
+# Each memory gets a buffer of its own at its clock pin, fed from the net
+# nearest to it one level above the register leaves, so that it sees the
+# latency of its registers. The search runs from the clock port through
+# buffers and inverters only, so that no memory lands behind a clock gate.
+source $::env(DESIGN_DIR)/keep_out.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keep_out [macro_keep_out $block [expr {round($::env(MACRO_HALO) * $dbu)}]]
+
+set parents {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf_loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        foreach load [$output getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr leaf_loads
+                break
+            }
+        }
+    }
+    if {$leaf_loads > 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend parents [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+            }
+        }
+    }
+}
+if {[llength $parents] == 0} {
+    error "Clock finish: the tree has no level above its leaves"
+}
+
+set k 0
+foreach name $::memory_clock_pins {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm clk]
+    set box [$clock_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach parent $parents {
+        lassign $parent parent_x parent_y net
+        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    set net [lindex $best 1]
+    $clock_pin connect $net
+    lassign [free_point $x $y $keep_out $core $dbu] x y
+    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_CELL) -load_pins [get_pins [string map {\\ {}} $name]/clk] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name memory_clock_$k -net_name memory_clock_$k
+    puts [format "Clock finish: %s fed from %s, %.1f um away" $name [$net getName] \
+        [expr {[lindex $best 0] / double($dbu)}]]
+    incr k
+}
+detailed_placement
+
+foreach cell [get_cells clock_trunk_*] {
+    unset_dont_touch $cell
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which the tree has
+# just set.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_latency
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
