@@ -47,7 +47,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE_CELLS))
 
 $(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl,$(DONT_USE_CELLS) $(CORE_UTILIZATION))
+	$(call stamp,$< $(SDC_FILES) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/place: $(BUILD)/floorplan.def FORCE
 	$(call stamp,$< flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl,$(DONT_USE_CELLS))

@@ -16,9 +16,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
-export CORE_UTILIZATION ?= 62
-export CORE_ASPECT_RATIO = 1.25
-export CORE_MARGIN = 2
+# The outline was sized from the synthesized netlist at 62% utilization and
+# an aspect of 1.25, and is frozen here. Its width is a whole number of
+# 1.728 um, the least common multiple of the site and of the M1, M3, M5 and
+# M7 pitches, so that abutted copies keep every vertical track and site.
+export DIE_AREA = 0 0 202.176 252.72
+export CORE_AREA = 1.728 2.16 200.448 250.56
 export CHAIN_BAND_HEIGHT = 35
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 

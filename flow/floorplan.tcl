@@ -53,7 +53,7 @@ dict for {column pattern} $columns {
     puts [format "Column %s: %d macros, stacks %.2f and %.2f um in %.2f um on each side of the band" \
         $column [llength $heights] $lower $upper $room]
     if {$lower > $room || $upper > $room} {
-        error "Floorplan: the $column stack does not fit beside the chain band; raise the core height or lower CORE_UTILIZATION"
+        error "Floorplan: the $column stack does not fit beside the chain band; enlarge the outline"
     }
     set columns_width [expr {$columns_width + $width}]
 }

@@ -72,8 +72,13 @@ check {$high_shapes == 0} "no supply wire or pin above M7 ($high_shapes found)"
 
 # OUTLINE
 set aspect [expr {double([$core dy]) / [$core dx]}]
-check {abs($aspect - 1.25) < 0.02 && [dict get $settings CORE_ASPECT_RATIO] == 1.25} \
-    [format "core aspect %.3f, setting %s, target 1.25" $aspect [dict get $settings CORE_ASPECT_RATIO]]
+check {abs($aspect - 1.25) < 0.02} [format "core aspect %.3f, target 1.25" $aspect]
+
+# Abutted copies keep every vertical track and site only if the die's width is
+# a whole number of 1.728 um (site 54 nm, M1 and M3 36 nm, M5 48 nm, M7 64 nm).
+set die_width [$die dx]
+set track_period [expr {round(1.728 * $dbu)}]
+check {$die_width % $track_period == 0} [format "die width %.3f um, a multiple of 1.728 um" [microns $die_width]]
 
 # The outline is sized from the synthesized netlist, before the scan swap, so
 # scan flops count at their functional twin's size here.
@@ -92,9 +97,9 @@ if {$::env(STAGE) eq "floorplan"} {
     }
     set core_area [expr {[$core dx] * double([$core dy])}]
     set utilization [expr {100.0 * $area / $core_area}]
-    check {abs($utilization - 62) <= 2 && [dict get $settings CORE_UTILIZATION] == 62} \
-        [format "utilization %.1f%% as synthesized (%.1f%% with scan flops), setting %s, target 62" \
-            $utilization [expr {100.0 * $scan_area / $core_area}] [dict get $settings CORE_UTILIZATION]]
+    check {abs($utilization - 62) <= 2} \
+        [format "utilization %.1f%% as synthesized (%.1f%% with scan flops), target 62" \
+            $utilization [expr {100.0 * $scan_area / $core_area}]]
 }
 
 # Buffers and repair have grown the final layout, so its core is held to the
@@ -128,9 +133,9 @@ if {$::env(STAGE) eq "final"} {
     }
     set core_area [expr {[$core dx] * double([$core dy])}]
     set utilization [expr {100.0 * $area / $core_area}]
-    check {abs($utilization - 62) <= 2 && [dict get $settings CORE_UTILIZATION] == 62} \
-        [format "utilization %.1f%% as synthesized (%.1f%% with the final cells, no fill or taps), setting %s, target 62" \
-            $utilization [expr {100.0 * $placed_area / $core_area}] [dict get $settings CORE_UTILIZATION]]
+    check {abs($utilization - 62) <= 2} \
+        [format "utilization %.1f%% as synthesized (%.1f%% with the final cells, no fill or taps), target 62" \
+            $utilization [expr {100.0 * $placed_area / $core_area}]]
 }
 
 # MACROS
