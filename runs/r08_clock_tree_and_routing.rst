@@ -191,6 +191,19 @@ slow corner passed on r2 with no margin asked for: r1 missed it on four
 pins after hold buffers, so the limit is met by this layout, not by a rule
 of the flow.
 
+The clocks check on r2 (``--only clocks``, 39 minutes, output in
+``build/so-clocks``) passed all ten items::
+
+   PASS  clocks       10 of 10 items passed, 2324 s
+   port_skew/func/SS/clk: 0.0067802 ns (at most 0.0345), g_half[0].g_word[3].u_coef.addr_q[0]$_DFF_P_/CLK at 0.3096, mean 0.3163; 0 of 1111 port registers over
+   slew/func/TT: 32.875 ps (at most 60), u_config.write_data[169]$_DFF_P_/CLK; 0 of 33202 pins over
+   figures: clock_latency_ns=0.3163 clock_skew_ns=0.0325 port_skew_ns=0.0178 clock_slew_ps=32.9
+
+Its mean arrival at SS, 316 ps, lies about 20 ps below this record's
+derated late figures, and its port register nearest the floor arrives at
+310 ps, so the 300 ps floor holds with about 10 ps to spare by sign-off's
+count.
+
 Open
 ----
 
