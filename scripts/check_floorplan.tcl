@@ -310,7 +310,7 @@ if {$::env(STAGE) in {placed final}} {
                 set pin [[$iterm getMTerm] getName]
                 if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
                     lappend reached [$iterm getInst]
-                } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && $pin eq "A"} {
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]] && $pin eq "A"} {
                     lappend nets [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
