@@ -345,6 +345,22 @@ and quotient macros at the east edge. The floorplan script derives the
 outline and the macro places from the synthesized area and asserts that the
 macro stacks fit.
 
+Power grid
+----------
+
+The block's grid has M1 and M2 rails under every row, M5 straps of 0.12 um
+and M6 straps of 0.288 um on a 5.4 um pitch, and M7 straps of 0.544 um on a
+10.8 um pitch, which are the block's supply pins. The M5 straps cross the
+memories' M4 supply stripes. M8 and M9 are left to the chip grid.
+
+The chip grid's M8 straps run east to west with a pitch of 40 um for each
+rail, VSS 9.2 um and VDD 29.2 um above the block's south edge, which is the
+pair's grid seen from a block above its 10.8 um tap strip. The block's
+static drop is analysed with supply sources where those M8 straps cross its
+M7 straps (``scripts/power_sources.py`` writes them from the routed DEF).
+The drop limit of 2% per rail is shared, 1% in the block and 1% in the chip
+grid, with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
+
 Sizes
 -----
 

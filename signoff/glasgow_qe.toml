@@ -1,4 +1,4 @@
-include = "signoff/glasgow_qe.limits.toml"
+include = ["signoff/glasgow_qe.limits.toml", "signoff/glasgow_qe.sources.toml"]
 design = "designs/glasgow_qe.json"
 
 [files]
