@@ -234,38 +234,42 @@ checks: $(CHECK_DEF)
 	exit $$status
 
 # EQUIVALENCE
-# The synthesized netlist is proved against the RTL, and the placed one against
-# the synthesized one flop by flop, with scan_en low. Stitching drives the scan
-# outputs, so they leave both netlists of the second proof.
+# The synthesized netlist is proved against the RTL, and the hand-off netlist
+# of the routed block against the synthesized one flop by flop, with scan_en
+# low. Stitching drives the scan outputs, so they leave both netlists of the
+# second proof.
 EQUIV := $(BUILD)/equiv
+FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
 
-equiv: $(BUILD)/synth/synth.v $(BUILD)/placed.def
+$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).gds
+	$(MAKE) --no-print-directory views
+
+equiv: $(BUILD)/synth/synth.v $(FINAL_NETLIST)
 	@rm -rf $(EQUIV)
 	@mkdir -p $(EQUIV)
 	$(WRITE_REFERENCE) -o $(EQUIV)/reference.v $(RTL_FILES) > $(EQUIV)/reference.log 2>&1 || { cat $(EQUIV)/reference.log; exit 1; }
-	$(call write_netlist,$(FLOW_RESULTS)/3_place.odb,$(EQUIV)/placed_full.v) > $(EQUIV)/placed_full.log
 	$(DROP_PORTS) $(BUILD)/synth/synth.v $(EQUIV)/synth.v scan_out
-	$(DROP_PORTS) $(EQUIV)/placed_full.v $(EQUIV)/placed.v scan_out
+	$(DROP_PORTS) $(FINAL_NETLIST) $(EQUIV)/final.v scan_out
 	$(EQUIV_JOB) tools/equiv_rtl.yaml > $(EQUIV)/rtl.yaml
-	$(EQUIV_JOB) tools/equiv_placed.yaml > $(EQUIV)/placed.yaml
+	$(EQUIV_JOB) tools/equiv_final.yaml > $(EQUIV)/final.yaml
 	$(call prove_equivalent,rtl)
-	$(call prove_equivalent,placed)
+	$(call prove_equivalent,final)
 
 # SCAN SHIFT AND RESET SIMULATION
-# The placed netlist runs on behavioural cell models made from the Liberty
+# The hand-off netlist runs on behavioural cell models made from the Liberty
 # functions, with the memory and clock gate models of the bench. Another
 # netlist or RTL can be checked with SIM_NETLIST or SIM_RTL; overriding
 # RTL_FILES instead would restart synthesis.
 GATE_SIM := build/scansim
-SIM_NETLIST ?= $(GATE_SIM)/placed.v
+SIM_NETLIST ?= $(GATE_SIM)/final.v
 SIM_RTL ?= $(RTL_FILES)
 GATE_MODELS := $(GATE_SIM)/cells.v tb/models/*.sv
 
-$(GATE_SIM)/placed.v: $(BUILD)/placed.def
+$(GATE_SIM)/final.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
-	$(call write_netlist,$(FLOW_RESULTS)/3_place.odb,$@) > $(GATE_SIM)/netlist.log
+	cp $< $@
 
-$(GATE_SIM)/cells.v: $(GATE_SIM)/placed.v scripts/cell_models.py
+$(GATE_SIM)/cells.v: $(GATE_SIM)/final.v scripts/cell_models.py
 	python3 scripts/cell_models.py $< $@ --liberty $(SLOW_LIBS) --given tb/models/*.sv
 
 # A broken chain fails the trace, and the shift is still simulated so that
@@ -285,8 +289,8 @@ reset-sim: $(GATE_SIM)/cells.v
 		> $(GATE_SIM)/reset_rtl.log 2>&1; \
 		status=$$?; echo "rtl: $$(grep -oE 'RESET (PASS|FAIL).*' $(GATE_SIM)/reset_rtl.log)"; [ $$status -eq 0 ]
 	@$(call simulate_top,$(SIM_NETLIST) $(GATE_MODELS) tests/reset/reset_x_tb.sv,reset_x_tb,$(GATE_SIM)/cache) \
-		+scan_out_unchecked > $(GATE_SIM)/reset_placed.log 2>&1; \
-		status=$$?; echo "placed: $$(grep -oE 'RESET (PASS|FAIL).*' $(GATE_SIM)/reset_placed.log)"; [ $$status -eq 0 ]
+		+scan_out_unchecked > $(GATE_SIM)/reset_final.log 2>&1; \
+		status=$$?; echo "final: $$(grep -oE 'RESET (PASS|FAIL).*' $(GATE_SIM)/reset_final.log)"; [ $$status -eq 0 ]
 
 # MODEL AND CASES
 model:
