@@ -326,10 +326,8 @@ sim:
 
 # SIGN-OFF OF THE BENCH AND ITS MUTANTS
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants,coverage
 
-# CONTINUOUS INTEGRATION
-ci: model unit sim reset-sim bench check-floorplan scan-sim early equiv
 	@echo "1 passed, 0 failed: ci"
 
 clean:
@@ -432,3 +430,31 @@ $(PAIR_FINAL)/qe_pair.gds: $(PAIR_STAMPS)/gds
 .PHONY: pair-early
 pair-early: $(PAIR_FINAL)/qe_pair.def
 	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/early --early $< -D views=$(BLOCK_VIEWS)
+
+# ROUTING GATE
+# Router violations or negative slack after routing fail unless signoff/pending
+# lists them.
+.PHONY: route-check pair-route-check
+route-check: $(BUILD)/final/$(DESIGN).gds
+	python3 scripts/check_route.py --name $(DESIGN) --route-log $(BUILD)/flow/logs/asap7/$(DESIGN)/base/5_2_route.log \
+		--timing $(BUILD)/reports/route_timing.log
+
+pair-route-check: $(PAIR_FINAL)/qe_pair.def
+	python3 scripts/check_route.py --name $(PAIR) --route-log $(PAIR_BUILD)/reports/layout.log
+
+# CONTINUOUS INTEGRATION
+ci: model unit sim bench check-floorplan early route-check checks equiv scan-sim reset-sim \
+	pair-bench pair-gds pair-route-check pair-early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. Every step runs before the verdict.
+.PHONY: signoff
+signoff: route-check views pair-gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	exit $$status
