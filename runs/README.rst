@@ -143,6 +143,17 @@ are no sign-off figures.
      - 0
      - 197.5 x 246.8
      - r08_clock_tree_and_routing.rst
+   * - r3
+     - 1530c7e
+     - routed, GDS
+     - 88,116 (121,706 final)
+     - +20.7
+     - 0
+     - +2.9
+     - 4,589
+     - 0
+     - 198.7 x 248.4
+     - r09_first_full_pass.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
