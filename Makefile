@@ -194,9 +194,15 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/picture.tcl
 
-# The README's picture is this image, copied by hand after a run that the
+$(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).gds
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def IMAGE=$@ openroad -no_splash -exit flow/picture.tcl
+
+# The README's pictures are these images, copied by hand after a run that the
 # README names.
 doc/placed.png: $(BUILD)/placed.png
+	cp $< $@
+
+doc/routed.png: $(BUILD)/routed.png
 	cp $< $@
 
 # CHECKS
