@@ -42,6 +42,8 @@ class Batch:
     rewrites: bool = False
     stray_coefficients: bool = False
     gaps: int = 0
+    gap_seed: str = ""  # draws the gaps apart from the data, when set
+    quotient_chunks: int = 0  # chunks sent before the case ends; 0 sends the whole batch
 
     @property
     def count(self):
@@ -131,6 +133,7 @@ class Stimulus:
         self.run = qe.Run()
         self.records = []
         self.gaps = 0
+        self.gap_rng = rng
 
     def record(self, op, header, payload):
         self.run.execute(op, header, payload)
@@ -138,8 +141,8 @@ class Stimulus:
 
     def send(self, kind, index, payload):
         self.record(qe.OP_SEND, qe.make_header(kind, index), payload)
-        if self.gaps and self.rng.random() < 0.1:
-            self.idle(self.rng.randint(1, self.gaps))
+        if self.gaps and self.gap_rng.random() < 0.1:
+            self.idle(self.gap_rng.randint(1, self.gaps))
 
     def wait(self, code):
         self.record(qe.OP_WAIT, qe.make_header(qe.PKT_STATUS, code), 0)
@@ -225,6 +228,7 @@ def drive_batch(stimulus, batch):
     rng = stimulus.rng
     engine = stimulus.run.engine
     stimulus.gaps = batch.gaps
+    stimulus.gap_rng = random.Random(batch.gap_seed) if batch.gap_seed else rng
     first_result = len(engine.results)
     ranges = batch.size // qe.RANGE_LENGTH
     powers = [qe.power(batch.gamma, exponent) for exponent in range(qe.GROUP * batch.groups)]
@@ -252,19 +256,25 @@ def drive_batch(stimulus, batch):
 
     # QUOTIENT PASS
     z_chunk = rng.randrange(ranges * batch.groups) if batch.z_slot == "quotient" else None
-    number = 0
-    for range_number in range(ranges):
-        for group in range(batch.groups):
-            entries = chunk_entries(rng, batch, group, range_number)
-            group_powers = powers[qe.GROUP * group:qe.GROUP * (group + 1)]
-            send_chunk(stimulus, qe.CHUNK_QUOTIENT, group, range_number, entries, group_powers)
-            if batch.stray_coefficients and number == 0:
-                stimulus.stray_coefficient()
-            if number == z_chunk:
-                stimulus.send(qe.PKT_Z, 0, batch.z)
-            number += 1
+    order = [(range_number, group) for range_number in range(ranges) for group in range(batch.groups)]
+    if batch.quotient_chunks > 0:
+        order = order[:batch.quotient_chunks]
+    for number, (range_number, group) in enumerate(order):
+        entries = chunk_entries(rng, batch, group, range_number)
+        group_powers = powers[qe.GROUP * group:qe.GROUP * (group + 1)]
+        send_chunk(stimulus, qe.CHUNK_QUOTIENT, group, range_number, entries, group_powers)
+        if batch.stray_coefficients and number == 0:
+            stimulus.stray_coefficient()
+        if number == z_chunk:
+            stimulus.send(qe.PKT_Z, 0, batch.z)
     if batch.z_slot == "after_last_coef":
         stimulus.send(qe.PKT_Z, 0, batch.z)
+
+    # A cut pass ends with the reports of its last two chunks, and the batch stays open.
+    if batch.quotient_chunks > 0:
+        for _ in range(min(2, batch.quotient_chunks)):
+            stimulus.wait(qe.ST_HALF_FREE)
+        return
     stimulus.wait(qe.ST_QUOTIENT_DONE)
 
     # LINEARIZATION POWERS
@@ -318,8 +328,11 @@ def errors(rng):
 def triple(rng):
     # Three points in T, which no other case has, with one- and two-point sets
     # in the first group and a short second group of one polynomial, so that
-    # c_p takes one or two points outside each set.
-    return [make_batch(rng, 5, 3, masks=[0b010, 0b110, 0b101, 0b110, 0b100])]
+    # c_p takes one or two points outside each set. The gaps move the divider's
+    # jobs so that a read of a state macro meets a result written to it; their
+    # seed is one of 32 tried with the stall run that does.
+    return [make_batch(rng, 5, 3, masks=[0b010, 0b110, 0b101, 0b110, 0b100], gaps=3,
+                       gap_seed="triple gaps 201")]
 
 
 def small(rng):
@@ -334,6 +347,12 @@ def barrier(rng):
     first = make_batch(rng, 2, 1, masks=[0b1, 0b1], z_slot="after_last_coef", wait_done=False)
     second = make_batch(rng, 2, 2, masks=[0b11, 0b10])
     return [first, second]
+
+
+def long_pass(rng):
+    # The BATCH declares 2,052 quotient chunks of one group, so that 2,050
+    # reports are due after the two opening ones; only three chunks are sent.
+    return [make_batch(rng, 1, 1, blocks=513, masks=[0b1], quotient_chunks=3)]
 
 
 def wide(rng):
@@ -373,10 +392,18 @@ CASES = {
     "edges": edges,
 }
 
+# Cases that stop inside a batch, which the model's check by plain arithmetic
+# does not take, since it computes whole batches.
+CUT_CASES = {
+    "long_pass": long_pass,
+}
+
+ALL_CASES = {**CASES, **CUT_CASES}
+
 
 def build(name):
     rng = random.Random(name)
-    batches = CASES[name](rng)
+    batches = ALL_CASES[name](rng)
     stimulus = Stimulus(rng)
     for batch in batches:
         drive_batch(stimulus, batch)
@@ -405,8 +432,8 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write or check (default all)")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    names = arguments.names or list(ALL_CASES)
+    unknown = [name for name in names if name not in ALL_CASES]
     if unknown:
         print(f"error: unknown case {', '.join(unknown)}", file=sys.stderr)
         return 1
@@ -431,7 +458,7 @@ def main():
 
     if arguments.check and not arguments.names and arguments.out.is_dir():
         for folder in sorted(arguments.out.iterdir()):
-            if folder.is_dir() and folder.name not in CASES:
+            if folder.is_dir() and folder.name not in ALL_CASES:
                 print(f"error: {folder} is not a case of the model", file=sys.stderr)
                 failures += 1
 
