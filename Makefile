@@ -252,7 +252,7 @@ unit:
 
 # TOP BENCH IN FOUR STATES
 BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/glasgow_qe_tb.sv
-BENCH_RUNS := workload shapes single errors barrier chain stall reset_mid reset_min edges
+BENCH_RUNS := workload shapes single errors barrier chain stall reset_mid reset_min edges long_pass
 
 sim:
 	@mkdir -p $(BUILD)/sim

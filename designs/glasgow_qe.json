@@ -51,7 +51,8 @@
       "+test=stall",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=edges"
+      "+test=edges",
+      "+test=long_pass"
     ]
   },
   "spec": "doc/interface.rst",

@@ -19,6 +19,10 @@ module glasgow_qe_tb;
   localparam int STALL_PERIOD     = 1000;
   localparam int STALL_LENGTH     = 2000;
 
+  // long_pass run
+  localparam int LONG_CHUNKS = 2052;
+  localparam int LONG_QUIET  = 4000;
+
   // tags of packets whose send and arrival cycles are checked
   localparam int TAG_ENUM     = 1;
   localparam int TAG_TAKEN    = 2;
@@ -931,6 +935,47 @@ module glasgow_qe_tb;
     final_checks();
   endtask
 
+  // A pass of at least 2,052 chunks cut after a few: every freed half is still reported, nothing of the
+  // pass's end happens, and LPOWER packets wait at the head until a row reset ends the batch.
+  task automatic test_long_pass();
+    int unsigned chunks;
+    int unsigned base;
+    cycle_limit = 1000000;
+    row_start(8);
+    enumerate(4'd8);
+    run_case("long_pass");
+    chunks = 4 * case_nb * ((case_p + 3) / 4);
+    if (chunks < LONG_CHUNKS)
+      error($sformatf("long_pass: the BATCH declares %0d quotient chunks, expected at least %0d", chunks,
+                      LONG_CHUNKS));
+
+    // The pass is still open: no QUOTIENT_DONE, no more coefficients.
+    idle(LONG_QUIET);
+    if (status_count[ST_HALF_FREE] != status_used[ST_HALF_FREE])
+      error($sformatf("long_pass: %0d HALF_FREE reports, %0d expected", status_count[ST_HALF_FREE],
+                      status_used[ST_HALF_FREE]));
+
+    // Z is still taken; LPOWER is not, and the third one stops the chain behind it.
+    u_west_cmd.push({PKT_Z, number, 8'd0}, 256'd5);
+    for (int k = 0; k < 4; k++)
+      u_west_cmd.push({PKT_LPOWER, number, 6'd0, 2'(k)}, 256'(k + 1));
+    u_west_cmd.push({4'd12, number + 4'd1, 8'd0}, random_word(), TAG_OTHER);
+    idle(LONG_QUIET);
+    if (status_count[ST_LPOWER_FREE] != 0)
+      error("long_pass: LPOWER_FREE before QUOTIENT_DONE");
+    if (u_west_cmd.delivered(TAG_OTHER))
+      error("long_pass: a packet behind four LPOWER packets sent before QUOTIENT_DONE was forwarded");
+    if (u_west_cmd.queued() != 0)
+      error($sformatf("long_pass: %0d packets not sent, expected all of them on the credits held",
+                      u_west_cmd.queued()));
+
+    // A row reset ends the batch and gives back the credits the waiting packets hold.
+    base = cycle + 2;
+    apply_resets(base, base + 6, base, base + 6, base, base + 6);
+    wait_quiet();
+    final_checks();
+  endtask
+
   task automatic test_edges();
     cycle_limit = 3000000;
     row_start(8);
@@ -1379,8 +1424,9 @@ module glasgow_qe_tb;
       "reset_mid": test_reset_mid();
       "reset_min": test_reset_min();
       "edges":    test_edges();
+      "long_pass": test_long_pass();
       default:    error({"unknown run '", test,
-                         "': workload, shapes, single, errors, barrier, chain, stall, reset_mid, reset_min, edges"});
+                         "': workload, shapes, single, errors, barrier, chain, stall, reset_mid, reset_min, edges, long_pass"});
     endcase
     finish_run();
   end
