@@ -89,4 +89,4 @@ reason = "a weight operand's index is the pair index a(a-1)/2 + b of s_k and a l
 [[coverage.exclude]]
 module = "qe_lane"
 text = ["first_holder <= holding[!compare_slot]"]
-reason = "the other slot still holds at a compare only if the output register has stayed full since that slot's compare; the register holds a result for about 12 cycles (an 8-word drain and a pool grant, which never waits), and a lane never gives three results that close, since each job issues 136 word products"
+reason = "the other slot still holds at a compare only if the output register has stayed full since that slot's compare; the register holds a result for about 12 cycles (an 8-word drain, and a pool grant that waits at most a cycle behind the other lane's result), and a lane never gives three results that close, since each job issues 136 word products"
