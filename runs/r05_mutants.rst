@@ -46,3 +46,56 @@ test can see it:
 
 The four that remain are listed as survivors, each with its reason; they were
 argued and probed, not proved.
+
+Mutation run on the re-pipelined RTL
+------------------------------------
+
+After the RTL timing cuts, bit 11 of the configuration's registered count of
+reports due in the quotient pass, held at 0, went unseen: the count is the
+number of chunks less the two opening reports, and the bit is set only in a
+pass of 2,052 chunks or more, which no run declared. With the bit at 0, a
+pass of 2,052 chunks counts 2 reports due instead of 2,050, so the instance
+stops reporting freed halves after the fourth report, and a row source that
+sends each chunk against a report waits for ever. The bench's ``long_pass``
+run declares such a pass (P = 1, N = 131,328), sends its first three chunks
+and waits for all five reports that the specification gives for them. On a
+scratch copy of the RTL with the bit held at 0 it fails at the wait for the
+fifth report (no ``HALF_FREE`` within 400,000 cycles); on the RTL as it is it
+passes.
+
+The sign-off bench and mutation checks were then run with four threads on the
+tree of commit aca57a0::
+
+   signoff run signoff/glasgow_qe.toml --only lock,design,bench,mutants -j 4 --out build/so-bench
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 356 s
+   PASS  mutants      2 of 2 items passed, 930 s
+
+The eleven runs took 37.1 s of simulation together, against the limit of 40 s.
+28 of the 30 mutants drawn over all modules were caught (93%, bar 85%) and 19
+of the 20 in control logic (95%, bar 70%). The bit 11 mutant was drawn
+(number 16) and ``long_pass`` caught it. Two mutants were set aside by the
+check's own rule, without proof: a clock gate's scan enable, and the merge's
+ring enable held high by its accumulate flag. Three survived, all of them
+answered in the first run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - answer
+   * - 2
+     - the merge's division flag left out of reset
+     - the reset of the merge's division flag, argued above
+   * - 19
+     - every divider engine starts at step 0, used or not
+     - the start step of an unused divider engine, argued above
+   * - 99
+     - a divider stage counts as idle for skipping with a job in flight
+     - a divider stage skipping idle steps with its last job in flight,
+       argued above
+
+No new survivor needed a test or an argument. The fourth survivor of the first
+run, the early clear of a lane's started flag, was not drawn this time.
