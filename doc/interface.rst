@@ -160,8 +160,8 @@ is enumerated. Other packets are forwarded unchanged, except as noted.
      - ``BATCH``
      - 0
      - [5:0] P, the number of polynomials (1 to 32); [10:8] NT, the number of
-       points in T (1 to 4); [31:16] NB, with N = 256 NB the padded length
-       (1 to 16,384)
+       points in T (1 to 4); [31:16] NB, from 1 to 16,384, with N = 256 NB
+       the padded length
      - starts a batch
    * - 3
      - ``POINT``
