@@ -270,3 +270,51 @@ $(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
 .PHONY: pair-layout
 pair-layout: $(PAIR_BUILD)/synth/synth.v
 	$(MAKE) --no-print-directory -f flow/pair/config.mk -f flow/pair/layout.mk layout PNR='$(PNR_SCRIPT)'
+
+# PAIR FLAT TIMING
+# Each corner is timed twice: with the block's Liberty model in both instances,
+# and flat, with the block's final netlist and its SPEF under each instance.
+# Setup is judged at SS and hold at FF, and every boundary path must agree
+# within 10 ps. PAIR_VIEWS can name trial views of the block.
+PAIR_VIEWS ?= build/glasgow_qe/views
+PAIR_DATABASE ?= $(PAIR_BUILD)/final/$(PAIR).odb
+PAIR_FLAT ?= $(PAIR_BUILD)/flat
+PAIR_FLAT_SDC := constraints/$(PAIR)_func.sdc
+
+# The two corners run side by side, each on half the threads.
+PAIR_FLAT_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+pair_corner_libs = $(foreach vt,LVT RVT SLVT,\
+	$(LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
+
+# A SPEF a corner is taken where the views hold one.
+pair_block_spef = $(firstword $(wildcard $(PAIR_VIEWS)/$(DESIGN)_$(1).spef) $(PAIR_VIEWS)/$(DESIGN).spef)
+
+# Session, corner, check, library corner. A session that stops loses its
+# results, which fails the comparison.
+pair_session = SESSION=$(1) CORNER=$(2) CHECK=$(3) CELL_LIBS='$(call pair_corner_libs,$(4))' \
+	BLOCK_MODEL=$(PAIR_VIEWS)/$(DESIGN)_$(2).lib BLOCK_NETLIST=$(PAIR_VIEWS)/$(DESIGN).v \
+	BLOCK_SPEF=$(call pair_block_spef,$(2)) PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
+	SDC=$(PAIR_FLAT_SDC) OUT=$(PAIR_FLAT)/$(1)_$(2).tsv \
+	sta -no_splash -threads $(PAIR_FLAT_THREADS) -exit scripts/pair_flat_timing.tcl > $(PAIR_FLAT)/$(1)_$(2).log 2>&1 \
+	|| { echo "$(1) $(2): failed, see $(PAIR_FLAT)/$(1)_$(2).log"; grep -m3 -E '^Error' $(PAIR_FLAT)/$(1)_$(2).log; \
+	rm -f $(PAIR_FLAT)/$(1)_$(2).tsv; }
+
+.PHONY: pair-flat
+pair-flat: $(PAIR_DATABASE)
+	@rm -rf $(PAIR_FLAT)
+	@mkdir -p $(PAIR_FLAT)
+	PAIR_DATABASE=$< RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
+		PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PNR_SCRIPT) scripts/pair_parasitics.tcl > $(PAIR_FLAT)/parasitics.log 2>&1 \
+		|| { tail -20 $(PAIR_FLAT)/parasitics.log; exit 1; }
+	@{ $(call pair_session,model,ss,setup,SS); $(call pair_session,flat,ss,setup,SS); } & \
+	{ $(call pair_session,model,ff,hold,FF); $(call pair_session,flat,ff,hold,FF); } & \
+	wait; \
+	python3 scripts/pair_flat_compare.py --corner $(PAIR_FLAT)/model_ss.tsv $(PAIR_FLAT)/flat_ss.tsv \
+		--corner $(PAIR_FLAT)/model_ff.tsv $(PAIR_FLAT)/flat_ff.tsv > $(PAIR_FLAT)/compare.log; \
+	compared=$$?; cat $(PAIR_FLAT)/compare.log; exit $$compared
