@@ -282,7 +282,7 @@ PAIR_FLAT ?= $(PAIR_BUILD)/flat
 PAIR_FLAT_SDC := constraints/$(PAIR)_func.sdc
 
 # The two corners run side by side, each on half the threads.
-PAIR_FLAT_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+PAIR_FLAT_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 
 pair_corner_libs = $(foreach vt,LVT RVT SLVT,\
 	$(LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \

@@ -9,16 +9,83 @@ if {$session ni {model flat}} {
     error "SESSION must be model or flat, not $session"
 }
 
-# DESIGN
-# The model session links each instance to the block's Liberty model of this
-# corner; the flat one links it to the block's final netlist.
+# ANNOTATION
+# A driver without parasitics is allowed only where its net is constant or
+# drives nothing; any other would be timed without wires.
+proc unannotated_drivers {} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found \d+ unannotated drivers} $text] || ![regexp {Found \d+ partially unannotated drivers} $text]} {
+        error "Cannot read the parasitic annotation report"
+    }
+    set found {}
+    set listing 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+            set listing 1
+            continue
+        }
+        set name [string trim $line]
+        if {$listing && $name ne ""} {
+            lappend found [list $kind $name]
+        }
+    }
+    return $found
+}
+
+proc needs_parasitics {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [sta::find_pin $name]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "Cannot find the driver $name"
+    }
+    set loads 0
+    set pins [[$pin net] connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {![$other is_hierarchical] && $other ne $pin} {
+            incr loads
+        }
+    }
+    $pins finish
+    expr {$loads && [sta::pin_sim_logic_value $pin] ni {0 1}}
+}
+
+set unannotated {}
+set idle_drivers 0
+proc count_drivers {label} {
+    foreach driver [unannotated_drivers] {
+        lassign $driver kind name
+        if {[needs_parasitics $name]} {
+            lappend ::unannotated "$label$name ($kind)"
+        } else {
+            incr ::idle_drivers
+        }
+    }
+}
+
+# LIBRARIES
 foreach lib $::env(CELL_LIBS) {
     read_liberty $lib
 }
+
+# BLOCK ALONE
+# The timer counts a driver as annotated once any piece of its net has
+# parasitics, so in the pair a net missing from one copy's SPEF would pass
+# unseen. The block's SPEF is therefore checked on the block alone first.
+if {$session eq "flat"} {
+    read_verilog $::env(BLOCK_NETLIST)
+    link_design glasgow_qe
+    read_spef $::env(BLOCK_SPEF)
+    count_drivers "block: "
+}
+
+# DESIGN
+# The model session links each instance to the block's Liberty model of this
+# corner; the flat one links it to the block's final netlist.
 if {$session eq "model"} {
     read_liberty $::env(BLOCK_MODEL)
-} else {
-    read_verilog $::env(BLOCK_NETLIST)
 }
 read_verilog $::env(PAIR_NETLIST)
 link_design qe_pair
@@ -75,49 +142,8 @@ if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0
 }
 puts "port budgets from $reference"
 
-# ANNOTATION
-# A driver without parasitics is allowed only where its net is constant or
-# drives nothing; any other would be timed without wires.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated {}
-set idle_drivers 0
-set listing 0
-foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-        set listing 1
-        continue
-    }
-    if {[regexp {^Found} $line]} {
-        set listing 0
-        continue
-    }
-    set name [string trim $line]
-    if {!$listing || $name eq ""} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-        error "Cannot find the unannotated driver $name"
-    }
-    set loads 0
-    set pins [[get_nets -of_objects $pin] connected_pin_iterator]
-    while {[$pins has_next]} {
-        set other [$pins next]
-        if {![$other is_hierarchical] && $other ne $pin} {
-            incr loads
-        }
-    }
-    $pins finish
-    if {!$loads || [sta::pin_sim_logic_value $pin] in {0 1}} {
-        incr idle_drivers
-    } else {
-        lappend unannotated $name
-    }
-}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-    error "Cannot read the parasitic annotation report"
-}
+# The pair's drivers are judged once the SDC has set its constants.
+count_drivers ""
 puts "drivers without parasitics: $idle_drivers constant or unloaded, [llength $unannotated] others"
 
 # BOUNDARY PINS
