@@ -74,18 +74,32 @@ foreach lib $::env(CELL_LIBS) {
 # The timer counts a driver as annotated once any piece of its net has
 # parasitics, so in the pair a net missing from one copy's SPEF would pass
 # unseen. The block's SPEF is therefore checked on the block alone first.
+proc leaf_cells {} {
+    set count 0
+    foreach inst [get_cells -hierarchical *] {
+        if {[$inst is_leaf]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 if {$session eq "flat"} {
     read_verilog $::env(BLOCK_NETLIST)
     link_design glasgow_qe
+    set block_cells [leaf_cells]
     read_spef $::env(BLOCK_SPEF)
     count_drivers "block: "
 }
 
 # DESIGN
 # The model session links each instance to the block's Liberty model of this
-# corner; the flat one links it to the block's final netlist.
+# corner; the flat one links it to the block's final netlist, read again
+# because linking the block alone used up its modules.
 if {$session eq "model"} {
     read_liberty $::env(BLOCK_MODEL)
+} else {
+    read_verilog $::env(BLOCK_NETLIST)
 }
 read_verilog $::env(PAIR_NETLIST)
 link_design qe_pair
@@ -101,6 +115,8 @@ foreach name $instances {
         }
     } elseif {[$inst is_leaf]} {
         error "$name is a leaf cell, not the block's netlist"
+    } elseif {[llength [get_cells -quiet $name/*]] == 0} {
+        error "$name holds no cells of the block's netlist"
     }
 }
 
@@ -116,6 +132,9 @@ foreach inst [get_cells -hierarchical *] {
 }
 if {[llength $unlinked]} {
     error "[llength $unlinked] cells have no library, such as [lrange $unlinked 0 4]"
+}
+if {$session eq "flat" && $leaf_cells < 2 * $block_cells} {
+    error "The pair has $leaf_cells leaf cells, fewer than two copies of the block's $block_cells"
 }
 puts "session $session, corner $corner, $::env(CHECK), $leaf_cells leaf cells"
 
