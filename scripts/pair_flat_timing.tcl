@@ -33,15 +33,19 @@ proc unannotated_drivers {} {
 }
 
 proc needs_parasitics {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [sta::find_pin $name]
+    # A port's net carries the port's name.
+    set net ""
+    if {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
     }
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "Cannot find the driver $name"
+    if {$net eq ""} {
+        error "The driver $name has no net"
     }
+    set pin [sta::find_pin $name]
     set loads 0
-    set pins [[$pin net] connected_pin_iterator]
+    set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
         set other [$pins next]
         if {![$other is_hierarchical] && $other ne $pin} {
