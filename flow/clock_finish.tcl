@@ -85,6 +85,39 @@ report_clock_latency
 # REPAIR
 repair_timing_helper
 detailed_placement
+
+# PORT BUFFERS
+# Repair can take the buffer off an input port and leave logic straight on
+# the pin, where the neighbor's driver sees it. Such a port gets a buffer
+# again beside its pin.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax]))}]
+    lassign [free_point $x $y $keep_out $core $dbu] x y
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer_$count -net_name port_buffer_$count
+    puts "Clock finish: [$bterm getName] buffered again"
+    incr count
+}
+puts "Clock finish: $count input ports buffered again"
+if {$count > 0} {
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
