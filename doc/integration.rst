@@ -12,7 +12,9 @@ A row is eight instances placed side by side with no routing between them.
 Every west pin has an east twin with the same index, layer and track, so the
 east pins of instance k touch the west pins of instance k+1. The pins sit on
 M4 and M6 in a band of about 80 um centred on the die's height, and the
-outline is 1.25 times as tall as wide. ``clk``, ``rst`` and ``scan_en`` are on
+outline is 202.176 x 252.72 um. Its width is a whole number of 1.728 um, the
+least common multiple of the site and of the M1, M3, M5 and M7 pitches, so
+every copy keeps the vertical tracks and sites of its neighbors. ``clk``, ``rst`` and ``scan_en`` are on
 the south edge within 5 um of the southwest corner, where the row's clock
 tap and reset pipeline land. M8 and M9 are left free for the chip grid; the
 block's supply pins are its M7 straps.
@@ -32,7 +34,14 @@ insertion delay at its port registers, so a row tap that drives every
 instance's ``clk`` pin with equal wires keeps the port registers of
 neighbors aligned. Hold across an abutted boundary depends on that
 alignment: the block's minimum input delay assumes the neighbor launches no
-more than 30 ps before the mean clock arrival.
+more than 30 ps before the mean clock arrival. On the routed block of run r4
+the project's clock tree check reads 316 to 326 ps at the port registers
+and 312 to 350 ps at every other register at SS, on extracted parasitics.
+
+The port budgets of the block count from its own mean clock arrival. A
+chip's constraints for the row must count from the same point, that is the
+tap's arrival at ``clk`` plus the block's insertion delay. The Liberty
+models include that insertion in every arc.
 
 ``rst`` is synchronous and is taken by one register at the pin. It must be at
 least 4 cycles long. Neighbors must leave a row reset fewer than 16 cycles

@@ -154,6 +154,17 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r09_first_full_pass.rst
+   * - r4
+     - 44c1440
+     - routed, GDS
+     - 88,116 (final count in the sign-off excerpts)
+     - +16.8
+     - 0
+     - +5.1
+     - 2,323
+     - 0
+     - 198.7 x 248.4
+     - r09_first_full_pass.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS

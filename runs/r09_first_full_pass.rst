@@ -68,5 +68,27 @@ trace did not follow. The trace now follows them, and the eight chains hold
 4,348 or 4,349 flops each; the shift simulation through the hand-off netlist
 passes on every chain.
 
-Not run in this record: the whole sign-off run, which is recorded on its own
-in the runs table.
+Port buffers
+------------
+
+A whole sign-off run on r3 failed one electrical item, with every check
+before it passed (lvs, equiv, crossings, slack among them)::
+
+   FAIL  electrical   12 of 13 items passed, 2100 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: res_in_header[12], res_in_header[14], res_in_header[15]
+
+The floorplan stage's setup repair had taken the flow's input buffers off
+these ports, leaving an OR4 and the port register's D pin on the pin. The
+clock tree stage now gives every input port whose net reaches anything but
+a buffer a BUFx2 beside its pin after its repair, 37 ports on this netlist
+(commit 44c1440). That run stopped, and run r4 rebuilt from the clock tree
+on:
+
+::
+
+   clock tree    worst slack max 20.83   worst slack min 7.50
+   routed        worst slack max 16.82   worst slack min 5.11
+   port registers 316.4 to 325.6 ps, other registers 312.4 to 350.3 ps, memories 332.1 to 346.1 ps
+
+Not in this record: the whole sign-off run on r4, which the runs table and
+the sign-off excerpts give.
