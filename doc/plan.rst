@@ -345,6 +345,28 @@ and quotient macros at the east edge. The floorplan script derives the
 outline and the macro places from the synthesized area and asserts that the
 macro stacks fit.
 
+Clock tree
+----------
+
+The clock enters at the southwest corner. Three BUFx24 LVT buffers carry it
+on a line to the core centre, and the tree builder balances an LVT tree of
+BUFx4f to BUFx24 below the last of them, with the clock gates as sinks. No
+SLVT cell is on the tree. Clock nets above the leaves run on M6 and M7, and
+the trunk's nets carry a rule of double spacing. The plan's double width is
+not drawn, because M6 and M7 allow widths of 32 nm or of 160 nm and more.
+
+Before the tree is built, the register behind each chain, credit and reset
+port is moved with its buffers to the core edge beside its pin, so the port
+paths see no long wire. The memories leave the clock net for the tree and
+each then gets a buffer of its own, fed one level above the nearest
+register leaf and never behind a clock gate, so that it sees the latency of
+its registers. After the tree the SDC is read again with the port budgets at
+the mean clock arrival, and timing is repaired at SS and FF together.
+
+The targets at SS are 300 to 380 ps of insertion delay at every port
+register, at most 380 ps elsewhere, and a skew within 60 ps. The project's
+clock tree check measures them on the routed layout in each mode.
+
 Power grid
 ----------
 
