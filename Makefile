@@ -163,6 +163,7 @@ view_libs = $(foreach vt,LVT RVT SLVT,\
 
 # Corner, library corner
 view_model = echo "views: $(1) model"; CORNER=$(1) CORNER_LIBS='$(call view_libs,$(2))' DATABASE=$(VIEWS_DB) \
+	ARRIVAL=$(VIEWS)/logs/arrival_$(1).tcl \
 	SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_SDC=constraints/$(DESIGN)_views.sdc MODEL=$(VIEWS)/$(DESIGN)_$(1).lib \
 	$(PNR_SCRIPT) flow/views_model.tcl > $(VIEWS)/logs/model_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/model_$(1).log; exit 1; }
 
@@ -184,6 +185,9 @@ views: $(VIEWS_DB)
 	@$(call view_model,ss,SS)
 	@$(call view_model,tt,TT)
 	@$(call view_model,ff,FF)
+	@{ echo "# Mean clock arrival at the block's registers after its clock pin, in ps, by corner; written by make views."; \
+		cat $(VIEWS)/logs/arrival_ss.tcl $(VIEWS)/logs/arrival_tt.tcl $(VIEWS)/logs/arrival_ff.tcl; } > $(VIEWS)/$(DESIGN)_arrival.tcl
+	@cat $(VIEWS)/$(DESIGN)_arrival.tcl
 	$(if $(filter 6_final,$(VIEWS_STAGE)),cp $(FLOW_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS)/$(DESIGN).gds)
 	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
 		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')

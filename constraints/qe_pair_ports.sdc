@@ -15,8 +15,6 @@ set_load 2.0 $scan_outputs
 # MEAN CLOCK ARRIVAL
 # The helper lies beside the installed sign-off command. The make flow passes
 # its folder in SIGNOFF_HOME, because synthesis follows no links from an SDC.
-# The pair has no registers of its own, so the budgets count from the clock
-# port, and the instances' views add their own insertion delay.
 if {[info exists ::env(SIGNOFF_HOME)]} {
     set signoff_home $::env(SIGNOFF_HOME)
 } else {
@@ -29,17 +27,33 @@ if {[info exists ::env(SIGNOFF_HOME)]} {
 source [file join $signoff_home sdc.tcl]
 set outside [at_mean_arrival clk]
 
+# The budgets count from the mean clock arrival at the instances' registers,
+# as the block's do. Timed flat, the helper finds those registers. Timed with
+# the block's Liberty models, which hide them, the budgets count from the
+# west instance's clock pin, shifted by the block's own mean arrival at that
+# model's corner, which the block's views hand off.
+set arrival_shift 0
+if {[lsearch -exact $outside -reference_pin] < 0} {
+    set model [get_libs -quiet glasgow_qe_*]
+    if {[llength $model] != 1} {
+        error "pair constraints: no register and no single glasgow_qe timing model to count the budgets from"
+    }
+    source build/glasgow_qe/views/glasgow_qe_arrival.tcl
+    set arrival_shift $block_clock_arrival([string range [get_name $model] [string length glasgow_qe_] end])
+    set outside [list -clock clk -reference_pin [get_pins u_west/clk]]
+}
+
 # The abutted neighbor's port register can launch about 30 ps before the mean
 # at FF, so inputs may change that early. Outputs keep a minimum of 0, because
 # the neighbor's inputs already allow for that early launch.
 set neighbor_early_launch -30
 
 # CHAIN AND CREDIT PORTS
-set_input_delay {*}$outside -max 250 $chain_inputs
-set_input_delay {*}$outside -min $neighbor_early_launch $chain_inputs
-set_output_delay {*}$outside -max 250 $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_input_delay {*}$outside -max [expr {250 + $arrival_shift}] $chain_inputs
+set_input_delay {*}$outside -min [expr {$neighbor_early_launch + $arrival_shift}] $chain_inputs
+set_output_delay {*}$outside -max [expr {250 - $arrival_shift}] $chain_outputs
+set_output_delay {*}$outside -min [expr {0 - $arrival_shift}] $chain_outputs
 
 # RESET
-set_input_delay {*}$outside -max 345 [get_ports rst]
-set_input_delay {*}$outside -min 0 [get_ports rst]
+set_input_delay {*}$outside -max [expr {345 + $arrival_shift}] [get_ports rst]
+set_input_delay {*}$outside -min [expr {0 + $arrival_shift}] [get_ports rst]

@@ -34,6 +34,13 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
+# MEAN CLOCK ARRIVAL
+# A level above times the block by this model, where the registers are
+# hidden, so the port budgets' reference point is handed off with it.
+set arrival [open $::env(ARRIVAL) w]
+puts $arrival [format "set block_clock_arrival(%s) %.2f" $::env(CORNER) [mean_clock_arrival clk]]
+close $arrival
+
 # MODEL
 write_timing_model -library_name glasgow_qe_$::env(CORNER) -cell_name glasgow_qe $::env(MODEL)
 report_checks -path_delay max -format full_clock_expanded
