@@ -109,7 +109,9 @@ Findings on the first plan
      - An RVT clock tree to the northeast corner is estimated at 435 ps
        against the 380 ps cap.
      - LVT tree and gates, no SLVT; the cap is checked at the first tree run.
-     - The insertion-window check, not run yet.
+     - The clock tree check on the routed block (run r4): 312 to 350 ps at
+       every register at SS, 316 to 326 ps at the port registers, on
+       extracted parasitics; passes.
    * - R12
      - medium
      - Half of 556 pins on M6 within 35 um needs 556 M6 tracks, against about
@@ -124,7 +126,9 @@ Findings on the first plan
        inputs by about 18 ps from a wrapper register.
      - One or two hold buffers per macro input, in the channels beside the
        macros.
-     - ``glasgow_qe`` sign-off hold at FF, not run yet.
+     - ``glasgow_qe`` sign-off on run r4: hold at FF +1.6 ps in the
+       functional mode, after 12,933 hold buffers from the flow's repair at
+       SS and FF together; passes.
    * - R14
      - medium
      - An own packet waiting for a free coefficient half holds back all
