@@ -33,11 +33,11 @@ set outside [at_mean_arrival clk]
 # west instance's clock pin, shifted by the block's own mean arrival at that
 # model's corner, which the block's views hand off.
 set arrival_shift 0
-if {[lsearch -exact $outside -reference_pin] < 0} {
-    set model [get_libs -quiet glasgow_qe_*]
-    if {[llength $model] != 1} {
-        error "pair constraints: no register and no single glasgow_qe timing model to count the budgets from"
-    }
+set model [get_libs -quiet glasgow_qe_*]
+if {[llength $model] > 1} {
+    error "pair constraints: more than one glasgow_qe timing model loaded"
+}
+if {[llength $model] == 1} {
     source build/glasgow_qe/views/glasgow_qe_arrival.tcl
     set arrival_shift $block_clock_arrival([string range [get_name $model] [string length glasgow_qe_] end])
     set outside [list -clock clk -reference_pin [get_pins u_west/clk]]
