@@ -103,7 +103,11 @@ Findings on the first plan
        late in its neighbor fails hold across the boundary.
      - Minimum port delays from the neighbor's fastest launch; RVT port
        registers; matching tree levels; hold delay on each input.
-     - ``qe_pair`` sign-off and the flat pair timing, not run yet.
+     - ``qe_pair`` sign-off on run r4: hold at FF passes on the block's
+       views (+10 ps); the flat pair timing agrees on all 556 boundary paths
+       between the instances within 0.7 ps at FF and 2.2 ps at SS, with
+       +97 ps of hold and +73 ps of setup on them. The pair's outer ports
+       and reset tap are open (pending list).
    * - R11
      - medium
      - An RVT clock tree to the northeast corner is estimated at 435 ps

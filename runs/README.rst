@@ -176,6 +176,17 @@ are no sign-off figures.
      - 0
      - die 404.6 x 262.7
      - r10_pair_layout.rst
+   * - q2
+     - db35ba0, pair with the views of run r4
+     - pair routed, GDS, whole sign-off
+     - 3 buffers, 2 blocks
+     - +23 (sign-off, views)
+     - 0
+     - +10 at FF (sign-off, views)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r10_pair_layout.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

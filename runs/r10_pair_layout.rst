@@ -130,3 +130,50 @@ limit. The voltage file gives each block a single node, so how the tool
 spreads a block's current over its M7 straps was not checked, and 100 mW
 is an assumed figure, not one from the block. The chip grid on M8 and M9
 is to be judged again once the block's own sign-off run gives its power.
+
+With the block's views of run r4
+--------------------------------
+
+With the block's outline frozen at a whole number of 1.728 um, the pair laid
+out and routed against the real views of run r4 with no router violation,
+and its GDS merged the block's. The pair's constraints now count the port
+budgets from the block's mean clock arrival behind ``u_west/clk``, which
+``make views`` writes for each corner (301.7 ps at SS, 233.0 at TT, 193.7 at
+FF). The whole sign-off run then gave (design files of commit db35ba0):
+
+- slack passes on the block's views: +23 ps of setup at SS, +10 ps of hold
+  at FF;
+- ``ir`` passes with the bump positions of the integration notes; the blocks
+  draw their own run's power;
+- ``sdc`` is open: the command reads the port delays at the pair's clock
+  port, where the instances' registers are hidden;
+- ``parasitics`` and ``electrical`` fail on the abutted nets, which have no
+  wire, and on the ports, which are the blocks' own pins;
+- ``gatesim`` fails from the second start state on the command chain's
+  assertion ``link_init_clear`` in the first cycle, before the unit's reset
+  has arrived.
+
+``make pair-flat`` on the same layout (design files of commit db35ba0):
+
+::
+
+   setup at SS
+     category  paths  worst model  worst flat  largest diff  over limit
+     seam        556        73.01       73.21          2.18           0
+     input       556        93.95       47.95        -46.14         556
+     output      556        85.90      132.35         47.12         556
+     tap           2        22.35      -23.83        -46.18           2
+   hold at FF
+     seam        556        97.33       97.31         -0.68           0
+     input       556         9.97        7.10         -5.09           0
+     output      556        42.31       45.05          2.84           0
+     tap           2        72.34       69.78         -2.56           0
+
+The 46 ps at SS is the same for every outer port: the handed-off mean
+arrival is measured on the block alone with an ideal edge at ``clk``, while
+the tap's 101 um wire gives that pin a slower edge in the pair. Before the
+shift (commit 3a3b041's constraints) the outer ports differed by 348 ps at
+SS and 191 ps at FF. The reset's tap paths miss setup flat by 23.8 ps,
+because the reset's 345 ps budget at the pair's pin leaves nothing for the
+tap. Not run: the pair's mutants, drc and the checks of the whole run that
+had not finished when this record was written.
