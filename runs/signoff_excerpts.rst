@@ -41,6 +41,7 @@ glasgow_qe
    PASS  sdc          20 of 20 items passed, 4466 s
    PASS  routing      6 of 6 items passed, 5249 s
    PASS  gatesim      22 of 22 items passed, 6316 s
+   PASS  drc          3 of 3 items passed, 6876 s
 
 Worst slack of the functional mode, from the timing reports of that run:
 setup +30.5 ps at SS and +71.2 ps at FF, hold +14.1 ps at SS and +1.6 ps at
