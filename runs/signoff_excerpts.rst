@@ -42,6 +42,19 @@ glasgow_qe
    PASS  routing      6 of 6 items passed, 5249 s
    PASS  gatesim      22 of 22 items passed, 6316 s
    PASS  drc          3 of 3 items passed, 6876 s
+   PASS  mutants      2 of 2 items passed, 7097 s
+           note: survivor 2 (all): rtl/qe_merge.sv:88: u_merge.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_merge.w_mode
+           note: survivor 19 (all): rtl/qe_divider.sv:367: ... stuck at 0, in the logic of u_divider.issued
+           note: survivor 99 (control): rtl/qe_divider.sv:318: 'written[h][k][e] == step' stuck at 1, in the logic of u_divider.skip
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=21282 wire_length_um=1.3941e+06 power_mw=167.21 period_ns=0.69 setup_slack_ns=0.030492 hold_slack_ns=0.001623 timed_endpoints=1.7854e+05 exceptions=1 excepted_endpoints=0 quotient_lane_cycles_per_coefficient=408
+   SIGNOFF FAIL glasgow_qe (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run started before the drop was put on the pending list, so its verdict
+is FAIL rather than OPEN. The three surviving mutants are among those argued
+in the mutation record. ``runs/signoff.csv`` holds the run's figures, as the
+command wrote them with ``--record``.
 
 Worst slack of the functional mode, from the timing reports of that run:
 setup +30.5 ps at SS and +71.2 ps at FF, hold +14.1 ps at SS and +1.6 ps at
