@@ -79,5 +79,10 @@ qe_pair
    FAIL  gatesim      0 of 10 items passed, 603 s
            fail synth/test=batch: fails from seed2: %Error: qe_cmd_chain.sv:352: Assertion failed in qe_pair_tb.dut.u_u_east.u_cmd.link_init_clear: 'assert' failed.
 
+The pair's run had not finished drc, mutants, goals, levels and record
+when these lines were taken, after about an hour; those checks have no
+result here. ``levels`` will not pass while the block's own run is not
+PASS.
+
 Each miss of either level stands in ``signoff/pending`` with its figure and
 cause.
