@@ -49,6 +49,16 @@ module qe_pair_tb;
   logic         rst_pair = 1'b1;
   logic         rst_east = 1'b1;
 
+  // The design's assertions hold from its first reset on. From a random start
+  // state its reset pipeline can read low for two cycles while the registers
+  // that the assertions watch read high, so they stay off until the first
+  // reset ends.
+  initial begin
+    $assertoff;
+    @(negedge rst_pair);
+    $asserton;
+  end
+
   logic         cmd_in_valid;
   logic [15:0]  cmd_in_header;
   logic [255:0] cmd_in_payload;
