@@ -161,8 +161,16 @@ view_libs = $(foreach vt,LVT RVT SLVT,\
 	$(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
 
+# Clock pin transition in ps at each corner, as the pair's clock tap gives it
+# after routing (pair layout of run r4). The handed-off mean clock arrival is
+# measured at it.
+CLOCK_PIN_TRANSITION_ss := 98
+CLOCK_PIN_TRANSITION_tt := 91
+CLOCK_PIN_TRANSITION_ff := 84
+
 # Corner, library corner
 view_model = echo "views: $(1) model"; CORNER=$(1) CORNER_LIBS='$(call view_libs,$(2))' DATABASE=$(VIEWS_DB) \
+	CLOCK_PIN_TRANSITION=$(CLOCK_PIN_TRANSITION_$(1)) \
 	ARRIVAL=$(VIEWS)/logs/arrival_$(1).tcl \
 	SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_SDC=constraints/$(DESIGN)_views.sdc MODEL=$(VIEWS)/$(DESIGN)_$(1).lib \
 	$(PNR_SCRIPT) flow/views_model.tcl > $(VIEWS)/logs/model_$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/model_$(1).log; exit 1; }

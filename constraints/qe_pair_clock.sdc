@@ -10,7 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # OCV
 # The instances' memories are timed inside their views, which carry the
 # memories' own derate, so the pair sets only the common one.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set derate_early 0.95
+set derate_late 1.05
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay

@@ -11,7 +11,7 @@ source constraints/qe_pair_ports.sdc
 # SCAN PORTS
 # The scan twins abut the neighbor's like the chain ports, and the last flop
 # of each chain in the east instance still toggles its output.
-set_input_delay {*}$outside -max [expr {250 + $arrival_shift}] $scan_inputs
-set_input_delay {*}$outside -min [expr {$neighbor_early_launch + $arrival_shift}] $scan_inputs
-set_output_delay {*}$outside -max [expr {250 - $arrival_shift}] $scan_outputs
-set_output_delay {*}$outside -min [expr {0 - $arrival_shift}] $scan_outputs
+set_input_delay {*}$outside -max [expr {250 + $late_shift}] $scan_inputs
+set_input_delay {*}$outside -min [expr {$neighbor_early_launch + $early_shift}] $scan_inputs
+set_output_delay {*}$outside -max [expr {250 - $late_shift}] $scan_outputs
+set_output_delay {*}$outside -min [expr {0 - $early_shift}] $scan_outputs

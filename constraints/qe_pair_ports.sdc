@@ -31,15 +31,20 @@ set outside [at_mean_arrival clk]
 # as the block's do. Timed flat, the helper finds those registers. Timed with
 # the block's Liberty models, which hide them, the budgets count from the
 # west instance's clock pin, shifted by the block's own mean arrival at that
-# model's corner, which the block's views hand off.
-set arrival_shift 0
+# model's corner, which the block's views hand off. Flat, the timer derates
+# the clock path to the reference register, late in setup checks and early
+# in hold checks, so the shift is derated alike.
+set late_shift 0
+set early_shift 0
 set model [get_libs -quiet glasgow_qe_*]
 if {[llength $model] > 1} {
     error "pair constraints: more than one glasgow_qe timing model loaded"
 }
 if {[llength $model] == 1} {
     source build/glasgow_qe/views/glasgow_qe_arrival.tcl
-    set arrival_shift $block_clock_arrival([string range [get_name $model] [string length glasgow_qe_] end])
+    set arrival $block_clock_arrival([string range [get_name $model] [string length glasgow_qe_] end])
+    set late_shift [expr {$arrival * $derate_late}]
+    set early_shift [expr {$arrival * $derate_early}]
     set outside [list -clock clk -reference_pin [get_pins u_west/clk]]
 }
 
@@ -49,11 +54,11 @@ if {[llength $model] == 1} {
 set neighbor_early_launch -30
 
 # CHAIN AND CREDIT PORTS
-set_input_delay {*}$outside -max [expr {250 + $arrival_shift}] $chain_inputs
-set_input_delay {*}$outside -min [expr {$neighbor_early_launch + $arrival_shift}] $chain_inputs
-set_output_delay {*}$outside -max [expr {250 - $arrival_shift}] $chain_outputs
-set_output_delay {*}$outside -min [expr {0 - $arrival_shift}] $chain_outputs
+set_input_delay {*}$outside -max [expr {250 + $late_shift}] $chain_inputs
+set_input_delay {*}$outside -min [expr {$neighbor_early_launch + $early_shift}] $chain_inputs
+set_output_delay {*}$outside -max [expr {250 - $late_shift}] $chain_outputs
+set_output_delay {*}$outside -min [expr {0 - $early_shift}] $chain_outputs
 
 # RESET
-set_input_delay {*}$outside -max [expr {345 + $arrival_shift}] [get_ports rst]
-set_input_delay {*}$outside -min [expr {0 + $arrival_shift}] [get_ports rst]
+set_input_delay {*}$outside -max [expr {345 + $late_shift}] [get_ports rst]
+set_input_delay {*}$outside -min [expr {0 + $early_shift}] [get_ports rst]

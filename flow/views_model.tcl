@@ -37,9 +37,14 @@ read_sdc $::env(VIEWS_SDC)
 # MEAN CLOCK ARRIVAL
 # A level above times the block by this model, where the registers are
 # hidden, so the port budgets' reference point is handed off with it.
+# It is measured at the transition that the row's clock tap gives the clock
+# pin, which moves it by about a quarter of that transition. The model itself
+# is written at an ideal edge, since its arcs take the transition as an index.
+set_input_transition $::env(CLOCK_PIN_TRANSITION) [get_ports clk]
 set arrival [open $::env(ARRIVAL) w]
 puts $arrival [format "set block_clock_arrival(%s) %.2f" $::env(CORNER) [mean_clock_arrival clk]]
 close $arrival
+set_input_transition 0 [get_ports clk]
 
 # MODEL
 write_timing_model -library_name glasgow_qe_$::env(CORNER) -cell_name glasgow_qe $::env(MODEL)
