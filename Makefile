@@ -516,10 +516,24 @@ ci: model unit sim bench check-floorplan early route-check checks equiv scan-sim
 	pair-bench pair-gds pair-route-check pair-early
 
 # SIGN-OFF
+# SUPPLY SOURCES
+# The block's drop check feeds it where the chip grid's M8 straps, as the
+# pair's grid draws them, cross the block's M7 straps. The pair's strip lies
+# below the block, and the first M8 strap is VSS.
+GRID_M8_PITCH := $(shell sed -n 's/^export GRID_M8_PITCH = //p' flow/pair/config.mk)
+GRID_M8_OFFSET := $(shell sed -n 's/^export GRID_M8_OFFSET = //p' flow/pair/config.mk)
+TAP_STRIP_HEIGHT := $(shell sed -n 's/^export TAP_STRIP_HEIGHT = //p' flow/pair/config.mk)
+.PHONY: power-sources
+power-sources: $(BUILD)/final/$(DESIGN).gds
+	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).sources.toml \
+		--pitch $(GRID_M8_PITCH) \
+		--offset $(shell python3 -c 'print($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_M8_PITCH) / 2)') \
+		$(shell python3 -c 'print($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT))')
+
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs before the verdict.
 .PHONY: signoff
-signoff: route-check views pair-gds
+signoff: route-check views pair-gds power-sources
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) || status=1; \

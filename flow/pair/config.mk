@@ -22,8 +22,10 @@ export TAP_DISTANCE = 25
 
 # POWER GRID
 # M8 and M9 model the chip grid over the pair: pairs of VDD and VSS straps,
-# fed at the bumps listed in the pair section of the integration notes.
-export GRID_M8_PITCH = 40
+# fed at the bumps listed in the pair section of the integration notes. The
+# block draws about 3.3 W/mm2, and with M8 straps every 40 um per rail its
+# drop between them reached 1.86% (run r4); every 20 um it fell to 1.28%.
+export GRID_M8_PITCH = 20
 export GRID_M8_OFFSET = 20
 export GRID_M9_PITCH = 50
 export GRID_M9_OFFSET = 12.5
