@@ -1,7 +1,17 @@
 set period 690
 source constraints/glasgow_qe_clock.sdc
 source constraints/glasgow_qe_drive.sdc
+
+# The row's reset reaches the pin through a tap buffer and its wire, which
+# took 77 ps at SS in the pair's layout (run r4) out of the 345 ps budget, so
+# layout keeps 80 ps more on the reset's path.
+set reset_tap_allowance 80
 source constraints/glasgow_qe_ports.sdc
+
+# DATA TRANSITION
+# Repair works on estimated wires, and detours in detailed routing took a few
+# nets from there past the library's 320 ps, so layout aims at 280 ps.
+set_max_transition -data_path 280 [get_clocks clk]
 
 # SCAN PORTS
 # Layout leaves the scan enable free, unlike the functional mode, so that it

@@ -31,5 +31,8 @@ set_output_delay {*}$outside -max 250 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
 # RESET
-set_input_delay {*}$outside -max 345 [get_ports rst]
+if {![info exists reset_tap_allowance]} {
+    set reset_tap_allowance 0
+}
+set_input_delay {*}$outside -max [expr {345 + $reset_tap_allowance}] [get_ports rst]
 set_input_delay {*}$outside -min 0 [get_ports rst]

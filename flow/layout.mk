@@ -19,7 +19,10 @@ export MEMORY_CLOCK_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing left the worst setup path 18 ps worse than the same
+# netlist on a grid with a few more M5 straps had it, so repair keeps a
+# margin for the router.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
