@@ -40,11 +40,21 @@ and 312 to 350 ps at every other register at SS, on extracted parasitics.
 
 The port budgets of the block count from its own mean clock arrival. A
 chip's constraints for the row must count from the same point, that is the
-tap's arrival at ``clk`` plus the block's insertion delay. The Liberty
-models include that insertion in every arc.
+tap's arrival at ``clk`` plus the block's mean insertion delay. The Liberty
+models include that insertion in every arc, and the views hand off the mean
+in ``glasgow_qe_arrival.tcl``, one figure a corner. It is measured with the
+transition that the pair's clock tap gives the pin: 98 ps at SS, 91 ps at TT
+and 84 ps at FF, which add about 23 ps at SS to the figure at an ideal edge.
+The timer derates the clock path to a register, so the pair's constraints
+shift their budgets by the figure times the late derate (1.05) in setup
+checks and times the early derate (0.95) in hold checks. With that, the
+pair's outer ports agree with flat timing of both netlists within 9.5 ps
+(run r5).
 
 ``rst`` is synchronous and is taken by one register at the pin. It must be at
-least 4 cycles long. Neighbors must leave a row reset fewer than 16 cycles
+least 4 cycles long. Its 345 ps budget counts at the row's tap, so the tap
+buffer and its wire come out of it: 77 ps at SS in the pair's layout. The
+block's layout constraints keep 80 ps more on the reset path for them. Neighbors must leave a row reset fewer than 16 cycles
 apart, or a link stays closed. An instance reset alone keeps its neighbors
 running; its upstream link reopens only at the next row reset if the reset
 dropped all of the upstream's credits.
@@ -77,6 +87,9 @@ routed database of the layout flow:
 - ``glasgow_qe.v``: the final netlist, without taps, fillers and decaps.
 - ``glasgow_qe.spef``: the parasitics extracted with the kit's extraction
   rules. The kit has one set of rules, so this one file serves every corner.
+- ``glasgow_qe_arrival.tcl``: the mean clock arrival at the block's
+  registers after ``clk``, at SS, TT and FF, for a level that times the
+  block by its models.
 - ``glasgow_qe_func.sdc`` and ``glasgow_qe_shift.sdc``: the block's sign-off
   constraints of each mode, written out by the layout tool after reading the
   SPEF. They need no other file: the reference register of the port delays,
@@ -121,7 +134,8 @@ an estimate at SS and FF. The constraints derate the memories by 10%, against
 Not checked
 ~~~~~~~~~~~
 
-- The models against flat timing of the netlist and SPEF at the top.
+- The models against flat timing at any level but the pair, where
+  ``make pair-flat`` compares them path by path at SS and FF.
 - The GDS, which is copied as the flow writes it.
 - The abstract against the GDS, beyond the layers of its pins and
   obstructions; the abstract carries no antenna figures.
@@ -160,7 +174,7 @@ Power grid
 ~~~~~~~~~~
 
 M8 and M9 model the chip grid. M8 runs east to west with straps of 1.6 um,
-VSS at y = 20 um and every 40 um above it, VDD 20 um above each; it starts
+VSS at y = 20 um and every 20 um above it, VDD 10 um above each; it starts
 above the strip and crosses every M7 supply pin of the blocks. M9 runs south
 to north with straps of 1.6 um, VSS at x = 12.5 um and every 50 um, VDD
 25 um east of each; it also joins the strip's M2 rails. In the strip, M5
@@ -171,9 +185,12 @@ row's. The bumps sit on a 100 um pitch on M9:
 - VDD at x = 37.5, 137.5, 237.5 and 337.5 um, y = 60 and 160 um;
 - VSS at x = 62.5, 162.5, 262.5 and 362.5 um, y = 110 and 210 um.
 
-These positions are the feed points of the pair's IR drop check. The grid
-was built and routed against a trial abstract of the block written from its
-database after the clock tree, not yet against the released views.
+These positions are the feed points of the pair's IR drop check. The block
+draws about 3.3 W/mm2, and its own drop check takes its supply where these
+M8 straps cross its M7 straps. With M8 every 40 um per rail the block
+dropped 1.86% against its 1% share (run r4), and every 20 um 1.28% on the
+same layout, so the chip grid needs M8 straps every 20 um per rail over the
+block.
 
 Layout and GDS
 ~~~~~~~~~~~~~~

@@ -372,16 +372,26 @@ Power grid
 
 The block's grid has M1 and M2 rails under every row, M5 straps of 0.12 um
 and M6 straps of 0.288 um on a 5.4 um pitch, and M7 straps of 0.544 um on a
-10.8 um pitch, which are the block's supply pins. The M5 straps cross the
-memories' M4 supply stripes. M8 and M9 are left to the chip grid.
+10.8 um pitch, which are the block's supply pins. M8 and M9 are left to the
+chip grid. Two additions follow from the drop check:
 
-The chip grid's M8 straps run east to west with a pitch of 40 um for each
-rail, VSS 9.2 um and VDD 29.2 um above the block's south edge, which is the
-pair's grid seen from a block above its 10.8 um tap strip. The block's
-static drop is analysed with supply sources where those M8 straps cross its
-M7 straps (``scripts/power_sources.py`` writes them from the routed DEF).
-The drop limit of 2% per rail is shared, 1% in the block and 1% in the chip
-grid, with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
+- Over each memory the M5 straps stand at half the pitch (2.7 um), at least
+  1.5 um inside its edges, where they cross its M4 supply stripes and join
+  the M6 straps. A memory draws 2 or 3 mW from a small area, and with the
+  core's straps alone the memories were the worst points (1.07% on VDD).
+- Every row that ends beside a memory's halo or at the core's edge gets an
+  M5 pair just inside its end. Such a row's last cells were up to 3.8 um of
+  M1 and M2 rail from the next strap, and clock buffers there dropped 9 mV.
+
+The chip grid's M8 straps run east to west with a pitch of 20 um for each
+rail, VSS 9.2 um and VDD 19.2 um above the block's south edge, which is the
+pair's grid seen from a block above its 10.8 um tap strip. The block draws
+about 3.3 W/mm2 (167 mW), and with a 40 um pitch its drop between the
+straps reached 1.86%. The block's static drop is analysed with supply
+sources where the M8 straps cross its M7 straps (``make power-sources``
+writes them from the routed DEF and the pair's grid settings). The drop
+limit of 2% per rail is shared, 1% in the block and 1% in the chip grid,
+with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
 
 Sizes
 -----
