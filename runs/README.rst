@@ -165,6 +165,61 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r09_first_full_pass.rst
+   * - r5a
+     - tree before 9964727 (grid at row ends only)
+     - routed, GDS, drop check
+     - 
+     - -1.6
+     - -0.002
+     - +6.6
+     - 
+     - 0
+     - 198.7 x 248.4
+     - r11_drop_and_pair_timing.rst
+   * - r5b
+     - tree before 9964727 (M5 every 2.7 um)
+     - routed, GDS, drop check
+     - 
+     - -25.0
+     - -0.08
+     - +5.1
+     - 
+     - 0
+     - 198.7 x 248.4
+     - r11_drop_and_pair_timing.rst
+   * - r5c
+     - tree before 9964727 (memory grid with a halo)
+     - routed with 1 short, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 198.7 x 248.4
+     - r11_drop_and_pair_timing.rst
+   * - r5d
+     - tree before 9964727 (r5c and M7 every 5.4 um)
+     - routed, GDS
+     - 
+     - -51.3
+     - -0.17
+     - -3.5
+     - 
+     - 0
+     - 198.7 x 248.4
+     - r11_drop_and_pair_timing.rst
+   * - r5
+     - 5f3402c, supply sources of b7fcc0d
+     - routed, GDS, whole sign-off
+     - 123,111 final (scan and hold buffers included)
+     - +25.3
+     - 0
+     - +6.6
+     - 3,340
+     - 0
+     - 198.7 x 248.4
+     - r11_drop_and_pair_timing.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
@@ -187,6 +242,17 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r10_pair_layout.rst
+   * - q3
+     - b7fcc0d, pair with the views of run r5
+     - pair routed, GDS, flat timing, whole sign-off
+     - 3 buffers, 2 blocks
+     - +20.1 (flat timing, model; +11.9 flat)
+     - 0
+     - +6.5 at FF (flat timing, flat)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r11_drop_and_pair_timing.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

@@ -1,0 +1,169 @@
+Static drop, pair timing and the pair's gate-level runs
+=======================================================
+
+Three misses of the first full pass (run r9) were taken up on the RTL of
+652b78e: the block's static drop, the pair's flat timing at SS and the
+pair's gate-level runs. Layout run r5 is the block from the design files
+of commit 5f3402c with the supply sources of b7fcc0d; run q3 is the pair
+on the views of r5.
+
+Static drop
+-----------
+
+Run r4 dropped 1.86% on VDD and 1.74% on VSS against the block's 1% share,
+with sources where a chip grid of M8 straps every 40 um per rail crosses the
+block's M7 straps. The map of r4 showed two causes. Between the source rows
+the drop rose by 2 to 3 mV along the M7 straps, which carry about 12 mA
+each at 167 mW; and a few points stood out at 9 to 13 mV: the memories
+(3 mW each over 16.7 x 42 um) and the first cells of rows that end beside a
+memory, where a memory clock buffer or a clock leaf buffer sits up to 2.6 um
+of M1 and M2 rail from the next M5 strap.
+
+Each change below was judged by the command's ``ir`` check alone
+(``--only ir``, about 20 minutes), on a layout from ``make final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - grid
+     - VDD
+     - VSS
+     - setup / hold after routing (ps)
+     - transition misses
+   * - r4
+     - as planned, M8 every 40 um
+     - 1.86%
+     - 1.74%
+     - +16.8 / +5.1
+     - 0
+   * - r4
+     - as planned, M8 every 20 um (sources only)
+     - 1.28%, 8.97 mV at a row end beside a memory
+     - 1.24%, 8.66 mV at a clock buffer there
+     - +16.8 / +5.1
+     - 0
+   * - r5a
+     - an M5 pair at each row end beside a memory
+     - 1.07%, 7.48 mV at a memory
+     - 0.97%
+     - -1.6 / +6.6
+     - 7, up to 332 ps
+   * - r5b
+     - r5a, and every M5 strap at 2.7 um
+     - 0.75%
+     - 0.75%
+     - -25.0 / +5.1
+     - 14, up to 384 ps
+   * - r5c
+     - r5a, M5 at 2.7 um over each memory with the grid's halo of 1 um
+     - not run
+     - not run
+     - one router short on M4 at a 64x256 memory's pin edge
+     - 
+   * - r5d
+     - r5c and M7 every 5.4 um
+     - not run
+     - not run
+     - -51.3 / -3.5, clock arrival up to 397 ps
+     - 40
+   * - r5
+     - r5a at the core's edges too, M5 at 2.7 um over each memory at least
+       1.5 um inside its edges, no grid halo
+     - 0.89%, 6.23 mV at a memory
+     - 0.83%, 5.83 mV at a memory
+     - +25.3 / +6.6
+     - 0
+
+r5a and r5b had the reset allowance of r5's layout constraints but neither its
+setup margin nor its transition target; r5c and r5d had all three. Their slacks
+are the layout tool's own after routing. r5b showed that denser M5 everywhere meets the
+drop but costs the router M5 tracks everywhere; r5d that the clock trunk
+needs its M7 tracks. r5 keeps the denser straps to the memories, where no
+signal is placed, and the extra pairs to the row ends. The chip grid's M8
+pitch of 20 um per rail is now the plan's, and the pair's grid draws it.
+
+Layout constraints
+------------------
+
+Repair in r5 keeps 15 ps of setup margin, and the layout SDC aims data
+transitions at 280 ps against the library's 320 ps. With neither, r5a ended
+with 7 transitions over 320 ps after detailed routing and -1.6 ps of setup.
+The layout SDC also gives the reset path 80 ps more than its 345 ps budget,
+for the row's tap (below).
+
+On r5 the project's clock check reads port registers 302.7 to 330.3 ps,
+memories 328.2 to 344.6 ps and other registers 300.7 to 347.3 ps at SS
+(spread 46.6 ps); the window is met, but the earliest register is only
+0.7 ps above the 300 ps floor. The final layout has 123,111 cells, 3.8% of
+them SLVT, at 72.9% utilization. The early sign-off, equivalence of the
+hand-off netlist with the RTL, the scan shift of all eight chains and the
+reset simulation pass on r5.
+
+Pair flat timing
+----------------
+
+On r4 the pair's outer ports differed by 46 ps between model and flat
+timing at SS, and by 5 ps at FF. Two parts made up the 46 ps:
+
+- The block's handed-off mean clock arrival was measured at an ideal edge.
+  The pair's tap gives the clock pin 98 ps at SS, 91 ps at TT and 84 ps at
+  FF, because its 101 um wires lie on M2 to M4. Measured at those, the mean
+  rises from 301.7 to 324.4 ps at SS.
+- Flat, the timer takes the reference register's late arrival in setup
+  checks and its early one in hold checks, derated by 5%, while the
+  model's shift was not derated. The pair's constraints now multiply it by the late or
+  early derate.
+
+With both, r4's outer ports agreed within 8.2 ps at SS, and the reset's two
+tap paths showed their miss in the model too: -16.6 ps in the model and
+-23.8 ps flat. The reset reaches the pin through the tap buffer and its
+wire, 77 ps at SS, inside the 345 ps budget; the block had 58.8 ps of setup
+slack on that path and four hold buffers on it. r5's layout constraints
+give the reset 80 ps more, and on q3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - SS setup, worst model / flat (ps)
+     - largest difference
+     - FF hold, worst model / flat (ps)
+     - largest difference
+   * - between the instances (556)
+     - +82.1 / +82.9
+     - 2.5
+     - +85.5 / +85.4
+     - 1.0
+   * - outer inputs (556)
+     - +64.4 / +56.9
+     - 8.2
+     - +11.3 / +6.5
+     - 7.5
+   * - outer outputs (556)
+     - +141.0 / +149.3
+     - 9.5
+     - +31.2 / +36.0
+     - 5.0
+   * - reset and scan enable taps (2)
+     - +20.1 / +11.9
+     - 8.2
+     - +60.7 / +56.0
+     - 4.7
+
+``make pair-flat`` passes. The outer ports keep a difference of about 8 ps
+at SS that the two changes above do not explain; it is within the 10 ps
+limit with little to spare.
+
+Gate-level runs of the pair
+---------------------------
+
+From the second start state of the command's ``gatesim`` check, the
+chain unit's assertion ``link_init_clear`` fired in the first cycle: the
+unit's reset comes two registers after the pin, and from a random state
+those read 0 while the registers that the assertion watches read 1. Both
+benches now turn the design's assertions off at time 0 and on again when
+the first reset ends. Rebuilt from the command's own build line, the
+pair's five runs passed from that start state; the old build still failed
+there. The block's bench sign-off (lock, design, bench, mutants, coverage)
+passes with the change.
