@@ -500,6 +500,11 @@ pair-flat: $(PAIR_DATABASE)
 		--corner $(PAIR_FLAT)/model_ff.tsv $(PAIR_FLAT)/flat_ff.tsv > $(PAIR_FLAT)/compare.log; \
 	compared=$$?; cat $(PAIR_FLAT)/compare.log; exit $$compared
 
+# The pair's picture, copied by hand like the block's.
+doc/pair.png: $(PAIR_FINAL)/qe_pair.def
+	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEF=$(PAIR_VIEWS)/$(DESIGN).lef IMAGE=$@ \
+		openroad -no_splash -exit flow/pair/picture.tcl
+
 # ROUTING GATE
 # Router violations or negative slack after routing fail unless signoff/pending
 # lists them.

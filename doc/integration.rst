@@ -155,6 +155,14 @@ block: the west instance's west pins, the east instance's east pins, ``clk``,
 LEF, GDS and Liberty views, and its bench drives both instances at once
 from a row source and a terminator.
 
+.. image:: pair.png
+   :width: 480
+   :alt: routed qe_pair with the chip grid's M8 and M9 straps
+
+The picture shows the pair of run q3 with its supply straps: M8 east to
+west, M9 south to north, the blocks' M7 straps between them, and the tap
+strip along the south edge.
+
 A tap strip of 10.8 um runs under both blocks. It holds one buffer each for
 ``clk``, ``rst`` and ``scan_en`` (``BUFx12_ASAP7_75t_L``, behind the
 ``qe_tap_buffer`` wrapper). Since every block has its south pins near its
