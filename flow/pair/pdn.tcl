@@ -24,7 +24,10 @@ add_pdn_stripe -grid chip -layer M9 -width $::env(GRID_STRAP_WIDTH) \
     -pitch $::env(GRID_M9_PITCH) -offset $::env(GRID_M9_OFFSET)
 add_pdn_connect -grid chip -layers {M1 M2}
 add_pdn_connect -grid chip -layers {M2 M5}
-add_pdn_connect -grid chip -layers {M2 M9}
+# The rails' stacks up to M9 keep four cuts across, at the pitch that M8 to M9
+# needs: across the strap's whole width their M7 pads broke M7's 0.64 um width
+# limit, and the default V6 arrays its via spacing.
+add_pdn_connect -grid chip -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 # Default V8 arrays break the GDS's wire rules; this pitch keeps them apart.
 add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch {0.114 0.114}
 
