@@ -46,6 +46,8 @@
     "plusargs": [
       "+test=batch",
       "+test=cases",
+      "+test=mirror",
+      "+test=long",
       "+test=chain",
       "+test=reset_row",
       "+test=reset_pair"

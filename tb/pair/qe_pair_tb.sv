@@ -7,8 +7,8 @@ module qe_pair_tb;
   import qe_pkg::*;
 
   localparam int INSTANCES      = 2;
-  localparam int COMMAND_DEPTH  = 8192;
-  localparam int EXPECTED_DEPTH = 2048;
+  localparam int COMMAND_DEPTH  = 16384;
+  localparam int EXPECTED_DEPTH = 4096;
   localparam int WAIT_LIMIT     = 400000;
   localparam int CASE_LIMIT     = 1000000;
   localparam int QUIET_LIMIT    = 4000;
@@ -684,6 +684,24 @@ module qe_pair_tb;
     final_checks();
   endtask
 
+  // The cases of the cases run with the instances swapped, so that each instance sees every set size.
+  task automatic test_mirror();
+    row_start(8);
+    enumerate(8'd4);
+    set_background(31, 13);
+    run_cases("shapes", "errors");
+    set_background(0, 0);
+    final_checks();
+  endtask
+
+  // Three-point sets in the west instance against one polynomial of 1,024 coefficients in the east one.
+  task automatic test_long();
+    row_start(8);
+    enumerate(8'd7);
+    run_cases("triple", "single");
+    final_checks();
+  endtask
+
   // One ENUM, then a packet to each instance, to a third number and of type 12: the first two stay in the pair.
   task automatic enumeration(input logic [7:0] index);
     u_west_cmd.push({PKT_ENUM, 4'd0, index}, '0, TAG_ENUM);
@@ -905,10 +923,12 @@ module qe_pair_tb;
     case (test)
       "batch":      test_batch();
       "cases":      test_cases();
+      "mirror":     test_mirror();
+      "long":       test_long();
       "chain":      test_chain();
       "reset_row":  test_reset_row();
       "reset_pair": test_reset_pair();
-      default:      error({"unknown run '", test, "': batch, cases, chain, reset_row, reset_pair"});
+      default:      error({"unknown run '", test, "': batch, cases, mirror, long, chain, reset_row, reset_pair"});
     endcase
     finish_run();
   end
