@@ -359,7 +359,7 @@ PAIR_BUILD := build/$(PAIR)
 PAIR_RTL_FILES := $(RTL_FILES) rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
 PAIR_BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/pair/qe_pair_tb.sv
 PAIR_MODELS := tb/models/*.sv tb/pair/BUFx12_ASAP7_75t_L.sv
-PAIR_RUNS := batch cases mirror long chain reset_row reset_pair
+PAIR_RUNS := batch cases mirror long edges chain reset_row reset_pair
 
 .PHONY: pair-sim pair-bench
 pair-sim:

@@ -48,6 +48,7 @@
       "+test=cases",
       "+test=mirror",
       "+test=long",
+      "+test=edges",
       "+test=chain",
       "+test=reset_row",
       "+test=reset_pair"

@@ -702,6 +702,14 @@ module qe_pair_tb;
     final_checks();
   endtask
 
+  // The field's edge values in the west instance against the throughput workload in the east one.
+  task automatic test_edges();
+    row_start(8);
+    enumerate(8'd12);
+    run_cases("edges", "workload");
+    final_checks();
+  endtask
+
   // One ENUM, then a packet to each instance, to a third number and of type 12: the first two stay in the pair.
   task automatic enumeration(input logic [7:0] index);
     u_west_cmd.push({PKT_ENUM, 4'd0, index}, '0, TAG_ENUM);
@@ -925,10 +933,11 @@ module qe_pair_tb;
       "cases":      test_cases();
       "mirror":     test_mirror();
       "long":       test_long();
+      "edges":      test_edges();
       "chain":      test_chain();
       "reset_row":  test_reset_row();
       "reset_pair": test_reset_pair();
-      default:      error({"unknown run '", test, "': batch, cases, mirror, long, chain, reset_row, reset_pair"});
+      default:      error({"unknown run '", test, "': batch, cases, mirror, long, edges, chain, reset_row, reset_pair"});
     endcase
     finish_run();
   end
