@@ -293,6 +293,7 @@ module qe_pair_tb;
 
   // RESULT CHECK
   logic [271:0] expected_results [INSTANCES][$];
+  localparam logic [7:0] FREE_REPORTS [3] = '{ST_SETUP_DONE, ST_HALF_FREE, ST_LPOWER_FREE};
   int unsigned  status_count [INSTANCES][0:255];
   int unsigned  status_used  [INSTANCES][0:255];
   int unsigned  hcoef_count = 0;
@@ -581,6 +582,14 @@ module qe_pair_tb;
       @(negedge clk);
     end
     $display("CASES %s done in cycle %0d, %0d results checked", what, cycle, results_checked);
+
+    // A pass of C chunks gives exactly C HALF_FREE reports, and the case waits for each of them, as it does
+    // for every SETUP_DONE and LPOWER_FREE.
+    for (int k = 0; k < INSTANCES; k++)
+      foreach (FREE_REPORTS[i])
+        if (status_count[k][FREE_REPORTS[i]] != status_used[k][FREE_REPORTS[i]])
+          error($sformatf("%s: instance %0d gave %0d reports of code %0d, the case waited for %0d", what, k,
+                          status_count[k][FREE_REPORTS[i]], FREE_REPORTS[i], status_used[k][FREE_REPORTS[i]]));
   endtask
 
   // Both instances at once: the west one's batch and the east one's are interleaved on the command chain.
