@@ -103,19 +103,19 @@ Findings on the first plan
        late in its neighbor fails hold across the boundary.
      - Minimum port delays from the neighbor's fastest launch; RVT port
        registers; matching tree levels; hold delay on each input.
-     - ``qe_pair`` sign-off on run r4: hold at FF passes on the block's
-       views (+10 ps); the flat pair timing agrees on all 556 boundary paths
-       between the instances within 0.7 ps at FF and 2.2 ps at SS, with
-       +97 ps of hold and +73 ps of setup on them. The pair's outer ports
-       and reset tap are open (pending list).
+     - ``qe_pair`` sign-off on run q4 (block layout r5): hold at FF passes
+       on the block's views (+10.9 ps); the flat pair timing (q3) agrees on
+       all 556 boundary paths between the instances within 1.0 ps at FF
+       and 2.5 ps at SS, with +85 ps of hold and +82 ps of setup on them,
+       and on the outer ports and taps within 9.5 ps.
    * - R11
      - medium
      - An RVT clock tree to the northeast corner is estimated at 435 ps
        against the 380 ps cap.
      - LVT tree and gates, no SLVT; the cap is checked at the first tree run.
-     - The clock tree check on the routed block (run r4): 312 to 350 ps at
-       every register at SS, 316 to 326 ps at the port registers, on
-       extracted parasitics; passes.
+     - The clock tree check on the routed block (run r5): 300.7 to 347.3 ps
+       at every register at SS, 302.7 to 330.3 ps at the port registers, on
+       extracted parasitics; passes, 0.7 ps above the floor.
    * - R12
      - medium
      - Half of 556 pins on M6 within 35 um needs 556 M6 tracks, against about
@@ -130,9 +130,9 @@ Findings on the first plan
        inputs by about 18 ps from a wrapper register.
      - One or two hold buffers per macro input, in the channels beside the
        macros.
-     - ``glasgow_qe`` sign-off on run r4: hold at FF +1.6 ps in the
-       functional mode, after 12,933 hold buffers from the flow's repair at
-       SS and FF together; passes.
+     - ``glasgow_qe`` sign-off on run r5: hold at FF +2.6 ps in the
+       functional mode, after the flow's hold repair at SS and FF together;
+       passes.
    * - R14
      - medium
      - An own packet waiting for a free coefficient half holds back all

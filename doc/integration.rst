@@ -200,6 +200,13 @@ dropped 1.86% against its 1% share (run r4), and every 20 um 1.28% on the
 same layout, so the chip grid needs M8 straps every 20 um per rail over the
 block.
 
+The grid above is not yet enough for the chip's own share. With both blocks
+at their signed-off 166.7 mW, the pair's drop check reads 49.9% on VDD and
+43.4% on VSS against 1% (run q4): 1.6 um straps of M9, at 0.4 ohm a square
+in the drop check, and one feed point at each bump 100 um apart cannot
+carry about 3.1 W/mm2. Wider M8 and M9 straps, a finer bump pitch and
+bumps fed over the area of their pads have not been tried.
+
 Layout and GDS
 ~~~~~~~~~~~~~~
 

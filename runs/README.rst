@@ -243,12 +243,23 @@ are no sign-off figures.
      - die 404.4 x 263.5
      - r10_pair_layout.rst
    * - q3
-     - b7fcc0d, pair with the views of run r5
+     - 47d268e, pair with the views of run r5
      - pair routed, GDS, flat timing, whole sign-off
      - 3 buffers, 2 blocks
      - +20.1 (flat timing, model; +11.9 flat)
      - 0
      - +6.5 at FF (flat timing, flat)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r11_drop_and_pair_timing.rst
+   * - q4
+     - 23c713a, pair with the views of run r5
+     - pair routed, GDS, whole sign-off
+     - 3 buffers, 2 blocks
+     - +21.0 (sign-off, views)
+     - 0
+     - +10.9 at FF (sign-off, views)
      - 0
      - 0
      - die 404.4 x 263.5

@@ -167,3 +167,62 @@ the first reset ends. Rebuilt from the command's own build line, the
 pair's five runs passed from that start state; the old build still failed
 there. The block's bench sign-off (lock, design, bench, mutants, coverage)
 passes with the change.
+
+Pair DRC and mutants
+--------------------
+
+The pair's whole run q3 (the first to finish every check) failed three
+checks besides its ``tool:`` rows:
+
+- ``drc``: 77 M7 shapes wider than the 0.64 um limit and 1,137 V6 spacing
+  faults, all in the via stacks that join the strip's M2 rails to the M9
+  straps. The stacks spanned the strap's 1.6 um with V6 cuts 34 nm apart.
+  With four cuts across at a 0.114 um pitch (commit b1f4dc5) the rerun
+  passes; the drop over the pair rose from 0.58% to 0.59% on VDD and from
+  0.30% to 0.40% on VSS.
+- ``levels``: the block's own run had not yet judged the block's GDS. It
+  passes once that run ended.
+- ``mutants``: 22 of 30 caught against 26. Each survivor was run against
+  the command's own mutant build with new pair runs before the next
+  sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair bench
+     - caught (all draw)
+     - survivors caught by the change
+   * - five runs (q3)
+     - 22 of 30
+     - 
+   * - runs ``mirror`` and ``long`` added
+     - 24 of 30
+     - the state memory's clock pin, the divider's issue counter
+   * - run ``edges`` added
+     - 25 of 30
+     - a lane's compare register
+   * - each finished case checks its count of free reports
+     - 26 of 30, control draw passes
+     - the configuration's chunk count, which made one report too many
+
+The last change checks what the interface specification states, that a
+pass of C chunks gives exactly C ``HALF_FREE`` reports. The four survivors
+left (the divider's next window limit bit 10 and its written-chunk test,
+the merge's final-packet flag and a lane's restart select) sit inside the
+east instance, and no pair run reaches them. The pair's eight runs take
+29 s of their 40 s budget.
+
+Pair drop with the blocks' power
+--------------------------------
+
+Run q4 is the pair's whole run with the changes above (files of commit
+23c713a). Its drop check failed by far: 49.9% on VDD and 43.4% on VSS,
+349 mV at ``u_east``. The strip's fill cells next to the bumps read 150 to
+200 mV of drop, so the loss is spread over the whole chip grid model and
+not only where the blocks join it. The runs before q4 read 0.58% and 0.59%
+because the command counted each block at 0 mW until the block's own
+sign-off run had recorded its power; q4 counts 166.7 mW for each. The
+pair's grid of 1.6 um straps, M9 every 50 um per rail and one feed point at
+each bump 100 um apart, cannot carry about 3.1 W/mm2. Wider straps, a finer
+bump pitch and bumps fed over their pads' area were not tried; the row
+``qe_pair:ir`` in ``signoff/pending`` holds the figure.

@@ -1,16 +1,29 @@
 name,figure,value
 glasgow_qe,bench_cycles_per_coefficient,204
 glasgow_qe,bench_lanes,2
-glasgow_qe,cell_area_um2,21281.8
+glasgow_qe,cell_area_um2,21317
 glasgow_qe,core_area_um2,49362
 glasgow_qe,die_area_um2,51093.9
 glasgow_qe,excepted_endpoints,0
 glasgow_qe,exceptions,1
-glasgow_qe,hold_slack_ns,0.001623
+glasgow_qe,hold_slack_ns,0.00259
 glasgow_qe,period_ns,0.69
-glasgow_qe,power_mw,167.215
+glasgow_qe,power_mw,166.659
 glasgow_qe,quotient_lane_cycles_per_coefficient,408
-glasgow_qe,setup_slack_ns,0.030492
+glasgow_qe,setup_slack_ns,0.038186
 glasgow_qe,synth_cells,88100
 glasgow_qe,timed_endpoints,178537
-glasgow_qe,wire_length_um,1.39411e+06
+glasgow_qe,wire_length_um,1.37283e+06
+qe_pair,bench_cycles,194166
+qe_pair,cell_area_um2,0.69984
+qe_pair,core_area_um2,4257.83
+qe_pair,die_area_um2,106555
+qe_pair,excepted_endpoints,0
+qe_pair,exceptions,1
+qe_pair,hold_slack_ns,0.010881
+qe_pair,period_ns,0.69
+qe_pair,power_mw,0.0352495
+qe_pair,setup_slack_ns,0.020902
+qe_pair,synth_cells,3
+qe_pair,timed_endpoints,3340
+qe_pair,wire_length_um,642.312

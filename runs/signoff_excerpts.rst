@@ -1,88 +1,170 @@
 Sign-off excerpts
 =================
 
-Lines of the sign-off command's output from the first whole runs at both
-levels, on layout r4 (design files of commit 44c1440; the pair's
-constraints of commit db35ba0). Notes that repeat are left out.
+Lines of the sign-off command's output from the whole runs of both levels,
+on layout r5 (design files of commit 5f3402c, supply sources of b7fcc0d)
+and on the pair q3 with r5's views (files of commit 47d268e), and from the
+reruns that followed at the pair. Notes that repeat are left out, and the
+longest lines are cut.
 
 glasgow_qe
 ----------
 
 ::
 
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 54 s
-   PASS  placement    4 of 4 items passed, 54 s
-   PASS  design       14 of 14 items passed, 57 s
-   PASS  structure    6 of 6 items passed, 72 s
-   PASS  equiv        6 of 6 items passed, 235 s
-   PASS  lvs          7 of 7 items passed, 1298 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  structure    6 of 6 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  lvs          7 of 7 items passed, 396 s
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  crossings    4 of 4 items passed, 1303 s
-   PASS  grid         7 of 7 items passed, 1304 s
-   PASS  rtl          6 of 6 items passed, 1556 s
-   PASS  power        3 of 3 items passed, 1911 s
-           note: the power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  electrical   13 of 13 items passed, 2152 s
-   PASS  parasitics   3 of 3 items passed, 2157 s
-   PASS  corners      11 of 11 items passed, 2162 s
-   PASS  slack        36 of 36 items passed, 2164 s
+   PASS  rtl          6 of 6 items passed, 545 s
+   PASS  crossings    4 of 4 items passed, 1078 s
+   PASS  electrical   13 of 13 items passed, 1616 s
+   PASS  parasitics   3 of 3 items passed, 1621 s
+   PASS  slack        36 of 36 items passed, 1627 s
            note: paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only
-   PASS  bench        14 of 14 items passed, 2537 s
-   FAIL  ir           0 of 2 items passed, 3374 s
-           fail drop/VDD: 1.8586 % (at most 1), 13 mV at clkbuf_leaf_12_clock_trunk_013092 (51.732, 12.15)
-           fail drop/VSS: 1.7401 % (at most 1), 12.2 mV at clkbuf_6_29__f_clock_trunk_013092 (51.732, 194.4)
-           note: static, with ideal supplies: VDD at the 114 points of power.sources; VSS at the 133 points of power.sources
-   PASS  coverage     7 of 7 items passed, 3417 s
-   PASS  macros       11 of 11 items passed, 3581 s
-   PASS  exceptions   3 of 3 items passed, 4461 s
-   PASS  clocks       10 of 10 items passed, 4465 s
-   PASS  constrained  19 of 19 items passed, 4465 s
-   PASS  sdc          20 of 20 items passed, 4466 s
-   PASS  routing      6 of 6 items passed, 5249 s
-   PASS  gatesim      22 of 22 items passed, 6316 s
-   PASS  drc          3 of 3 items passed, 6876 s
-   PASS  mutants      2 of 2 items passed, 7097 s
+   PASS  corners      11 of 11 items passed, 1627 s
+   PASS  coverage     7 of 7 items passed, 2857 s
+   PASS  bench        14 of 14 items passed, 3326 s
+   PASS  exceptions   3 of 3 items passed, 3583 s
+   PASS  constrained  19 of 19 items passed, 3585 s
+   PASS  clocks       10 of 10 items passed, 3585 s
+   PASS  sdc          20 of 20 items passed, 3586 s
+   PASS  power        3 of 3 items passed, 3704 s
+           note: the power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  macros       11 of 11 items passed, 3834 s
+   PASS  ir           2 of 2 items passed, 4089 s
+           note: static, with ideal supplies: VDD at the 228 points of power.sources; VSS at the 247 points of power.sources
+   PASS  routing      6 of 6 items passed, 4477 s
+   PASS  gatesim      22 of 22 items passed, 6080 s
+   PASS  drc          3 of 3 items passed, 6598 s
+   PASS  mutants      2 of 2 items passed, 6895 s
+           note: all: set aside by rule, without proof, and redrawn: 7. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 2 (all): rtl/qe_merge.sv:88: u_merge.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_merge.w_mode
-           note: survivor 19 (all): rtl/qe_divider.sv:367: ... stuck at 0, in the logic of u_divider.issued
+           note: survivor 19 (all): rtl/qe_divider.sv:367: '(slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS' stuck at 0, in the logic of u_divider.issued
+           note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 99 (control): rtl/qe_divider.sv:318: 'written[h][k][e] == step' stuck at 1, in the logic of u_divider.skip
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=21282 wire_length_um=1.3941e+06 power_mw=167.21 period_ns=0.69 setup_slack_ns=0.030492 hold_slack_ns=0.001623 timed_endpoints=1.7854e+05 exceptions=1 excepted_endpoints=0 quotient_lane_cycles_per_coefficient=408
-   SIGNOFF FAIL glasgow_qe (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The run started before the drop was put on the pending list, so its verdict
-is FAIL rather than OPEN. The three surviving mutants are among those argued
-in the mutation record. ``runs/signoff.csv`` holds the run's figures, as the
-command wrote them with ``--record``.
+   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=21317 wire_length_um=1.3728e+06 power_mw=166.66 period_ns=0.69 setup_slack_ns=0.038186 hold_slack_ns=0.00259 timed_endpoints=1.7854e+05 exceptions=1 excepted_endpoints=0 quotient_lane_cycles_per_coefficient=408
+   SIGNOFF PASS glasgow_qe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst slack of the functional mode, from the timing reports of that run:
-setup +30.5 ps at SS and +71.2 ps at FF, hold +14.1 ps at SS and +1.6 ps at
-FF. The shift mode has the same hold figures and more than 4.3 ns of setup
-slack.
+setup +38.2 ps at SS and +101.2 ps at FF, hold +18.1 ps at SS and +2.6 ps
+at FF. The shift mode has the same hold figures and more than 4.4 ns of
+setup slack. The drop is 0.89% on VDD and 0.83% on VSS. The three surviving
+mutants are among those argued in the mutation record. ``runs/signoff.csv``
+holds the run's figures, as the command wrote them with ``--record``.
 
 qe_pair
 -------
 
+The whole run, on the pair's layout before the strip's via stacks were
+changed:
+
 ::
 
-   PASS  size         (and lock, structure, equiv, design, placement, grid, rtl, routing)
-   FAIL  parasitics   0 of 3 items passed, 55 s
-           fail SS: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], ...
-   FAIL  electrical   12 of 13 items passed, 55 s
-           fail port_buffers: 1112 ports meet logic with no buffer or pad between: cmd_in_credit, cmd_in_header[0], ...
-   PASS  slack        36 of 36 items passed, 55 s
-           note: timed by the project's Liberty views as given, not flat: glasgow_qe
-   PASS  clocks, exceptions, constrained, power, macros, bench, coverage, lvs
-   OPEN  sdc          16 of 20 items passed, 430 s
-   PASS  ir           2 of 2 items passed, 460 s
-   FAIL  gatesim      0 of 10 items passed, 603 s
-           fail synth/test=batch: fails from seed2: %Error: qe_cmd_chain.sv:352: Assertion failed in qe_pair_tb.dut.u_u_east.u_cmd.link_init_clear: 'assert' failed.
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 15 s
+   PASS  equiv        3 of 3 items passed, 16 s
+   PASS  rtl          3 of 3 items passed, 30 s
+   PASS  design       14 of 14 items passed, 33 s
+   OPEN  parasitics   0 of 3 items passed, 42 s
+           fail SS: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+           fail TT: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+           fail FF: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+   OPEN  electrical   12 of 13 items passed, 42 s
+           fail port_buffers: 1112 ports meet logic with no buffer or pad between: cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1107 more [open: tool: the pair's 1,112 ports are the blocks' own pins, and each block buffers them inside, which its own electrical check passes; through th ...
+   PASS  slack        36 of 36 items passed, 42 s
+   PASS  corners      11 of 11 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 44 s
+   PASS  routing      6 of 6 items passed, 48 s
+   PASS  crossings    4 of 4 items passed, 74 s
+   PASS  macros       7 of 7 items passed, 301 s
+   PASS  bench        8 of 8 items passed, 368 s
+   PASS  clocks       2 of 2 items passed, 370 s
+   PASS  exceptions   3 of 3 items passed, 379 s
+   PASS  constrained  19 of 19 items passed, 379 s
+   OPEN  sdc          16 of 20 items passed, 421 s
+           fail input_delay/func: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 553 more: [0.2692, 0.5807] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); rst: [0.2992, 0.6757] ns against the mean clock arrival at SS (min at most 0, max at least 0.345) [open: tool: the instances' registers a ...
+           fail output_delay/func: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 553 more: [-0.2992, -0.08072] ns against the mean clock arrival at SS (min at most 0, max at least 0.25) [open: tool: the instances' registers are hidden in the block's Liberty models, so the command takes the mean clock arrival at the pair' ...
+           fail input_delay/shift: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 545 more: [0.2692, 0.5807] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); rst: [0.2992, 0.6757] ns against the mean clock arrival at SS (min at most 0, max at least 0.345); scan_en: [0.2992, 5.331] ns against t ...
+           fail output_delay/shift: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 545 more: [-0.2992, -0.08072] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); scan_out[0], scan_out[1], scan_out[2] and 5 more: [-0.2992, 4.669] ns against the mean clock arrival at SS (min at most 0, max at leas ...
+   PASS  coverage     3 of 3 items passed, 425 s
+   PASS  gatesim      10 of 10 items passed, 453 s
+   PASS  power        3 of 3 items passed, 454 s
+   PASS  ir           2 of 2 items passed, 503 s
+           note: static, with ideal supplies: VDD at the 8 points of power.sources; VSS at the 8 points of power.sources
+   PASS  lvs          7 of 7 items passed, 609 s
+   FAIL  mutants      1 of 2 items passed, 2936 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent); see mutants/mutants.csv
+           note: survivor 1 (all): rtl/qe_divider.sv:184: u_east.u_divider.next_window_limit[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 17)
+           note: survivor 3 (all): rtl/qe_config.sv:422: u_west.u_config.block_pairs[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 18)
+   FAIL  drc          3 of 5 items passed, 3581 s
+           fail rule/M7.W.2: 77 of 'Max. horizontal width of M7 : 640nm' at (137.50, 0.27) in qe_pair, (137.50, 0.81) in qe_pair, (137.50, 1.35) in qe_pair and 74 more; stock blocks have none
+           fail rule/V6.S.1-2-3: 1137 of 'Min. spacing between V6 : 45nm' at (138.09, 5.13) in qe_pair, (138.23, 5.13) in qe_pair, (138.16, 5.13) in qe_pair and 1134 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+           note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+           note: 175561 markers lie in 18 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail glasgow_qe: no run of its own has judged this GDS; see 'signoff help levels'
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=1.9417e+05 synth_cells=3 die_area_um2=1.0655e+05 core_area_um2=4257.8 cell_area_um2=0.69984 wire_length_um=642.31 power_mw=0.03525 period_ns=0.69 setup_slack_ns=0.020902 hold_slack_ns=0.010881 timed_endpoints=3340 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL qe_pair (not signed off): 22 passed; failed: mutants, drc, levels; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-The pair's run had not finished drc, mutants, goals, levels and record
-when these lines were taken, after about an hour; those checks have no
-result here. ``levels`` will not pass while the block's own run is not
-PASS.
+Model timing: setup +20.9 ps at SS, hold +10.9 ps at FF. The ``levels``
+check failed because the block's own run had not yet judged its GDS; it
+passes in the reruns below, once that run had ended.
 
-Each miss of either level stands in ``signoff/pending`` with its figure and
-cause.
+Reruns after the strip's via stacks were given four cuts at a 0.114 um
+pitch (commit b1f4dc5), ``--only drc,lvs,ir,grid``:
+
+::
+
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  ir           2 of 2 items passed, 106 s
+           note: static, with ideal supplies: VDD at the 8 points of power.sources; VSS at the 8 points of power.sources
+   PASS  lvs          7 of 7 items passed, 617 s
+   PASS  drc          3 of 3 items passed, 2492 s
+           note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+           note: 170345 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL qe_pair (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, routing, antenna, power, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Reruns with the pair bench of commit a925e6a (runs mirror, long and edges
+added, and the report count checked), with a pending row for the mutants,
+``--only lock,design,bench,gatesim,coverage,mutants,levels``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  bench        11 of 11 items passed, 137 s
+   PASS  gatesim      16 of 16 items passed, 174 s
+   FAIL  mutants      2 of 3 items passed, 626 s
+           fail pending/*: nothing fails under the pending row qe_pair:mutants: remove the row
+           note: survivor 1 (all): rtl/qe_divider.sv:184: u_east.u_divider.next_window_limit[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 17)
+           note: survivor 16 (all): rtl/qe_merge.sv:564: '(status_valid == 2'b00) && own_request' stuck at 1 in '(status_valid == 2'b00) && own_request && w_mode', in the logic of u_east.u_merge.out_final
+           note: survivor 21 (all): rtl/qe_divider.sv:393: 'written[h][k][e] != STEPS' stuck at 0, in the logic of u_east.u_divider.all_written
+           note: survivor 27 (all): rtl/qe_lane.sv:80: u_east.u_pool.g_lane[1].u_lane.restart stuck at 0 as the condition of 'if (restart) begin', in the logic of u_east.u_pool.g_lane[1].u_lane.next_slot
+           note: survivor 94 (control): rtl/qe_lane.sv:743: '!holding[1]' stuck at 0, in the logic of u_west.u_pool.g_lane[0].u_lane.drain_begin
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL qe_pair (not signed off): 6 passed; failed: mutants; not run: size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+The only failure of that rerun is the pending row for the mutants, which
+was then removed.
