@@ -27,9 +27,12 @@ export TAP_DISTANCE = 25
 # drop between them reached 1.86% (run r4); every 20 um it fell to 1.28%.
 export GRID_M8_PITCH = 20
 export GRID_M8_OFFSET = 20
-export GRID_M9_PITCH = 50
-export GRID_M9_OFFSET = 12.5
-export GRID_STRAP_WIDTH = 1.6
+# M9 every 25 um per rail and straps of 2 um, the widest that M8 takes: with
+# M9 every 50 um, straps of 1.6 um and the bumps fed at one point each, the
+# two blocks at their signed-off 166.7 mW dropped 49.9% (run q4).
+export GRID_M9_PITCH = 25
+export GRID_M9_OFFSET = 6.25
+export GRID_STRAP_WIDTH = 2
 export STRIP_STRAP_WIDTH = 0.12
 export STRIP_STRAP_SPACING = 0.072
 export STRIP_STRAP_PITCH = 5.4
