@@ -159,7 +159,7 @@ from a row source and a terminator.
    :width: 480
    :alt: routed qe_pair with the chip grid's M8 and M9 straps
 
-The picture shows the pair of run q3 with its supply straps: M8 east to
+The picture shows the pair of run q5 with its supply straps: M8 east to
 west, M9 south to north, the blocks' M7 straps between them, and the tap
 strip along the south edge.
 
@@ -181,31 +181,35 @@ the blocks' pins stay on the pair's tracks.
 Power grid
 ~~~~~~~~~~
 
-M8 and M9 model the chip grid. M8 runs east to west with straps of 1.6 um,
+M8 and M9 model the chip grid. M8 runs east to west with straps of 2 um,
 VSS at y = 20 um and every 20 um above it, VDD 10 um above each; it starts
 above the strip and crosses every M7 supply pin of the blocks. M9 runs south
-to north with straps of 1.6 um, VSS at x = 12.5 um and every 50 um, VDD
-25 um east of each; it also joins the strip's M2 rails. In the strip, M5
-straps of 0.12 um on a 5.4 um pitch tie the rails of each supply together,
-so that a tap buffer draws over all the strip's rails rather than its own
-row's. The bumps sit on a 100 um pitch on M9:
+to north with straps of 2 um, VSS at x = 6.25 um and every 25 um, VDD
+12.5 um east of each; it also joins the strip's M2 rails. Two microns is the
+widest strap that M8 takes. In the strip, M5 straps of 0.12 um on a 5.4 um
+pitch tie the rails of each supply together, so that a tap buffer draws
+over all the strip's rails rather than its own row's. Each rail has a bump
+every 50 um in both directions on its M9 straps:
 
-- VDD at x = 37.5, 137.5, 237.5 and 337.5 um, y = 60 and 160 um;
-- VSS at x = 62.5, 162.5, 262.5 and 362.5 um, y = 110 and 210 um.
+- VDD at x = 18.75 um and every 50 um, y = 25 um and every 50 um;
+- VSS at x = 31.25 um and every 50 um, y = 50 um and every 50 um.
 
-These positions are the feed points of the pair's IR drop check. The block
+These positions are the feed points of the pair's IR drop check, each bump
+fed over a 16 um pad at five points along its strap. The block
 draws about 3.3 W/mm2, and its own drop check takes its supply where these
 M8 straps cross its M7 straps. With M8 every 40 um per rail the block
 dropped 1.86% against its 1% share (run r4), and every 20 um 1.28% on the
 same layout, so the chip grid needs M8 straps every 20 um per rail over the
 block.
 
-The grid above is not yet enough for the chip's own share. With both blocks
-at their signed-off 166.7 mW, the pair's drop check reads 49.9% on VDD and
-43.4% on VSS against 1% (run q4): 1.6 um straps of M9, at 0.4 ohm a square
-in the drop check, and one feed point at each bump 100 um apart cannot
-carry about 3.1 W/mm2. Wider M8 and M9 straps, a finer bump pitch and
-bumps fed over the area of their pads have not been tried.
+The chip grid's own share follows from the blocks' power, and this grid
+does not yet meet it. With both blocks at their signed-off 166.7 mW, a grid
+of 1.6 um straps with M9 every 50 um per rail and one feed point at each
+bump, 100 um apart, dropped 49.9% on VDD (run q4); the grid above drops
+8.79% on VDD and 5.66% on VSS (run q5), against 1%. The pair draws about
+3.1 W/mm2, and the path from the bumps to the blocks' M7 pins needs about
+nine times less resistance: a finer bump pitch or a thicker top layer than
+ASAP7's M9, neither of which was tried.
 
 Layout and GDS
 ~~~~~~~~~~~~~~

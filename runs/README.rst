@@ -255,11 +255,22 @@ are no sign-off figures.
      - r11_drop_and_pair_timing.rst
    * - q4
      - 23c713a, pair with the views of run r5
-     - pair routed, GDS, whole sign-off
+     - pair routed, GDS, whole sign-off stopped before DRC and mutants
      - 3 buffers, 2 blocks
      - +21.0 (sign-off, views)
      - 0
      - +10.9 at FF (sign-off, views)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r11_drop_and_pair_timing.rst
+   * - q5
+     - 1ec033b, pair with the views of run r5 and the denser chip grid
+     - pair routed, GDS, whole sign-off
+     - 3 buffers, 2 blocks
+     - @Q5_SETUP@
+     - 0
+     - @Q5_HOLD@
      - 0
      - 0
      - die 404.4 x 263.5

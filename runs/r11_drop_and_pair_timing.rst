@@ -218,11 +218,24 @@ Pair drop with the blocks' power
 Run q4 is the pair's whole run with the changes above (files of commit
 23c713a). Its drop check failed by far: 49.9% on VDD and 43.4% on VSS,
 349 mV at ``u_east``. The strip's fill cells next to the bumps read 150 to
-200 mV of drop, so the loss is spread over the whole chip grid model and
+200 mV of drop, so the loss was spread over the whole chip grid model and
 not only where the blocks join it. The runs before q4 read 0.58% and 0.59%
 because the command counted each block at 0 mW until the block's own
-sign-off run had recorded its power; q4 counts 166.7 mW for each. The
-pair's grid of 1.6 um straps, M9 every 50 um per rail and one feed point at
-each bump 100 um apart, cannot carry about 3.1 W/mm2. Wider straps, a finer
-bump pitch and bumps fed over their pads' area were not tried; the row
-``qe_pair:ir`` in ``signoff/pending`` holds the figure.
+sign-off run had recorded its power; q4 counts 166.7 mW for each. A grid of
+1.6 um straps, M9 every 50 um per rail and one feed point at each bump,
+100 um apart, cannot carry about 3.1 W/mm2.
+
+One change was tried with the drop check alone (``--only ir``, 96 s), in a
+scratch folder: M8 and M9 straps of 2 um (the widest that M8 takes), M9
+every 25 um per rail, and a bump every 50 um per rail in both directions,
+each feeding its strap at five points over a 16 um pad. It read 0.32% on
+each rail, and the grid was taken in (commit 1ec033b). That figure was
+wrong: in the scratch folder the command found no record of the block's
+own run and counted both blocks at 0 mW, as it had before q4. The whole
+run q5 with the same grid, in the project's own build folder, counts them
+at 166.7 mW and reads 8.79% on VDD and 5.66% on VSS, 61.5 mV at
+``u_east``. The grid cut the drop by a factor of 5.7 but misses the chip
+grid's 1% by a factor of about nine. ``qe_pair:ir`` in ``signoff/pending``
+holds the figure.
+
+@Q5_RESULT@
