@@ -268,9 +268,9 @@ are no sign-off figures.
      - 1ec033b, pair with the views of run r5 and the denser chip grid
      - pair routed, GDS, whole sign-off
      - 3 buffers, 2 blocks
-     - @Q5_SETUP@
+     - +21.0 (sign-off, views)
      - 0
-     - @Q5_HOLD@
+     - +10.9 at FF (sign-off, views)
      - 0
      - 0
      - die 404.4 x 263.5

@@ -238,4 +238,7 @@ at 166.7 mW and reads 8.79% on VDD and 5.66% on VSS, 61.5 mV at
 grid's 1% by a factor of about nine. ``qe_pair:ir`` in ``signoff/pending``
 holds the figure.
 
-@Q5_RESULT@
+Run q5 otherwise passes every check but the three ``tool:`` rows: model
+timing +21.0 ps of setup at SS and +10.9 ps of hold at FF, DRC, LVS, the
+bench, the gate-level runs, coverage, and the mutants (26 of 30, and the
+control draw).

@@ -20,10 +20,10 @@ qe_pair,core_area_um2,4257.83
 qe_pair,die_area_um2,106555
 qe_pair,excepted_endpoints,0
 qe_pair,exceptions,1
-qe_pair,hold_slack_ns,0.010881
+qe_pair,hold_slack_ns,0.010899
 qe_pair,period_ns,0.69
-qe_pair,power_mw,0.0352495
-qe_pair,setup_slack_ns,0.020902
+qe_pair,power_mw,333.354
+qe_pair,setup_slack_ns,0.021014
 qe_pair,synth_cells,3
 qe_pair,timed_endpoints,3340
 qe_pair,wire_length_um,642.312

@@ -1,11 +1,11 @@
 Sign-off excerpts
 =================
 
-Lines of the sign-off command's output from the whole runs of both levels,
-on layout r5 (design files of commit 5f3402c, supply sources of b7fcc0d)
-and on the pair q3 with r5's views (files of commit 47d268e), and from the
-reruns that followed at the pair. Notes that repeat are left out, and the
-longest lines are cut.
+Lines of the sign-off command's output from the whole runs of both levels:
+the block on layout r5 (design files of commit 5f3402c, supply sources of
+b7fcc0d), and the pair q5 on r5's views (files of commit 1ec033b), with
+the earlier pair runs that led to it. Notes that repeat are left out, and
+the longest lines are cut.
 
 glasgow_qe
 ----------
@@ -55,7 +55,7 @@ glasgow_qe
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=21317 wire_length_um=1.3728e+06 power_mw=166.66 period_ns=0.69 setup_slack_ns=0.038186 hold_slack_ns=0.00259 timed_endpoints=1.7854e+05 exceptions=1 excepted_endpoints=0 quotient_lane_cycles_per_coefficient=408
+   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=21317 wire_length_um=1.3728e+06 power_mw=166.66 period_ns=0.69 setup_slack_ns=0.038186 hold_slack_ns=0.00259 timed_endpoints=1.7854e+05 exceptions=1 excepted_endpoints=0 quotient_lane_cycles_per_coeffici ...
    SIGNOFF PASS glasgow_qe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst slack of the functional mode, from the timing reports of that run:
@@ -68,8 +68,77 @@ holds the run's figures, as the command wrote them with ``--record``.
 qe_pair
 -------
 
-The whole run, on the pair's layout before the strip's via stacks were
-changed:
+Run q5, with the denser chip grid and the pair bench of commit a925e6a:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   OPEN  parasitics   0 of 3 items passed, 17 s
+           fail SS: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+           fail TT: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+           fail FF: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1663 more [open: tool: 1,668 of the pair's 1,674 nets join the blocks' pins and the pair's pins by touching shapes, as abutment means, so they h ...
+   PASS  slack        36 of 36 items passed, 18 s
+   OPEN  electrical   12 of 13 items passed, 19 s
+           fail port_buffers: 1112 ports meet logic with no buffer or pad between: cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[12] and 1107 more [open: tool: the pair's 1,112 ports are the blocks' own pins, and each block buffers them inside, which its own electrical check passes; through th ...
+   PASS  placement    4 of 4 items passed, 23 s
+   PASS  corners      11 of 11 items passed, 23 s
+   PASS  grid         7 of 7 items passed, 31 s
+   PASS  clocks       2 of 2 items passed, 43 s
+   PASS  exceptions   3 of 3 items passed, 43 s
+   PASS  constrained  19 of 19 items passed, 44 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  equiv        3 of 3 items passed, 48 s
+   OPEN  sdc          16 of 20 items passed, 49 s
+           fail input_delay/func: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 553 more: [0.2692, 0.5807] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); rst: [0.2992, 0.6757] ns against the mean clock arrival at SS (min at most 0, max at least 0.345) [open: tool: the instances' registers a ...
+           fail output_delay/func: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 553 more: [-0.2992, -0.08072] ns against the mean clock arrival at SS (min at most 0, max at least 0.25) [open: tool: the instances' registers are hidden in the block's Liberty models, so the command takes the mean clock arrival at the pair' ...
+           fail input_delay/shift: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 545 more: [0.2692, 0.5807] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); rst: [0.2992, 0.6757] ns against the mean clock arrival at SS (min at most 0, max at least 0.345); scan_en: [0.2992, 5.331] ns against t ...
+           fail output_delay/shift: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 545 more: [-0.2992, -0.08072] ns against the mean clock arrival at SS (min at most 0, max at least 0.25); scan_out[0], scan_out[1], scan_out[2] and 5 more: [-0.2992, 4.669] ns against the mean clock arrival at SS (min at most 0, max at leas ...
+   PASS  rtl          3 of 3 items passed, 49 s
+   PASS  macros       7 of 7 items passed, 50 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  crossings    4 of 4 items passed, 53 s
+   PASS  routing      6 of 6 items passed, 68 s
+   PASS  power        3 of 3 items passed, 146 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  bench        11 of 11 items passed, 216 s
+   PASS  gatesim      16 of 16 items passed, 378 s
+   FAIL  ir           0 of 2 items passed, 525 s
+           fail drop/VDD: 8.7896 % (at most 1), 61.5 mV at u_east (303.872, 137.16)
+           fail drop/VSS: 5.6607 % (at most 1), 39.6 mV at u_west (100.928, 137.16)
+           note: static, with ideal supplies: VDD at the 200 points of power.sources; VSS at the 200 points of power.sources
+   PASS  lvs          7 of 7 items passed, 763 s
+   PASS  mutants      2 of 2 items passed, 1274 s
+           note: survivor 1 (all): rtl/qe_divider.sv:184: u_east.u_divider.next_window_limit[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 17)
+           note: survivor 16 (all): rtl/qe_merge.sv:564: '(status_valid == 2'b00) && own_request' stuck at 1 in '(status_valid == 2'b00) && own_request && w_mode', in the logic of u_east.u_merge.out_final
+           note: survivor 21 (all): rtl/qe_divider.sv:393: 'written[h][k][e] != STEPS' stuck at 0, in the logic of u_east.u_divider.all_written
+           note: survivor 27 (all): rtl/qe_lane.sv:80: u_east.u_pool.g_lane[1].u_lane.restart stuck at 0 as the condition of 'if (restart) begin', in the logic of u_east.u_pool.g_lane[1].u_lane.next_slot
+           note: survivor 94 (control): rtl/qe_lane.sv:743: '!holding[1]' stuck at 0, in the logic of u_west.u_pool.g_lane[0].u_lane.drain_begin
+   PASS  drc          3 of 3 items passed, 1755 s
+           note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+           note: 178871 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=1.9417e+05 synth_cells=3 die_area_um2=1.0655e+05 core_area_um2=4257.8 cell_area_um2=0.69984 wire_length_um=642.31 power_mw=333.35 period_ns=0.69 setup_slack_ns=0.021014 hold_slack_ns=0.010899 timed_endpoints=3340 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL qe_pair (not signed off): 24 passed; failed: ir; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Model timing: setup +21.0 ps at SS, hold +10.9 ps at FF. The drop check
+fails (``qe_pair:ir`` in ``signoff/pending``, put back while the run was
+going, so its verdict reads FAIL rather than OPEN); the three open checks
+are the ``tool:`` rows.
+
+Earlier pair runs
+~~~~~~~~~~~~~~~~~
+
+Run q3 (files of commit 47d268e), the first whole run that finished every
+check. It failed ``drc`` in the strip's via stacks, ``levels`` because the
+block's own run had not yet judged its GDS, and ``mutants``; its drop check
+counted the blocks at 0 mW:
 
 ::
 
@@ -127,27 +196,22 @@ changed:
    figures: bench_cycles=1.9417e+05 synth_cells=3 die_area_um2=1.0655e+05 core_area_um2=4257.8 cell_area_um2=0.69984 wire_length_um=642.31 power_mw=0.03525 period_ns=0.69 setup_slack_ns=0.020902 hold_slack_ns=0.010881 timed_endpoints=3340 exceptions=1 excepted_endpoints=0
    SIGNOFF FAIL qe_pair (not signed off): 22 passed; failed: mutants, drc, levels; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-Model timing: setup +20.9 ps at SS, hold +10.9 ps at FF. The ``levels``
-check failed because the block's own run had not yet judged its GDS; it
-passes in the reruns below, once that run had ended.
-
-Reruns after the strip's via stacks were given four cuts at a 0.114 um
-pitch (commit b1f4dc5), ``--only drc,lvs,ir,grid``:
+The strip's stacks at four cuts (commit b1f4dc5), ``--only
+drc,lvs,ir,grid``:
 
 ::
 
    PASS  grid         7 of 7 items passed, 21 s
    PASS  ir           2 of 2 items passed, 106 s
-           note: static, with ideal supplies: VDD at the 8 points of power.sources; VSS at the 8 points of power.sources
    PASS  lvs          7 of 7 items passed, 617 s
    PASS  drc          3 of 3 items passed, 2492 s
            note: the deck ran on 222 of the die's 1107 windows; --seed draws others
            note: 170345 markers lie in 15 rules that stock blocks break too, and are not judged
    SIGNOFF PARTIAL qe_pair (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, routing, antenna, power, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-Reruns with the pair bench of commit a925e6a (runs mirror, long and edges
-added, and the report count checked), with a pending row for the mutants,
-``--only lock,design,bench,gatesim,coverage,mutants,levels``:
+The pair bench of commit a925e6a with a pending row for the mutants,
+``--only lock,design,bench,gatesim,coverage,mutants,levels``; the only
+failure is that row, which was then removed:
 
 ::
 
@@ -164,7 +228,10 @@ added, and the report count checked), with a pending row for the mutants,
            note: survivor 27 (all): rtl/qe_lane.sv:80: u_east.u_pool.g_lane[1].u_lane.restart stuck at 0 as the condition of 'if (restart) begin', in the logic of u_east.u_pool.g_lane[1].u_lane.next_slot
            note: survivor 94 (control): rtl/qe_lane.sv:743: '!holding[1]' stuck at 0, in the logic of u_west.u_pool.g_lane[0].u_lane.drain_begin
    PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_cycles=1.9417e+05
    SIGNOFF FAIL qe_pair (not signed off): 6 passed; failed: mutants; not run: size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
 
-The only failure of that rerun is the pending row for the mutants, which
-was then removed.
+Run q4 (files of commit 23c713a) was stopped after its ``lvs``, before its
+DRC and mutants ended. Its drop check was the first to count each block at
+its signed-off 166.7 mW, and read 49.9% on VDD and 43.4% on VSS on the
+sparser grid.
