@@ -58,3 +58,8 @@ max = 5
 figure = "quotient_lane_cycles_per_coefficient"   # 408 / LANES cycles per coefficient, times LANES
 value = "bench_cycles_per_coefficient * bench_lanes"
 max = 408
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                           # 202.176 x 252.72 um, 62% utilization of the frozen netlist
+max = 51094
