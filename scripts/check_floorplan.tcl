@@ -286,6 +286,53 @@ foreach inst [$block getInsts] {
 }
 check {$slvt_cells <= 0.32 * $cells} [format "SLVT cells %.1f%% of %d, at most 32%%" [expr {100.0 * $slvt_cells / $cells}] $cells]
 
+# CELLS OFF THE LIST
+# No stage may size or insert a cell that the dont-use list names. The list
+# bars scan flops and clock gates too, which the design places itself: the
+# scan swap turns each synthesized flop into the scan flop of its drive and
+# threshold voltage, and the clock gate wrapper instantiates its cell. Those
+# two may stand in the layout at their synthesized counts, and physical-only
+# cells (fill, taps) are not checked.
+set dont_use [split [string trim $::env(DONT_USE_CELLS)]]
+check {[llength $dont_use] > 0} "dont-use list read ([llength $dont_use] patterns)"
+proc listed {name} {
+    global dont_use
+    foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set allowed {}
+set netlist [open $::env(SYNTH)]
+while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(} $line -> name]} continue
+    if {[regexp {^DFFHQNx(\d)_(.*)$} $name -> drive suffix]} {
+        dict incr allowed SDFHx${drive}_$suffix
+    } elseif {[listed $name]} {
+        dict incr allowed $name
+    }
+}
+close $netlist
+set placed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [$master isBlock]} continue
+    if {[listed [$master getName]]} {
+        dict incr placed [$master getName]
+    }
+}
+set off_list {}
+dict for {name count} $placed {
+    set expected [expr {[dict exists $allowed $name] ? [dict get $allowed $name] : 0}]
+    if {$count != $expected} {
+        lappend off_list "$name $count (synthesized $expected)"
+    }
+}
+check {[llength $off_list] == 0} \
+    "listed cells only where the scan swap and the clock gate wrapper put them ([join [lrange $off_list 0 9] {, }])"
+
 # SCAN CHAINS
 if {$::env(STAGE) in {placed final}} {
     set scan_flops {}
