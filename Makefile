@@ -95,7 +95,7 @@ report_layout = DATABASE=$(FLOW_RESULTS)/$(1) STAGE=$(2) PARASITICS=$(3) REPORTS
 	status=$$?; grep -E '^(latency|electrical|tns|wns|worst slack)' $(BUILD)/reports/$(2)_timing.log; exit $$status
 
 $(STAMPS)/cts: $(BUILD)/placed.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(LAYOUT_CONFIG) flow/port_registers.tcl flow/keep_out.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$< $(SDC_FILES) $(LAYOUT_CONFIG) flow/port_registers.tcl flow/keep_out.tcl flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_restitch.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/grt: $(BUILD)/cts.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
@@ -222,14 +222,15 @@ early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $<
 
 check-floorplan: $(BUILD)/placed.def
-	DEF=$(BUILD)/floorplan.def STAGE=floorplan CONFIG=flow/config.mk \
-		openroad -no_splash -exit scripts/check_floorplan.tcl
-	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk \
-		openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD)/floorplan.def STAGE=floorplan CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
+		DONT_USE_CELLS='$(DONT_USE_CELLS)' openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD)/placed.def STAGE=placed CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
+		DONT_USE_CELLS='$(DONT_USE_CELLS)' openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # FINAL LAYOUT CHECKS
 # The floorplan and scan checks again, and the clock tree in each mode, on the
-# final DEF with the flow's extracted parasitics. An empty CHECK_SPEF times on
+# final DEF with the flow's extracted parasitics, and a count of the hold
+# buffers by the endpoint that each one serves. An empty CHECK_SPEF times on
 # placement estimates, and the output marks every figure so. Every check runs
 # before the verdict, and each log stays in the checks folder.
 CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
@@ -240,7 +241,7 @@ CHECKS := $(BUILD)/checks
 checks: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
+	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
 	echo "floorplan and scan:"; grep -E '^(FAIL|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
 	for mode in func shift; do \
@@ -249,6 +250,9 @@ checks: $(CHECK_DEF)
 		grep -E '^(FAIL|Error|\[ERROR|mode |class |(port registers|macro clock pins|other registers) +[0-9]|[0-9]+ failures)' \
 			$(CHECKS)/clock_tree_$$mode.log; \
 	done; \
+	DATABASE=$(FLOW_RESULTS)/6_final.odb PORT_REGISTERS_TCL=flow/port_registers.tcl \
+		$(PNR_SCRIPT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
+	sed -n '/^class /,$$p' $(CHECKS)/hold_buffers.log; \
 	exit $$status
 
 # EQUIVALENCE

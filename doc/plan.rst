@@ -365,7 +365,31 @@ the mean clock arrival, and timing is repaired at SS and FF together.
 
 The targets at SS are 300 to 380 ps of insertion delay at every port
 register, at most 380 ps elsewhere, and a skew within 60 ps. The project's
-clock tree check measures them on the routed layout in each mode.
+clock tree check measures them on the routed layout in each mode. We build
+the tree to keep 5 ps inside these limits after routing. The west port
+registers hang from the first leaves of the tree and came to 300.8 ps after
+routing (layout r6a), so after the tree is built every leaf's port registers
+that read less than 328 ps on the estimated wires get an LVT buffer of their
+own, which puts them about 18 ps later. The estimate reads the clock pins
+about 20 ps later than extraction after routing does.
+
+Scan
+----
+
+Every register is a scan flop in one of eight chains, from ``scan_in[i]``
+on the west edge to ``scan_out[i]`` on the east edge, balanced within one
+register. The memories are not on the chains. After placement the flops are
+dealt by height into one stripe for each chain and stitched up and down
+columns from west to east. SDFH has only an inverted output, so every link
+inverts the shifted data, which the shift simulation allows for.
+
+A link whose capture flop is clocked later than its launch flop needs hold
+delay in shift. Stitched by location alone, almost every link crossed from
+one leaf of the clock tree to another (21,823 of 34,800 links in layout
+r5), and 9,930 hold buffers, 59% of all, sat on the scan inputs. Once the
+tree is built, each chain therefore keeps its flops but visits them leaf by
+leaf, the leaves in the order that the old chain first reached them, which
+leaves 1,939 crossings. The chains' lengths and ends do not change.
 
 Power grid
 ----------

@@ -82,6 +82,60 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency
 
+source $::env(DESIGN_DIR)/scan_restitch.tcl
+
+# PORT REGISTER FLOOR
+# The west port registers hang from the first leaves of the tree and came
+# within 3 ps of the 300 ps floor after routing. A leaf's port registers that
+# arrive less than CLOCK_FLOOR_MARGIN above the floor here, on nominal
+# slow-corner delays and estimated wires, get a buffer of their own, which
+# adds about 18 ps after routing. The estimate here reads the port registers'
+# clock pins about 20 ps later than extraction after routing does (layout
+# r6a: 320.6 ps here, 300.8 ps routed).
+source $::env(DESIGN_DIR)/port_registers.tcl
+set floor [expr {300 + $::env(CLOCK_FLOOR_MARGIN)}]
+unset_timing_derate
+set early_leaves [dict create]
+foreach path [port_register_paths $block] {
+    foreach register [lindex $path 2] {
+        set pin [get_pins [string map {\\ {}} [$register getName]]/CLK]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "Clock floor: [get_full_name $pin] has no clock arrival"
+        }
+        if {$arrival < $floor} {
+            set leaf [[[$register findITerm CLK] getNet] getName]
+            dict lappend early_leaves $leaf [list $register $pin $arrival]
+        }
+    }
+}
+set k 0
+dict for {leaf sinks} $early_leaves {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set box [[lindex $sink 0] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [free_point $x $y $keep_out $core $dbu] x y
+    insert_buffer -buffer_cell $::env(CLOCK_FLOOR_CELL) -load_pins [lmap sink $sinks { lindex $sink 1 }] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_floor_$k -net_name clock_floor_$k
+    puts [format "Clock floor: %d port registers of %s from %.1f ps" [llength $sinks] $leaf \
+        [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]]]
+    incr k
+}
+puts "Clock floor: $k leaves buffered"
+if {$k > 0} {
+    detailed_placement
+}
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_latency
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -16,6 +16,8 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFERS = 3
 export MEMORY_CLOCK_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_FLOOR_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_FLOOR_MARGIN = 28
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
@@ -23,7 +25,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # netlist on a grid with a few more M5 straps had it, so repair keeps a
 # margin for the router.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 10
+# Hold kept 10 ps in repair and 2.6 ps at sign-off (layout r5), so repair
+# keeps 15.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # Clock nets above the leaves, the trunk among them, stay on M6 and M7.
