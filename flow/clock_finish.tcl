@@ -92,23 +92,39 @@ source $::env(DESIGN_DIR)/scan_restitch.tcl
 # adds about 18 ps after routing. The estimate here reads the port registers'
 # clock pins about 20 ps later than extraction after routing does (layout
 # r6a: 320.6 ps here, 300.8 ps routed).
-source $::env(DESIGN_DIR)/port_registers.tcl
 set floor [expr {300 + $::env(CLOCK_FLOOR_MARGIN)}]
 unset_timing_derate
-set early_leaves [dict create]
-foreach path [port_register_paths $block] {
-    foreach register [lindex $path 2] {
-        set pin [get_pins [string map {\\ {}} [$register getName]]/CLK]
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            error "Clock floor: [get_full_name $pin] has no clock arrival"
-        }
-        if {$arrival < $floor} {
-            set leaf [[[$register findITerm CLK] getNet] getName]
-            dict lappend early_leaves $leaf [list $register $pin $arrival]
+
+# Port registers as the clock tree check counts them: every flop that an
+# input port reaches, or that reaches an output port, through logic alone.
+set port_flops {}
+foreach port [get_ports {cmd_* res_* scan_in* scan_out* rst}] {
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs all]
+    }
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend port_flops $inst
         }
     }
 }
+set early_leaves [dict create]
+foreach register [lsort -unique $port_flops] {
+    set pin [get_pins [string map {\\ {}} [$register getName]]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "Clock floor: [get_full_name $pin] has no clock arrival"
+    }
+    if {$arrival < $floor} {
+        set leaf [[[$register findITerm CLK] getNet] getName]
+        dict lappend early_leaves $leaf [list $register $pin $arrival]
+    }
+}
+
 set k 0
 dict for {leaf sinks} $early_leaves {
     set x 0

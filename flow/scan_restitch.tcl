@@ -4,7 +4,7 @@
 # later than its launch flop needs hold buffers in shift. Once the tree is
 # built, each chain keeps its flops but visits them leaf by leaf: the leaves
 # in the order of their first flop on the old chain, and the flops of a leaf
-# in their old order. The chains' lengths and ends stay as they were.
+# in their old order. The chains' lengths and end flops stay as they were.
 set block [ord::get_db_block]
 
 proc scan_successor {net} {
@@ -56,8 +56,19 @@ for {set i 0} {$i < $::env(SCAN_CHAINS)} {incr i} {
         }
         set previous $leaf
     }
-    set order [concat {*}[dict values $leaves]]
-    incr crossings_after [expr {[dict size $leaves] - 1}]
+    # The last flop stays last, so that the register behind scan_out is the
+    # one that placement put near the east edge.
+    set last [lindex $chain end]
+    set order [lsearch -all -inline -not -exact [concat {*}[dict values $leaves]] $last]
+    lappend order $last
+    set previous ""
+    foreach flop $order {
+        set leaf [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr crossings_after
+        }
+        set previous $leaf
+    }
 
     # Each flop's SI moves to the net of its new predecessor's QN. The first
     # flop keeps the chain's input net, and the port buffer of scan_out takes
