@@ -200,6 +200,18 @@ views: $(VIEWS_DB)
 	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
 		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')
 
+# PIN ANTENNA AREAS
+# The abstract carries no antenna figures, since the kit's LEFs give none and
+# the abstract writer has no option for them. This sums, by pin class, what
+# the cell LEFs give on the net of each pin of the final DEF, with the drawn
+# gate area from the kit's cell netlists, and fails while the LEFs give none.
+.PHONY: pin-antenna
+pin-antenna: $(BUILD)/final/$(DESIGN).def
+	python3 scripts/pin_antenna.py $< \
+		--lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach ram,fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
+		--cdl $(foreach vt,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(vt).cdl)
+
 # PICTURE
 picture: $(BUILD)/placed.png
 
