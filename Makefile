@@ -559,3 +559,18 @@ signoff: route-check views pair-gds power-sources
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory pair-flat || status=1; \
 	exit $$status
+
+# HAND-OFF PACKAGE
+# The views, the measured reports of both levels and a manifest, in one
+# folder for the chip's team. It rebuilds nothing, since a rebuilt input
+# would no longer be the one that was signed off, so make signoff must have
+# run first on the same layout. The target fails on any report that is
+# missing, unreadable, incomplete or older than what it was made from, and
+# on a block that is not signed off. LAYOUT_RUN names the layout run in the
+# manifest.
+HANDOFF := build/handoff
+LAYOUT_RUN ?=
+
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py --build build --out $(HANDOFF) --run '$(LAYOUT_RUN)'
