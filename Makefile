@@ -200,6 +200,18 @@ views: $(VIEWS_DB)
 	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
 		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')
 
+# PIN ANTENNA AREAS
+# The abstract carries no antenna figures, since the kit's LEFs give none and
+# the abstract writer has no option for them. This sums, by pin class, what
+# the cell LEFs give on the net of each pin of the final DEF, with the drawn
+# gate area from the kit's cell netlists, and fails while the LEFs give none.
+.PHONY: pin-antenna
+pin-antenna: $(BUILD)/final/$(DESIGN).def
+	python3 scripts/pin_antenna.py $< \
+		--lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach ram,fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
+		--cdl $(foreach vt,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(vt).cdl)
+
 # PICTURE
 picture: $(BUILD)/placed.png
 
@@ -551,3 +563,18 @@ signoff: route-check views pair-gds power-sources
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory pair-flat || status=1; \
 	exit $$status
+
+# HAND-OFF PACKAGE
+# The views, the measured reports of both levels and a manifest, in one
+# folder for the chip's team. It rebuilds nothing, since a rebuilt input
+# would no longer be the one that was signed off, so make signoff must have
+# run first on the same layout. The target fails on any report that is
+# missing, unreadable, incomplete or older than what it was made from, and
+# on a block that is not signed off. LAYOUT_RUN names the layout run in the
+# manifest.
+HANDOFF := build/handoff
+LAYOUT_RUN ?=
+
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py --build build --out $(HANDOFF) --run '$(LAYOUT_RUN)'
