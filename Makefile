@@ -362,8 +362,6 @@ sim:
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants,coverage
 
-	@echo "1 passed, 0 failed: ci"
-
 clean:
 	rm -rf $(BUILD)
 
