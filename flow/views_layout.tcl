@@ -35,5 +35,7 @@ write_verilog -remove_cells [lsort -unique $physical] $views/glasgow_qe.v
 
 # ABSTRACT
 # Each routing layer in use is blocked over the whole die, so that the chip
-# routes over the block only on M8 and M9.
+# routes over the block only on M8 and M9. The clock pin is marked as a
+# clock for the chip's router, since the database holds it as a signal.
+[[ord::get_db_block] findBTerm clk] setSigType CLOCK
 write_abstract_lef -bloat_occupied_layers $views/glasgow_qe.lef
