@@ -550,16 +550,22 @@ power-sources: $(BUILD)/final/$(DESIGN).gds
 		$(shell python3 -c 'print($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT))')
 
 # Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks. Every step runs before the verdict.
+# project's own checks. Every step runs before the verdict. The project's own
+# checks run beside the block's sign-off, which takes most of the time, and
+# their log is printed at the end.
 .PHONY: signoff
+PROJECT_CHECKS_LOG := build/signoff/project_checks.log
+
 signoff: route-check views pair-gds power-sources
-	@status=0; \
+	@mkdir -p $(dir $(PROJECT_CHECKS_LOG))
+	@{ status=0; for target in checks scan-sim reset-sim pair-flat; do \
+		echo "== make $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== make $$target failed"; }; \
+	done; exit $$status; } > $(PROJECT_CHECKS_LOG) 2>&1 & project=$$!; \
+	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory pair-flat || status=1; \
+	wait $$project || status=1; \
+	cat $(PROJECT_CHECKS_LOG); \
 	exit $$status
 
 # HAND-OFF PACKAGE
