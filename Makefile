@@ -181,11 +181,26 @@ view_sdc = echo "views: $(1) constraints"; SS_LIBS='$(call view_libs,SS)' TT_LIB
 	OUT_SDC=$(VIEWS)/$(DESIGN)_$(1).sdc $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$(1).log 2>&1 \
 	|| { tail -20 $(VIEWS)/logs/sdc_$(1).log; exit 1; }
 
-views: $(VIEWS_DB)
+# The views restart only when the database, their scripts, the block's
+# constraints, the sign-off helper that those source, or a setting change.
+VIEWS_STAMP := $(STAMPS)/$(notdir $(VIEWS))
+VIEWS_GDS := $(if $(filter 6_final,$(VIEWS_STAGE)),$(FLOW_RESULTS)/$(VIEWS_STAGE).gds)
+VIEWS_INPUTS := $(VIEWS_DB) $(VIEWS_GDS) \
+	flow/views_layout.tcl flow/views_sdc.tcl flow/views_model.tcl $(wildcard constraints/$(DESIGN)_*.sdc) \
+	scripts/check_views.py $(SIGNOFF_HOME)/sdc.tcl
+
+$(VIEWS_STAMP): $(VIEWS_DB) FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(VIEWS_PARASITICS) $(VIEWS_SAMPLES) $(foreach corner,ss tt ff,$(CLOCK_PIN_TRANSITION_$(corner))) \
+		$(call view_libs,SS) $(call view_libs,TT) $(call view_libs,FF))
+
+# The check's log is written last, so a failed step restarts the target.
+views: $(VIEWS)/logs/check.log
+
+$(VIEWS)/logs/check.log: $(VIEWS_STAMP)
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/logs
 	@echo "views: $(VIEWS_PARASITICS) parasitics, netlist and abstract from $(VIEWS_STAGE)"
-	@DATABASE=$< VIEWS=$(VIEWS) PARASITICS=$(VIEWS_PARASITICS) CORNER_LIBS='$(call view_libs,SS)' \
+	@DATABASE=$(VIEWS_DB) VIEWS=$(VIEWS) PARASITICS=$(VIEWS_PARASITICS) CORNER_LIBS='$(call view_libs,SS)' \
 		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		$(PNR_SCRIPT) flow/views_layout.tcl > $(VIEWS)/logs/layout.log 2>&1 || { tail -20 $(VIEWS)/logs/layout.log; exit 1; }
 	@$(call view_sdc,func)
@@ -196,9 +211,10 @@ views: $(VIEWS_DB)
 	@{ echo "# Mean clock arrival at the block's registers after its clock pin, in ps, by corner; written by make views."; \
 		cat $(VIEWS)/logs/arrival_ss.tcl $(VIEWS)/logs/arrival_tt.tcl $(VIEWS)/logs/arrival_ff.tcl; } > $(VIEWS)/$(DESIGN)_arrival.tcl
 	@cat $(VIEWS)/$(DESIGN)_arrival.tcl
-	$(if $(filter 6_final,$(VIEWS_STAGE)),cp $(FLOW_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS)/$(DESIGN).gds)
-	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
-		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN).gds)
+	@python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
+		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)') > $@.new 2>&1; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # PICTURE
 picture: $(BUILD)/placed.png
@@ -373,7 +389,8 @@ pair-sim:
 	done
 
 pair-bench:
-	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/signoff-bench --only lock,design,bench
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out $(PAIR_BUILD)/signoff-bench --only lock,design,bench \
+		-D views=$(BLOCK_VIEWS)
 
 # PAIR SYNTHESIS
 PAIR_SYNTH_FILES := rtl/qe_pkg.sv rtl/glasgow_qe.sv rtl/pair/qe_tap_buffer.sv rtl/pair/qe_pair.sv
@@ -389,17 +406,19 @@ $(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
 	@grep -c BUFx12_ASAP7_75t_L $@
 
 # BLOCK VIEWS FOR THE PAIR
-# The pair is laid out and signed off with the views that make views writes,
-# which decides itself whether they are current. BLOCK_VIEWS=folder takes
-# trial views from a folder that already holds them instead.
-BLOCK_VIEWS ?= build/glasgow_qe/views
-BLOCK_VIEW_FILES := $(addprefix $(BLOCK_VIEWS)/glasgow_qe,.lef .gds _ss.lib _tt.lib _ff.lib)
+# The pair reads the block only through a folder of views, which BLOCK_VIEWS
+# names for the layout, the GDS, flat timing, the picture and sign-off; the
+# constraints take the mean clock arrival from the folder of the timing model
+# that is loaded. By default it is the folder that make views writes and
+# keeps current; another folder must already hold trial views.
+BLOCK_VIEWS ?= $(VIEWS)
+BLOCK_VIEW_FILES := $(addprefix $(BLOCK_VIEWS)/glasgow_qe,.lef .gds _ss.lib _tt.lib _ff.lib _arrival.tcl .v .spef)
 
 .PHONY: pair-views
 pair-views:
-ifeq ($(BLOCK_VIEWS),build/glasgow_qe/views)
+ifeq ($(BLOCK_VIEWS),$(VIEWS))
 	@$(MAKE) --no-print-directory views || \
-		{ echo "pair-views: make views failed or does not exist yet; the pair needs the block's views in $(BLOCK_VIEWS), or BLOCK_VIEWS=folder with trial views"; exit 1; }
+		{ echo "pair-views: make views failed or cannot run yet; the pair needs the block's views in $(BLOCK_VIEWS), or BLOCK_VIEWS=folder with trial views"; exit 1; }
 endif
 	@for view in $(BLOCK_VIEW_FILES); do \
 		[ -f $$view ] || { echo "pair-views: $$view is missing"; exit 1; }; \
@@ -453,8 +472,7 @@ pair-early: $(PAIR_FINAL)/qe_pair.def
 # Each corner is timed twice: with the block's Liberty model in both instances,
 # and flat, with the block's final netlist and its SPEF under each instance.
 # Setup is judged at SS and hold at FF, and every boundary path must agree
-# within 10 ps. PAIR_VIEWS can name trial views of the block.
-PAIR_VIEWS ?= build/glasgow_qe/views
+# within 10 ps.
 PAIR_DATABASE ?= $(PAIR_BUILD)/final/$(PAIR).odb
 PAIR_FLAT ?= $(PAIR_BUILD)/flat
 PAIR_FLAT_SDC := constraints/$(PAIR)_func.sdc
@@ -471,12 +489,12 @@ pair_corner_libs = $(foreach vt,LVT RVT SLVT,\
 	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
 
 # A SPEF a corner is taken where the views hold one.
-pair_block_spef = $(firstword $(wildcard $(PAIR_VIEWS)/$(DESIGN)_$(1).spef) $(PAIR_VIEWS)/$(DESIGN).spef)
+pair_block_spef = $(firstword $(wildcard $(BLOCK_VIEWS)/$(DESIGN)_$(1).spef) $(BLOCK_VIEWS)/$(DESIGN).spef)
 
 # Session, corner, check, library corner. A session that stops loses its
 # results, which fails the comparison.
 pair_session = SESSION=$(1) CORNER=$(2) CHECK=$(3) CELL_LIBS='$(call pair_corner_libs,$(4))' \
-	BLOCK_MODEL=$(PAIR_VIEWS)/$(DESIGN)_$(2).lib BLOCK_NETLIST=$(PAIR_VIEWS)/$(DESIGN).v \
+	BLOCK_MODEL=$(BLOCK_VIEWS)/$(DESIGN)_$(2).lib BLOCK_NETLIST=$(BLOCK_VIEWS)/$(DESIGN).v \
 	BLOCK_SPEF=$(call pair_block_spef,$(2)) PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
 	SDC=$(PAIR_FLAT_SDC) OUT=$(PAIR_FLAT)/$(1)_$(2).tsv \
 	sta -no_splash -threads $(PAIR_FLAT_THREADS) -exit scripts/pair_flat_timing.tcl > $(PAIR_FLAT)/$(1)_$(2).log 2>&1 \
@@ -487,10 +505,10 @@ pair_session = SESSION=$(1) CORNER=$(2) CHECK=$(3) CELL_LIBS='$(call pair_corner
 $(PAIR_FINAL)/$(PAIR).odb: $(PAIR_FINAL)/qe_pair.def ;
 
 .PHONY: pair-flat
-pair-flat: $(PAIR_DATABASE)
+pair-flat: $(PAIR_DATABASE) pair-views
 	@rm -rf $(PAIR_FLAT)
 	@mkdir -p $(PAIR_FLAT)
-	PAIR_DATABASE=$< RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
+	PAIR_DATABASE=$(PAIR_DATABASE) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
 		PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PNR_SCRIPT) scripts/pair_parasitics.tcl > $(PAIR_FLAT)/parasitics.log 2>&1 \
 		|| { tail -20 $(PAIR_FLAT)/parasitics.log; exit 1; }
 	@{ $(call pair_session,model,ss,setup,SS); $(call pair_session,flat,ss,setup,SS); } & \
@@ -501,8 +519,8 @@ pair-flat: $(PAIR_DATABASE)
 	compared=$$?; cat $(PAIR_FLAT)/compare.log; exit $$compared
 
 # The pair's picture, copied by hand like the block's.
-doc/pair.png: $(PAIR_FINAL)/qe_pair.def
-	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEF=$(PAIR_VIEWS)/$(DESIGN).lef IMAGE=$@ \
+doc/pair.png: $(PAIR_FINAL)/qe_pair.def pair-views
+	QT_QPA_PLATFORM=offscreen DEF=$< BLOCK_LEF=$(BLOCK_VIEWS)/$(DESIGN).lef IMAGE=$@ \
 		openroad -no_splash -exit flow/pair/picture.tcl
 
 # ROUTING GATE
@@ -541,7 +559,7 @@ power-sources: $(BUILD)/final/$(DESIGN).gds
 signoff: route-check views pair-gds power-sources
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) || status=1; \
+	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) -D views=$(BLOCK_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \

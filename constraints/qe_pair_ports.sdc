@@ -41,8 +41,20 @@ if {[llength $model] > 1} {
     error "pair constraints: more than one glasgow_qe timing model loaded"
 }
 if {[llength $model] == 1} {
-    source build/glasgow_qe/views/glasgow_qe_arrival.tcl
-    set arrival $block_clock_arrival([string range [get_name $model] [string length glasgow_qe_] end])
+    # The arrival comes from the folder of the model that is loaded, so both
+    # are figures of one hand-off.
+    set views [file dirname [get_property $model filename]]
+    set arrival_file [file join $views glasgow_qe_arrival.tcl]
+    if {![file exists $arrival_file]} {
+        error "pair constraints: no glasgow_qe_arrival.tcl beside the timing model in $views"
+    }
+    unset -nocomplain block_clock_arrival
+    source $arrival_file
+    set model_corner [string range [get_name $model] [string length glasgow_qe_] end]
+    if {![info exists block_clock_arrival($model_corner)]} {
+        error "pair constraints: $arrival_file gives no arrival at corner $model_corner"
+    }
+    set arrival $block_clock_arrival($model_corner)
     set late_shift [expr {$arrival * $derate_late}]
     set early_shift [expr {$arrival * $derate_early}]
     set outside [list -clock clk -reference_pin [get_pins u_west/clk]]

@@ -214,12 +214,19 @@ ASAP7's M9, neither of which was tried.
 Layout and GDS
 ~~~~~~~~~~~~~~
 
-The pair's layout reads the block's released views: its LEF abstract for
-the layout, its GDS for the pair's GDS, and its Liberty views for sign-off.
-The make targets of the pair ask the block's views target for them first,
-so a clean checkout builds the block before the pair, and stops with a
-message naming the missing views when they cannot be made. A folder of trial
-views can stand in for both the layout and the sign-off description.
+The pair reads the block only through its released views: the LEF abstract
+for the layout, the GDS for the pair's GDS, the Liberty views and the mean
+clock arrival for sign-off, and the netlist and SPEF for flat timing. One
+make variable, ``BLOCK_VIEWS``, names their folder for every pair target,
+and the targets pass it to the sign-off command as ``-D views``. The pair's
+constraints read the arrival from the folder of the timing model that the
+timer has loaded, so the two always come from one hand-off. By default the
+folder is the one that ``make views`` writes; the pair's targets ask for it
+first, and it is rebuilt only when the routed database, the views' scripts,
+the block's constraints or the views' settings change. A clean checkout
+therefore builds the block before the pair, and the targets stop with a
+message naming the missing view when it cannot be made. Trial views stand in
+with ``BLOCK_VIEWS=folder``.
 
 The block must be a whole number of M5 pitches (0.048 um) wide. Abutment
 moves the east block's ``clk``, ``rst`` and ``scan_en`` pins, which lie on
