@@ -208,7 +208,7 @@ $(VIEWS)/logs/check.log: $(VIEWS_STAMP)
 	@$(call view_model,ss,SS)
 	@$(call view_model,tt,TT)
 	@$(call view_model,ff,FF)
-	@{ echo "# Mean clock arrival at the block's registers after its clock pin, in ps, by corner; written by make views."; \
+	@{ echo "# Mean clock arrival at the block's registers after its clock pin (midpoint, early and late), in ps, by corner; written by make views."; \
 		cat $(VIEWS)/logs/arrival_ss.tcl $(VIEWS)/logs/arrival_tt.tcl $(VIEWS)/logs/arrival_ff.tcl; } > $(VIEWS)/$(DESIGN)_arrival.tcl
 	@cat $(VIEWS)/$(DESIGN)_arrival.tcl
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN).gds)

@@ -31,9 +31,10 @@ set outside [at_mean_arrival clk]
 # as the block's do. Timed flat, the helper finds those registers. Timed with
 # the block's Liberty models, which hide them, the budgets count from the
 # west instance's clock pin, shifted by the block's own mean arrival at that
-# model's corner, which the block's views hand off. Flat, the timer derates
-# the clock path to the reference register, late in setup checks and early
-# in hold checks, so the shift is derated alike.
+# model's corner, which the block's views hand off. Flat, the timer takes the
+# reference register's late arrival in setup checks and its early one in
+# hold checks, so the shift is the block's mean late or mean early arrival.
+# These carry the derates and spread further apart than the derates alone.
 set late_shift 0
 set early_shift 0
 set model [get_libs -quiet glasgow_qe_*]
@@ -48,15 +49,14 @@ if {[llength $model] == 1} {
     if {![file exists $arrival_file]} {
         error "pair constraints: no glasgow_qe_arrival.tcl beside the timing model in $views"
     }
-    unset -nocomplain block_clock_arrival
+    unset -nocomplain block_clock_arrival block_clock_arrival_early block_clock_arrival_late
     source $arrival_file
     set model_corner [string range [get_name $model] [string length glasgow_qe_] end]
-    if {![info exists block_clock_arrival($model_corner)]} {
-        error "pair constraints: $arrival_file gives no arrival at corner $model_corner"
+    if {![info exists block_clock_arrival_late($model_corner)] || ![info exists block_clock_arrival_early($model_corner)]} {
+        error "pair constraints: $arrival_file gives no early and late arrival at corner $model_corner"
     }
-    set arrival $block_clock_arrival($model_corner)
-    set late_shift [expr {$arrival * $derate_late}]
-    set early_shift [expr {$arrival * $derate_early}]
+    set late_shift $block_clock_arrival_late($model_corner)
+    set early_shift $block_clock_arrival_early($model_corner)
     set outside [list -clock clk -reference_pin [get_pins u_west/clk]]
 }
 

@@ -107,7 +107,8 @@ Findings on the first plan
        on the block's views (+10.9 ps); the flat pair timing (q3) agrees on
        all 556 boundary paths between the instances within 1.0 ps at FF
        and 2.5 ps at SS, with +85 ps of hold and +82 ps of setup on them,
-       and on the outer ports and taps within 9.5 ps.
+       and on the outer ports and taps within 3.8 ps once the views hand
+       off the early and late clock arrival (q6).
    * - R11
      - medium
      - An RVT clock tree to the northeast corner is estimated at 435 ps

@@ -42,14 +42,18 @@ The port budgets of the block count from its own mean clock arrival. A
 chip's constraints for the row must count from the same point, that is the
 tap's arrival at ``clk`` plus the block's mean insertion delay. The Liberty
 models include that insertion in every arc, and the views hand off the mean
-in ``glasgow_qe_arrival.tcl``, one figure a corner. It is measured with the
-transition that the pair's clock tap gives the pin: 98 ps at SS, 91 ps at TT
-and 84 ps at FF, which add about 23 ps at SS to the figure at an ideal edge.
-The timer derates the clock path to a register, so the pair's constraints
-shift their budgets by the figure times the late derate (1.05) in setup
-checks and times the early derate (0.95) in hold checks. With that, the
-pair's outer ports agree with flat timing of both netlists within 9.5 ps
-(run r5).
+in ``glasgow_qe_arrival.tcl`` at each corner: the mean early and mean late
+arrival at the registers, as the timer takes them in hold and setup checks,
+and their midpoint. They are measured with the transition that the pair's
+clock tap gives the pin: 98 ps at SS, 91 ps at TT and 84 ps at FF, which add
+about 23 ps at SS to the figure at an ideal edge. The pair's constraints
+shift their budgets by the late mean in setup checks and by the early mean
+in hold checks. At SS these lie about 7.6% either side of the midpoint, not
+the 5% of the derates, because early and late clock paths also differ in
+transition and pin load; scaling the midpoint by the derates put the
+reference 8 ps early at SS. With the early and late means, the pair's outer
+ports agree with flat timing of both netlists within 1.5 ps, and the scan
+inputs within 3.8 ps (run q6).
 
 ``rst`` is synchronous and is taken by one register at the pin. It must be at
 least 4 cycles long. Its 345 ps budget counts at the row's tap, so the tap
@@ -87,9 +91,9 @@ routed database of the layout flow:
 - ``glasgow_qe.v``: the final netlist, without taps, fillers and decaps.
 - ``glasgow_qe.spef``: the parasitics extracted with the kit's extraction
   rules. The kit has one set of rules, so this one file serves every corner.
-- ``glasgow_qe_arrival.tcl``: the mean clock arrival at the block's
-  registers after ``clk``, at SS, TT and FF, for a level that times the
-  block by its models.
+- ``glasgow_qe_arrival.tcl``: the mean early and mean late clock arrival at
+  the block's registers after ``clk``, and their midpoint, at SS, TT and FF,
+  for a level that times the block by its models.
 - ``glasgow_qe_func.sdc`` and ``glasgow_qe_shift.sdc``: the block's sign-off
   constraints of each mode, written out by the layout tool after reading the
   SPEF. They need no other file: the reference register of the port delays,

@@ -275,6 +275,18 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r11_drop_and_pair_timing.rst
+   * - q6
+     - 6b4f861 with the views flow and pair constraints of its record,
+       pair with views written again from the database of run r5
+     - pair routed, flat timing, sign-off ``slack`` and ``sdc``
+     - 3 buffers, 2 blocks
+     - +12.9 (sign-off, views; +12.4 flat)
+     - 0
+     - +6.6 at FF (sign-off, views; +6.5 flat)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r13_pair_model.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
