@@ -220,6 +220,61 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r11_drop_and_pair_timing.rst
+   * - r6a
+     - tree before 838f41b, placement of r5
+     - routed, GDS
+     - not counted
+     - +33.6
+     - 0
+     - +9.7
+     - 850
+     - 0
+     - 198.7 x 248.4
+     - r14_clock_floor_and_hold_buffers.rst
+   * - r6b
+     - tree before 838f41b, placement of r5
+     - routed, GDS
+     - not counted
+     - +24.1
+     - 0
+     - +13.7
+     - 804
+     - 0
+     - 198.7 x 248.4
+     - r14_clock_floor_and_hold_buffers.rst
+   * - r6c
+     - 838f41b, placement of r5
+     - routed, GDS, project checks
+     - not counted
+     - +35.1
+     - 0
+     - +8.8
+     - 775
+     - 0
+     - 198.7 x 248.4
+     - r14_clock_floor_and_hold_buffers.rst
+   * - r6d
+     - tree before f780f93, placement of r5
+     - routed, GDS, project checks
+     - not counted
+     - +10.7
+     - 0
+     - +11.4
+     - 833
+     - 0
+     - 198.7 x 248.4
+     - r14_clock_floor_and_hold_buffers.rst
+   * - r6e
+     - f780f93, placement of r5
+     - routed, GDS, project checks, sign-off checks of timing, layout and power
+     - 114,596 final (9,755 hold buffers)
+     - +36.8 (+38.6 sign-off)
+     - 0
+     - +9.1 (+9.4 sign-off)
+     - 793
+     - 0
+     - 198.7 x 248.4
+     - r14_clock_floor_and_hold_buffers.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
