@@ -574,14 +574,18 @@ power-sources: $(BUILD)/final/$(DESIGN).gds
 .PHONY: signoff
 PROJECT_CHECKS_LOG := build/signoff/project_checks.log
 
+# The block's whole run fits this machine's memory at four jobs, whatever
+# THREADS the layout stages take.
+SIGNOFF_THREADS ?= 4
+
 signoff: route-check views pair-gds power-sources
 	@mkdir -p $(dir $(PROJECT_CHECKS_LOG))
 	@{ status=0; for target in checks scan-sim reset-sim pair-flat; do \
 		echo "== make $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== make $$target failed"; }; \
 	done; exit $$status; } > $(PROJECT_CHECKS_LOG) 2>&1 & project=$$!; \
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) -D views=$(BLOCK_VIEWS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(PAIR).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(PAIR) -D views=$(BLOCK_VIEWS) || status=1; \
 	wait $$project || status=1; \
 	cat $(PROJECT_CHECKS_LOG); \
 	exit $$status
