@@ -99,3 +99,66 @@ answered in the first run above:
 
 No new survivor needed a test or an argument. The fourth survivor of the first
 run, the early clear of a lane's started flag, was not drawn this time.
+
+Bench time
+----------
+
+The sign-off gives the bench's runs 40 s together, since the gate-level and
+mutation checks repeat them, and the eleven runs had grown to 37 to 42 s in
+CI. A profile of ``errors`` in Verilator put a quarter of the time in one
+function of the bench's clocked blocks, which cleared two arrays of 1,024
+states on every clock edge. They were locals of the half model's functions,
+which Verilator inlines into the blocks that call them. One scratch array at
+module level replaced them. The runs simulate the same cycles, with the same
+results, and no case or check changed.
+
+Both measurements were taken on the same machine under the same load, with
+``signoff run signoff/glasgow_qe.toml -j 3 --only lock,design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``barrier``
+     - 16.9
+     - 12.0
+   * - ``single``
+     - 5.6
+     - 3.5
+   * - ``workload``
+     - 4.4
+     - 3.6
+   * - ``stall``
+     - 3.2
+     - 2.1
+   * - ``reset_mid``
+     - 2.9
+     - 1.6
+   * - ``shapes``
+     - 2.8
+     - 1.9
+   * - ``errors``
+     - 2.6
+     - 1.9
+   * - ``edges``
+     - 2.5
+     - 2.1
+   * - ``reset_min``
+     - 1.7
+     - 1.2
+   * - ``long_pass``
+     - 0.5
+     - 0.4
+   * - ``chain``
+     - 0.0
+     - 0.0
+   * - all runs
+     - 42.0
+     - 30.1
+
+The check's note "the runs took 42 s in all; over 40 s makes gatesim and
+mutants slow" is gone after the change. ``make sim`` with three threads takes
+19.5 s before and 20.7 s after; the four-state simulator did not spend its
+time there.

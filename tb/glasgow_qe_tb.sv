@@ -221,6 +221,12 @@ module glasgow_qe_tb;
   localparam int HALF_STATES = 1024;
 
   bit          half_possible [HALF_STATES];
+
+  // Scratch for the next set of states, kept at module level. As a local of
+  // the functions, Verilator cleared it on every clock edge of the blocks
+  // that call them, which took a quarter of the run time.
+  bit          half_next [HALF_STATES];
+
   bit          half_pass = 1'b0;
   int unsigned half_opening = 0;
   logic [7:0]  newest_last_entry = 8'd255;
@@ -277,12 +283,11 @@ module glasgow_qe_tb;
   endfunction
 
   function automatic void half_head(input logic [1:0] kind);
-    bit next [HALF_STATES];
     if (!half_pass)
       return;
     newest_last_entry = (kind == CHUNK_H) ? 8'd63 : 8'd255;
     for (int s = 0; s < HALF_STATES; s++)
-      next[s] = 1'b0;
+      half_next[s] = 1'b0;
     for (int s = 0; s < HALF_STATES; s++) begin
       logic [9:0] state;
       state = 10'(s);
@@ -290,33 +295,31 @@ module glasgow_qe_tb;
         if (state[7:6] != 2'd3)
           state[7:6] = state[7:6] + 2'd1;
         state[8] = 1'b1;
-        next[state] = 1'b1;
+        half_next[state] = 1'b1;
       end
     end
-    half_possible = next;
+    half_possible = half_next;
     half_closure();
   endfunction
 
   function automatic void half_filled();
-    bit next [HALF_STATES];
     if (!half_pass)
       return;
     for (int s = 0; s < HALF_STATES; s++)
-      next[s] = 1'b0;
+      half_next[s] = 1'b0;
     for (int s = 0; s < HALF_STATES; s++) begin
       logic [9:0] state;
       state = 10'(s);
       if (half_possible[s]) begin
         state[8] = 1'b0;
-        next[state] = 1'b1;
+        half_next[state] = 1'b1;
       end
     end
-    half_possible = next;
+    half_possible = half_next;
     half_closure();
   endfunction
 
   function automatic void half_report(input logic [255:0] payload);
-    bit          next [HALF_STATES];
     bit          any;
     int unsigned half;
     half = 32'(payload[0]);
@@ -334,13 +337,13 @@ module glasgow_qe_tb;
     end
     any = 1'b0;
     for (int s = 0; s < HALF_STATES; s++)
-      next[s] = 1'b0;
+      half_next[s] = 1'b0;
     for (int s = 0; s < HALF_STATES; s++) begin
       logic [9:0] state;
       state = 10'(s);
       if (half_possible[s] && state[2+2*half +: 2] != 2'd0) begin
         state[2+2*half +: 2] = state[2+2*half +: 2] - 2'd1;
-        next[state] = 1'b1;
+        half_next[state] = 1'b1;
         any = 1'b1;
       end
     end
@@ -349,7 +352,7 @@ module glasgow_qe_tb;
       half_pass = 1'b0;
       return;
     end
-    half_possible = next;
+    half_possible = half_next;
     half_closure();
   endfunction
 
