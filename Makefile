@@ -315,6 +315,13 @@ model:
 	python3 model/test_qe_model.py
 	python3 model/make_cases.py --check
 
+# PROOFS OF SURVIVING MUTANTS
+# A survivor that a proof shows invisible on the ports after reset; see the
+# mutation record.
+.PHONY: formal
+formal:
+	tests/formal/merge_w_mode.sh $(BUILD)/formal/merge_w_mode
+
 # UNIT BENCHES
 UNIT_BENCHES := qe_lane qe_chain qe_divider qe_merge qe_config qe_remainder
 
@@ -517,7 +524,7 @@ pair-route-check: $(PAIR_FINAL)/qe_pair.def
 	python3 scripts/check_route.py --name $(PAIR) --route-log $(PAIR_BUILD)/reports/layout.log
 
 # CONTINUOUS INTEGRATION
-ci: model unit sim bench check-floorplan early route-check checks equiv scan-sim reset-sim \
+ci: model formal unit sim bench check-floorplan early route-check checks equiv scan-sim reset-sim \
 	pair-bench pair-gds pair-route-check pair-early
 
 # SIGN-OFF
