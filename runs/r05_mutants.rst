@@ -100,6 +100,138 @@ answered in the first run above:
 No new survivor needed a test or an argument. The fourth survivor of the first
 run, the early clear of a lane's started flag, was not drawn this time.
 
+Survivors of the sign-off runs on r5 and q5
+-------------------------------------------
+
+The block's whole run on layout r5 caught 28 of its 30 mutants drawn over all
+modules and 19 of its 20 in control logic. The pair's run q5 caught 26 of 30
+and 19 of 20, with one more proved equivalent by the check itself. Three
+mutants survived in the block and five in the pair, all in the RTL that both
+levels share. We ran the block's survivors on its mutation bench, one mutant
+and one run at a time, and compared each run's cycle count with the run
+without a mutant; for the pair's we read the last run of each survivor in the
+check's own logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - mutant
+     - answer
+   * - block 2
+     - the merge's ``w_mode`` left out of reset
+     - proved: changes nothing on the ports after reset (``make formal``)
+   * - block 19
+     - every divider engine starts a quotient chunk at step 0, used or not
+     - argued: time only
+   * - block 99
+     - a divider stage skips an inactive step without waiting for its result
+     - argued: time only
+   * - pair 1
+     - bit 10 of the east divider's ``next_window_limit`` held at 0
+     - argued: out of reach of any bench
+   * - pair 16
+     - the east merge's final flag set by a status report at the final
+       position
+     - argued: cannot occur
+   * - pair 21
+     - the east divider's chunk completion ignores stage 3 of slot 1 in
+       half 0
+     - argued: cannot occur
+   * - pair 27
+     - lane 1 of the east instance keeps its slot at a schedule restart
+     - argued: time only
+   * - pair 94
+     - lane 0 of the west instance drains slot 0 only when it was first to
+       hold, whether slot 1 holds or not
+     - argued: cannot occur
+
+Mutant 2 is proved by one-cycle equivalence of ``qe_merge`` against a copy
+with the mutation, written by ``tests/formal/merge_w_mode.sh`` from the RTL.
+Both start from the same state. Out of reset, every one of the 9,867 compared signals agrees. In a
+reset cycle, every output and every register other than ``w_mode`` and its
+decode ``in_pass`` agrees whatever the mutant's ``w_mode`` holds. In a reset
+cycle whose phase is not ``PH_LPASS``, the mutant's ``w_mode`` loads 0 from
+any state, as the original's does in every reset cycle, and the two agree on
+everything. The configuration holds ``PH_CLEAR`` in the cycle after one in
+reset. The merge's and the configuration's resets are registers fed by the
+same port register, so they are high in the same cycles, and the
+specification's minimum reset of 4 cycles at the pin holds each unit in reset
+for at least 4 cycles. The two therefore hold the same state from the end of
+the second cycle of every reset on, and agree on the ports from then on. That
+wiring was read from ``glasgow_qe``, not proved. Two wrong cases must fail
+and do: ``w_mode`` itself compared in a reset cycle, and the mutant's
+``w_mode`` cleared in a reset cycle in ``PH_LPASS``.
+
+The rest are argued, not tested or proved, and stay listed as weaknesses:
+
+- Block 19 lets the merge engine of a missing polynomial issue its 64
+  products, which read state entries that are zero for missing polynomials.
+  Every run with a short group ends later with the same results (``single``
+  by 34,816 cycles, ``shapes`` by 24,695), and the runs whose groups are all
+  full take exactly the same cycles. The specification says that missing
+  polynomials are skipped but gives no time for a short group, and the plan
+  only says that short groups run slower, so no check of the bench can be
+  derived from it.
+- Block 99 moves only ``stall``, by 624 cycles, with the same results; the
+  other ten runs take exactly the same cycles.
+- Pair 1 matters only once 1,021 windows have left, in a pass of more than
+  1,020 ranges (N of 65,344 or more). The merge products of a chunk's upper
+  steps would then wait for ever. The shortest such batch (P = 1) is about
+  20 million cycles, far beyond the bench's 40 s.
+- Pair 16 needs a status report to be loaded while the last window of the
+  linearization pass is at its last position. Only ``HALF_FREE`` reports come
+  in that pass, and the last one is due when all but two of its chunks have
+  completed. The last window cannot start before every chunk has completed,
+  and reports leave ahead of coefficients.
+- Pair 21 drops stage 3 of slot 1 in half 0 (bits 55:49 of the divider's
+  ``written`` vector in the mutated netlist) from the completion check. A
+  stage's count of issued steps reaches 64 only through skips that wait for
+  its written count, or through its last issue, after which the merge product
+  of that step waits for the written count as well. Only stage 0, the one
+  stage whose step 63 is active in the last range, can have a result in
+  flight when every engine has issued, so completion never differs. The
+  east instance runs ``shapes``, which gives polynomial 1 four points, in the
+  pair's ``cases``, and the mutant passes it.
+- Pair 27 changes the schedule's slot after an idle restart: the pair's
+  ``long`` run ends 3,712 cycles earlier with the same results, and the
+  specification sets no time for it.
+- Pair 94 needs a compare while the lane's other slot still holds a result,
+  the point that the block's coverage exclusion of ``qe_lane`` argues no
+  input reaches.
+
+The mutation checks were run again on this branch, each level with its own
+output folder and three threads; the pair took the block's views of r5::
+
+   signoff run signoff/glasgow_qe.toml -j 3 --only lock,design,bench,mutants --out build/so-mut
+   PASS  mutants      2 of 2 items passed, 1086 s
+
+   signoff run signoff/qe_pair.toml -j 3 --only lock,design,bench,mutants --out build/so-pair-mut -D views=build/views-r5
+   PASS  mutants      2 of 2 items passed, 967 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - caught before (r5, q5)
+     - caught after
+   * - block, all modules
+     - 28 of 30
+     - 28 of 30
+   * - block, control logic
+     - 19 of 20
+     - 19 of 20
+   * - pair, all modules
+     - 26 of 30
+     - 26 of 30
+   * - pair, control logic
+     - 19 of 20, one more proved equivalent
+     - 19 of 20, one more proved equivalent
+
+The draw did not move, and the same eight mutants survive. No bench run or
+check was added, so no count changed. The check counts mutant 2 as a
+survivor although the proof covers it, since it takes only its own proofs.
+
 Bench time
 ----------
 
