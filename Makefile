@@ -199,6 +199,7 @@ views: $(VIEWS_DB)
 	$(if $(filter 6_final,$(VIEWS_STAGE)),cp $(FLOW_RESULTS)/$(VIEWS_STAGE).gds $(VIEWS)/$(DESIGN).gds)
 	python3 scripts/check_views.py $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) \
 		--lef $(VIEWS)/$(DESIGN).lef $(foreach pin,$(VIEWS_SAMPLES),--sample '$(pin)')
+	@touch $(VIEWS)/logs/complete
 
 # PICTURE
 picture: $(BUILD)/placed.png
@@ -218,8 +219,11 @@ doc/routed.png: $(BUILD)/routed.png
 	cp $< $@
 
 # CHECKS
+# Threads
+early_run = signoff run signoff/$(DESIGN).toml -j $(1) --out $(BUILD)/early --early $(BUILD)/placed.def
+
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $<
+	$(call early_run,$(THREADS))
 
 check-floorplan: $(BUILD)/placed.def
 	DEF=$(BUILD)/floorplan.def STAGE=floorplan CONFIG=flow/config.mk \
@@ -259,8 +263,17 @@ checks: $(CHECK_DEF)
 EQUIV := $(BUILD)/equiv
 FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
 
-$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).gds
+# The views are written again only when the layout or their own scripts
+# change; the last file that make views writes marks them complete.
+VIEWS_COMPLETE := $(VIEWS)/logs/complete
+
+$(STAMPS)/views: $(BUILD)/final/$(DESIGN).gds FORCE
+	$(call stamp,$< $(SDC_FILES) flow/views_layout.tcl flow/views_sdc.tcl flow/views_model.tcl scripts/check_views.py,$(foreach corner,ss tt ff,$(CLOCK_PIN_TRANSITION_$(corner))))
+
+$(VIEWS_COMPLETE): $(STAMPS)/views
 	$(MAKE) --no-print-directory views
+
+$(FINAL_NETLIST): $(VIEWS_COMPLETE) ;
 
 equiv: $(BUILD)/synth/synth.v $(FINAL_NETLIST)
 	@rm -rf $(EQUIV)
@@ -397,15 +410,15 @@ $(PAIR_BUILD)/synth/synth.v: $(PAIR_SYNTH_FILES) tools/pair_synth.tcl
 
 # BLOCK VIEWS FOR THE PAIR
 # The pair is laid out and signed off with the views that make views writes,
-# which decides itself whether they are current. BLOCK_VIEWS=folder takes
-# trial views from a folder that already holds them instead.
+# rebuilt only when they are not current. BLOCK_VIEWS=folder takes trial views
+# from a folder that already holds them instead.
 BLOCK_VIEWS ?= build/glasgow_qe/views
 BLOCK_VIEW_FILES := $(addprefix $(BLOCK_VIEWS)/glasgow_qe,.lef .gds _ss.lib _tt.lib _ff.lib)
 
 .PHONY: pair-views
 pair-views:
 ifeq ($(BLOCK_VIEWS),build/glasgow_qe/views)
-	@$(MAKE) --no-print-directory views || \
+	@$(MAKE) --no-print-directory $(VIEWS_COMPLETE) || \
 		{ echo "pair-views: make views failed or does not exist yet; the pair needs the block's views in $(BLOCK_VIEWS), or BLOCK_VIEWS=folder with trial views"; exit 1; }
 endif
 	@for view in $(BLOCK_VIEW_FILES); do \
@@ -524,8 +537,24 @@ pair-route-check: $(PAIR_FINAL)/qe_pair.def
 	python3 scripts/check_route.py --name $(PAIR) --route-log $(PAIR_BUILD)/reports/layout.log
 
 # CONTINUOUS INTEGRATION
-ci: model formal unit sim bench check-floorplan early route-check checks equiv scan-sim reset-sim \
-	pair-bench pair-gds pair-route-check pair-early
+# The early sign-off reads only the placed design and times it in sessions of
+# one thread each, so it runs on threads of its own beside the clock tree,
+# routing and every stage after them. Its verdict still decides, after they
+# have run.
+CI_EARLY_THREADS := 2
+CI_EARLY_LOG := $(BUILD)/reports/early.log
+
+.PHONY: ci-layout
+ci: model formal unit sim bench check-floorplan
+	@mkdir -p $(BUILD)/reports
+	@$(call early_run,$(CI_EARLY_THREADS)) > $(CI_EARLY_LOG) 2>&1 & early=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$early; early_status=$$?; \
+	echo "early sign-off:"; cat $(CI_EARLY_LOG); \
+	[ $$early_status -eq 0 ] && [ $$status -eq 0 ]
+
+ci-layout: route-check checks equiv scan-sim reset-sim pair-bench pair-gds pair-route-check pair-early
 
 # SIGN-OFF
 # SUPPLY SOURCES
@@ -545,7 +574,7 @@ power-sources: $(BUILD)/final/$(DESIGN).gds
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs before the verdict.
 .PHONY: signoff
-signoff: route-check views pair-gds power-sources
+signoff: route-check $(VIEWS_COMPLETE) pair-gds power-sources
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(PAIR).toml -j $(THREADS) --out build/signoff/$(PAIR) || status=1; \
