@@ -159,9 +159,10 @@ same port register, so they are high in the same cycles, and the
 specification's minimum reset of 4 cycles at the pin holds each unit in reset
 for at least 4 cycles. The two therefore hold the same state from the end of
 the second cycle of every reset on, and agree on the ports from then on. That
-wiring was read from ``glasgow_qe``, not proved. Two wrong cases must fail
-and do: ``w_mode`` itself compared in a reset cycle, and the mutant's
-``w_mode`` cleared in a reset cycle in ``PH_LPASS``.
+wiring was read from ``glasgow_qe``, not proved. Three wrong cases must fail
+and do: ``w_mode`` itself compared in a reset cycle, a copy of the mutant
+whose carry register also ignores the reset, and the mutant's ``w_mode``
+cleared in a reset cycle in ``PH_LPASS``.
 
 The rest are argued, not tested or proved, and stay listed as weaknesses:
 

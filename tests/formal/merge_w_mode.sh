@@ -13,6 +13,13 @@ if cmp -s rtl/qe_merge.sv "$out/qe_merge_mutant.sv"; then
   exit 1
 fi
 
+# A wrong copy for the checks to reject: its carry also keeps its value in reset
+sed -e 's/^    if (rst || !w_mode) begin$/    if (!w_mode) begin/' "$out/qe_merge_mutant.sv" > "$out/qe_merge_wrong.sv"
+if cmp -s "$out/qe_merge_mutant.sv" "$out/qe_merge_wrong.sv"; then
+  echo "merge_w_mode: the reset of the carry was not found in rtl/qe_merge.sv"
+  exit 1
+fi
+
 echo 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); endmodule' > "$out/icg_box.v"
 
 read_merge() {
@@ -24,15 +31,15 @@ read_merge() {
 # ONE STEP OF ORIGINAL AND MUTANT
 # Both start from the same state, except the signals left unmatched, and must
 # agree on every output and on every register's next value.
-# Name, reset, phase other than PH_LPASS, unmatched signals
+# Name, reset, phase other than PH_LPASS, unmatched signals, mutant copy
 compare() {
-  local name=$1 reset=$2 not_lpass=$3 unmatched=$4
+  local name=$1 reset=$2 not_lpass=$3 unmatched=$4 mutant=${5:-$out/qe_merge_mutant.sv}
   printf '%s\n' $unmatched > "$out/$name.blacklist"
   {
     read_merge rtl/qe_merge.sv "$reset" "$not_lpass"
     echo "rename merge_step gold"
     echo "design -stash gold"
-    read_merge "$out/qe_merge_mutant.sv" "$reset" "$not_lpass"
+    read_merge "$mutant" "$reset" "$not_lpass"
     echo "rename merge_step gate"
     echo "design -copy-from gold -as gold gold"
     echo "equiv_make -blacklist $out/$name.blacklist gold gate equiv"
@@ -73,6 +80,10 @@ verdict reset $? 0
 # Compared as well, w_mode differs when the phase is PH_LPASS at a reset edge.
 compare reset_w_mode 1 0 ""
 verdict reset_w_mode $? 1
+
+# A register that reads w_mode in reset shows the difference.
+compare reset_wrong 1 0 "u_merge.w_mode u_merge.in_pass" "$out/qe_merge_wrong.sv"
+verdict reset_wrong $? 1
 
 # From the same state, in a reset cycle whose phase is not PH_LPASS, the two agree.
 compare reset_not_lpass 1 1 ""
