@@ -329,11 +329,14 @@ model:
 	python3 model/make_cases.py --check
 
 # PROOFS OF SURVIVING MUTANTS
-# A survivor that a proof shows invisible on the ports after reset; see the
+# Survivors that a proof shows invisible on the ports after reset; see the
 # mutation record.
 .PHONY: formal
 formal:
-	tests/formal/merge_w_mode.sh $(BUILD)/formal/merge_w_mode
+	@status=0; \
+	tests/formal/merge_w_mode.sh $(BUILD)/formal/merge_w_mode || status=1; \
+	tests/formal/lane_drain.sh $(BUILD)/formal/lane_drain || status=1; \
+	exit $$status
 
 # UNIT BENCHES
 UNIT_BENCHES := qe_lane qe_chain qe_divider qe_merge qe_config qe_remainder

@@ -144,7 +144,7 @@ check's own logs.
    * - pair 94
      - lane 0 of the west instance drains slot 0 only when it was first to
        hold, whether slot 1 holds or not
-     - argued: cannot occur
+     - proved: the state in which it differs never occurs (``make formal``)
 
 Mutant 2 is proved by one-cycle equivalence of ``qe_merge`` against a copy
 with the mutation, written by ``tests/formal/merge_w_mode.sh`` from the RTL.
@@ -163,6 +163,22 @@ wiring was read from ``glasgow_qe``, not proved. Three wrong cases must fail
 and do: ``w_mode`` itself compared in a reset cycle, a copy of the mutant
 whose carry register also ignores the reset, and the mutant's ``w_mode``
 cleared in a reset cycle in ``PH_LPASS``.
+
+Mutant 94 changes ``drain_begin[0]`` only in a state where slot 0 holds a
+result, slot 1 does not, slot 1 is marked as the first holder and the output
+register is empty. ``tests/formal/lane_drain.sby`` proves by k-induction that
+no lane of ``qe_lane_pool`` ever reaches that state after a reset, with every
+client input of the pool free and the reset free after the first cycle. So
+the mutant's lanes step exactly as the original's, and the instance's ports
+cannot tell them apart. The clock gate model passes the clock through, which
+is sound only because none of the pool's 56 gated register cells lies in
+the cone of the properties (120 register cells, all on the ungated clock);
+``tests/formal/cone_clocks.py`` checks this on the same netlist and refuses,
+as it must, the cone of the result bus. The widest sum in the cone has
+6 bits, so the proof runs on Yices. A run with a wrong property, that lane 1
+never holds a result (``tests/formal/lane_drain.sh FOLDER reach``, about
+6 minutes, outside ``make formal``), fails in step 275, so the pool does
+reach results in the proof's model.
 
 The rest are argued, not tested or proved, and stay listed as weaknesses:
 
@@ -197,9 +213,6 @@ The rest are argued, not tested or proved, and stay listed as weaknesses:
 - Pair 27 changes the schedule's slot after an idle restart: the pair's
   ``long`` run ends 3,712 cycles earlier with the same results, and the
   specification sets no time for it.
-- Pair 94 needs a compare while the lane's other slot still holds a result,
-  the point that the block's coverage exclusion of ``qe_lane`` argues no
-  input reaches.
 
 The mutation checks were run again on this branch, each level with its own
 output folder and three threads; the pair took the block's views of r5::
@@ -230,8 +243,9 @@ output folder and three threads; the pair took the block's views of r5::
      - 19 of 20, one more proved equivalent
 
 The draw did not move, and the same eight mutants survive. No bench run or
-check was added, so no count changed. The check counts mutant 2 as a
-survivor although the proof covers it, since it takes only its own proofs.
+check was added, so no count changed. The check counts mutants 2 and 94 as
+survivors although the proofs cover them, since it takes only its own
+proofs.
 
 Bench time
 ----------
