@@ -189,6 +189,10 @@ VIEWS_INPUTS := $(VIEWS_DB) $(VIEWS_GDS) \
 	flow/views_layout.tcl flow/views_sdc.tcl flow/views_model.tcl $(wildcard constraints/$(DESIGN)_*.sdc) \
 	scripts/check_views.py $(SIGNOFF_HOME)/sdc.tcl
 
+# The flow writes each stage's database beside the target that make knows.
+$(FLOW_RESULTS)/6_final.odb: $(BUILD)/final/$(DESIGN).gds ;
+$(FLOW_RESULTS)/4_cts.odb: $(BUILD)/cts.def ;
+
 $(VIEWS_STAMP): $(VIEWS_DB) FORCE
 	$(call stamp,$(VIEWS_INPUTS),$(VIEWS_PARASITICS) $(VIEWS_SAMPLES) $(foreach corner,ss tt ff,$(CLOCK_PIN_TRANSITION_$(corner))) \
 		$(call view_libs,SS) $(call view_libs,TT) $(call view_libs,FF))
@@ -246,8 +250,11 @@ doc/routed.png: $(BUILD)/routed.png
 	cp $< $@
 
 # CHECKS
+# Job count
+early_run = signoff run signoff/$(DESIGN).toml -j $(1) --out $(BUILD)/early --early $(BUILD)/placed.def
+
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/early --early $<
+	$(call early_run,$(THREADS))
 
 check-floorplan: $(BUILD)/placed.def
 	DEF=$(BUILD)/floorplan.def STAGE=floorplan CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v \
@@ -291,8 +298,9 @@ checks: $(CHECK_DEF)
 EQUIV := $(BUILD)/equiv
 FINAL_NETLIST := $(VIEWS)/$(DESIGN).v
 
-$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).gds
-	$(MAKE) --no-print-directory views
+# The views' check log is written last and only when their inputs' content
+# has changed, so the netlist is current once the log is.
+$(FINAL_NETLIST): $(VIEWS)/logs/check.log ;
 
 equiv: $(BUILD)/synth/synth.v $(FINAL_NETLIST)
 	@rm -rf $(EQUIV)
@@ -346,6 +354,16 @@ reset-sim: $(GATE_SIM)/cells.v
 model:
 	python3 model/test_qe_model.py
 	python3 model/make_cases.py --check
+
+# PROOFS OF SURVIVING MUTANTS
+# Survivors that a proof shows invisible on the ports after reset; see the
+# mutation record.
+.PHONY: formal
+formal:
+	@status=0; \
+	tests/formal/merge_w_mode.sh $(BUILD)/formal/merge_w_mode || status=1; \
+	tests/formal/lane_drain.sh $(BUILD)/formal/lane_drain || status=1; \
+	exit $$status
 
 # UNIT BENCHES
 UNIT_BENCHES := qe_lane qe_chain qe_divider qe_merge qe_config qe_remainder
@@ -549,8 +567,24 @@ pair-route-check: $(PAIR_FINAL)/qe_pair.def
 	python3 scripts/check_route.py --name $(PAIR) --route-log $(PAIR_BUILD)/reports/layout.log
 
 # CONTINUOUS INTEGRATION
-ci: model unit sim bench check-floorplan early route-check checks equiv scan-sim reset-sim \
-	pair-bench pair-gds pair-route-check pair-early
+# The early sign-off reads only the placed design and times it in sessions of
+# one thread each, so it runs on threads of its own beside the clock tree,
+# routing and every stage after them. Its verdict still decides, after they
+# have run.
+CI_EARLY_THREADS := 2
+CI_EARLY_LOG := $(BUILD)/reports/early.log
+
+.PHONY: ci-layout
+ci: model formal unit sim bench check-floorplan
+	@mkdir -p $(BUILD)/reports
+	@$(call early_run,$(CI_EARLY_THREADS)) > $(CI_EARLY_LOG) 2>&1 & early=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$early; early_status=$$?; \
+	echo "early sign-off:"; cat $(CI_EARLY_LOG); \
+	[ $$early_status -eq 0 ] && [ $$status -eq 0 ]
+
+ci-layout: route-check checks equiv scan-sim reset-sim pair-bench pair-gds pair-route-check pair-early
 
 # SIGN-OFF
 # SUPPLY SOURCES
