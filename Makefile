@@ -524,16 +524,20 @@ ci: model unit sim bench check-floorplan early route-check checks equiv scan-sim
 # SUPPLY SOURCES
 # The block's drop check feeds it where the chip grid's M8 straps, as the
 # pair's grid draws them, cross the block's M7 straps. The pair's strip lies
-# below the block, and the first M8 strap is VSS.
-GRID_M8_PITCH := $(shell sed -n 's/^export GRID_M8_PITCH = //p' flow/pair/config.mk)
-GRID_M8_OFFSET := $(shell sed -n 's/^export GRID_M8_OFFSET = //p' flow/pair/config.mk)
-TAP_STRIP_HEIGHT := $(shell sed -n 's/^export TAP_STRIP_HEIGHT = //p' flow/pair/config.mk)
+# below the block; the first M8 strap is VSS, and its VDD strap lies one
+# strap width and spacing above it.
+grid_setting = $(shell sed -n 's/^export $(1) = //p' flow/pair/config.mk)
+GRID_M8_PITCH := $(call grid_setting,GRID_M8_PITCH)
+GRID_M8_OFFSET := $(call grid_setting,GRID_M8_OFFSET)
+GRID_M8_SPACING := $(call grid_setting,GRID_M8_SPACING)
+GRID_STRAP_WIDTH := $(call grid_setting,GRID_STRAP_WIDTH)
+TAP_STRIP_HEIGHT := $(call grid_setting,TAP_STRIP_HEIGHT)
 .PHONY: power-sources
 power-sources: $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).sources.toml \
 		--pitch $(GRID_M8_PITCH) \
-		--offset $(shell python3 -c 'print($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_M8_PITCH) / 2)') \
-		$(shell python3 -c 'print($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT))')
+		--offset $(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_STRAP_WIDTH) + $(GRID_M8_SPACING), 4))') \
+		$(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT), 4))')
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs before the verdict.

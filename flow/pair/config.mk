@@ -21,18 +21,18 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
 # POWER GRID
-# M8 and M9 model the chip grid over the pair: pairs of VDD and VSS straps,
-# fed at the bumps listed in the pair section of the integration notes. The
-# block draws about 3.3 W/mm2, and with M8 straps every 40 um per rail its
-# drop between them reached 1.86% (run r4); every 20 um it fell to 1.28%.
-export GRID_M8_PITCH = 20
-export GRID_M8_OFFSET = 20
-# M9 every 25 um per rail and straps of 2 um, the widest that M8 takes: with
-# M9 every 50 um, straps of 1.6 um and the bumps fed at one point each, the
-# two blocks at their signed-off 166.7 mW dropped 49.9% (run q4).
-export GRID_M9_PITCH = 25
-export GRID_M9_OFFSET = 6.25
+# M8 and M9 model the chip grid over the pair, straps of 2 um (M8's widest)
+# at 1 um or a little more apart, fed at the bumps listed in the pair section
+# of the integration notes; the design plan derives the sizes. M8 runs in
+# VSS and VDD pairs 1 um apart, every 6.588 um (40 to the row pitch of
+# 263.52 um), and one pair straddles the blocks' middle row at 137.16 um.
+# M9 alternates VSS and VDD every 3.159 um (32 pairs to the block's width).
 export GRID_STRAP_WIDTH = 2
+export GRID_M8_PITCH = 6.588
+export GRID_M8_SPACING = 1
+export GRID_M8_OFFSET = 17.076
+export GRID_M9_PITCH = 6.318
+export GRID_M9_OFFSET = 1.58
 export STRIP_STRAP_WIDTH = 0.12
 export STRIP_STRAP_SPACING = 0.072
 export STRIP_STRAP_PITCH = 5.4

@@ -16,8 +16,7 @@ add_pdn_stripe -grid chip -layer M2 -width 0.018 -followpins
 # all of them; a single rail to the next M9 strap dropped 1.8%.
 add_pdn_stripe -grid chip -layer M5 -width $::env(STRIP_STRAP_WIDTH) -spacing $::env(STRIP_STRAP_SPACING) \
     -pitch $::env(STRIP_STRAP_PITCH) -offset $::env(STRIP_STRAP_OFFSET)
-add_pdn_stripe -grid chip -layer M8 -width $::env(GRID_STRAP_WIDTH) \
-    -spacing [expr {$::env(GRID_M8_PITCH) / 2.0 - $::env(GRID_STRAP_WIDTH)}] \
+add_pdn_stripe -grid chip -layer M8 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_M8_SPACING) \
     -pitch $::env(GRID_M8_PITCH) -offset $::env(GRID_M8_OFFSET)
 add_pdn_stripe -grid chip -layer M9 -width $::env(GRID_STRAP_WIDTH) \
     -spacing [expr {$::env(GRID_M9_PITCH) / 2.0 - $::env(GRID_STRAP_WIDTH)}] \
