@@ -21,18 +21,20 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
 # POWER GRID
-# M8 and M9 model the chip grid over the pair, straps of 2 um (M8's widest)
-# at 1 um or a little more apart, fed at the bumps listed in the pair section
-# of the integration notes; the design plan derives the sizes. M8 runs in
-# VSS and VDD pairs 1 um apart, every 6.588 um (40 to the row pitch of
-# 263.52 um), and one pair straddles the blocks' middle row at 137.16 um.
-# M9 alternates VSS and VDD every 3.159 um (32 pairs to the block's width).
-export GRID_STRAP_WIDTH = 2
-export GRID_M8_PITCH = 6.588
-export GRID_M8_SPACING = 1
-export GRID_M8_OFFSET = 17.076
-export GRID_M9_PITCH = 6.318
-export GRID_M9_OFFSET = 1.58
+# M8 and M9 model the chip grid over the pair, fed at the bumps listed in the
+# pair section of the integration notes; the design plan derives the sizes.
+# Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
+# 1 um and more need 1 um. M8 runs in VSS and VDD pairs 0.504 um apart every
+# 2.928 um (90 to the row pitch of 263.52 um), and one pair straddles the
+# blocks' middle row at 137.16 um, where the drop check feeds each block. M9
+# alternates VSS and VDD, 64 pairs to the block's width.
+export GRID_STRAP_WIDTH = 0.96
+export GRID_M8_PITCH = 2.928
+export GRID_M8_SPACING = 0.504
+export GRID_M8_OFFSET = 13.452
+export GRID_M9_PITCH = 3.159
+export GRID_M9_SPACING = 0.619
+export GRID_M9_OFFSET = 0.79
 export STRIP_STRAP_WIDTH = 0.12
 export STRIP_STRAP_SPACING = 0.072
 export STRIP_STRAP_PITCH = 5.4

@@ -18,8 +18,7 @@ add_pdn_stripe -grid chip -layer M5 -width $::env(STRIP_STRAP_WIDTH) -spacing $:
     -pitch $::env(STRIP_STRAP_PITCH) -offset $::env(STRIP_STRAP_OFFSET)
 add_pdn_stripe -grid chip -layer M8 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_M8_SPACING) \
     -pitch $::env(GRID_M8_PITCH) -offset $::env(GRID_M8_OFFSET)
-add_pdn_stripe -grid chip -layer M9 -width $::env(GRID_STRAP_WIDTH) \
-    -spacing [expr {$::env(GRID_M9_PITCH) / 2.0 - $::env(GRID_STRAP_WIDTH)}] \
+add_pdn_stripe -grid chip -layer M9 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_M9_SPACING) \
     -pitch $::env(GRID_M9_PITCH) -offset $::env(GRID_M9_OFFSET)
 add_pdn_connect -grid chip -layers {M1 M2}
 add_pdn_connect -grid chip -layers {M2 M5}
