@@ -21,13 +21,12 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
 # POWER GRID
-# M8 and M9 model the chip grid over the pair, fed at the bumps listed in the
-# pair section of the integration notes; the design plan derives the sizes.
-# Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
-# 1 um and more need 1 um. M8 runs in VSS and VDD pairs 0.504 um apart every
-# 2.928 um (90 to the row pitch of 263.52 um), and one pair straddles the
-# blocks' middle row at 137.16 um, where the drop check feeds each block. M9
-# alternates VSS and VDD, 64 pairs to the block's width.
+# M8 and M9 model the chip grid, fed at the bumps of the integration notes;
+# the design plan derives the sizes. Straps under 1 um keep the technology
+# LEF's 0.5 um spacing, wider ones need 1 um. The M8 pitch divides the row
+# pitch of 263.52 um 90 times, and one VSS and VDD pair straddles the
+# blocks' middle row (137.16 um), where the drop check draws each block's
+# current. M9 has 64 pairs to a block's width.
 export GRID_STRAP_WIDTH = 0.96
 export GRID_M8_PITCH = 2.928
 export GRID_M8_SPACING = 0.504
