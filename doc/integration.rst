@@ -159,9 +159,9 @@ from a row source and a terminator.
    :width: 480
    :alt: routed qe_pair with the chip grid's M8 and M9 straps
 
-The picture shows the pair of run q5 with its supply straps: M8 east to
-west, M9 south to north, the blocks' M7 straps between them, and the tap
-strip along the south edge.
+The picture shows the pair of run q7 with its supply straps, which cover
+both blocks too densely to tell apart at this scale, and the tap strip
+along the south edge.
 
 A tap strip of 10.8 um runs under both blocks. It holds one buffer each for
 ``clk``, ``rst`` and ``scan_en`` (``BUFx12_ASAP7_75t_L``, behind the
@@ -181,35 +181,50 @@ the blocks' pins stay on the pair's tracks.
 Power grid
 ~~~~~~~~~~
 
-M8 and M9 model the chip grid. M8 runs east to west with straps of 2 um,
-VSS at y = 20 um and every 20 um above it, VDD 10 um above each; it starts
-above the strip and crosses every M7 supply pin of the blocks. M9 runs south
-to north with straps of 2 um, VSS at x = 6.25 um and every 25 um, VDD
-12.5 um east of each; it also joins the strip's M2 rails. Two microns is the
-widest strap that M8 takes. In the strip, M5 straps of 0.12 um on a 5.4 um
-pitch tie the rails of each supply together, so that a tap buffer draws
-over all the strip's rails rather than its own row's. Each rail has a bump
-every 50 um in both directions on its M9 straps:
+The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
+each rail over its full height. It needs from the chip a grid on M8 and M9
+and a bump array; the pair models both, and the design plan derives them
+(Power grid):
 
-- VDD at x = 18.75 um and every 50 um, y = 25 um and every 50 um;
-- VSS at x = 31.25 um and every 50 um, y = 50 um and every 50 um.
+- M8 east to west, straps of 0.96 um in VSS and VDD pairs 0.504 um apart,
+  every 2.928 um for each rail: VSS 2.652 um and VDD 4.116 um above each
+  block's south edge and every 2.928 um above, so that a pair straddles the
+  block's middle row (VSS 125.628 um, VDD 127.092 um). The pitch divides the
+  row pitch of 263.52 um (block and strip) 90 times, so every row of the
+  chip meets the grid alike.
+- M9 south to north, straps of 0.96 um alternating VSS and VDD, every
+  3.159 um for each rail (64 to the block's width): VSS 0.79 um and VDD
+  2.369 um east of each block's west edge. M9 also joins the strip's M2
+  rails.
+- Full via arrays at every crossing of a rail: 12 x 7 V7 cuts on each M7
+  strap, 8 x 9 V8 cuts at a 0.114 um pitch.
+- For each rail a bump every 50.544 um across and 52.704 um up, in rows
+  through each block row's middle line (137.16 um in the pair), VDD and
+  VSS alternating every 25.272 um along a row (VDD 12.636 um east of a
+  block's west edge), each with a 16 um pad that lands on every M9 strap of
+  its rail beneath.
 
-These positions are the feed points of the pair's IR drop check, each bump
-fed over a 16 um pad at five points along its strap. The block
-draws about 3.3 W/mm2, and its own drop check takes its supply where these
-M8 straps cross its M7 straps. With M8 every 40 um per rail the block
-dropped 1.86% against its 1% share (run r4), and every 20 um 1.28% on the
-same layout, so the chip grid needs M8 straps every 20 um per rail over the
-block.
+In the strip, M5 straps of 0.12 um on a 5.4 um pitch tie the rails of each
+supply together, so that a tap buffer draws over all the strip's rails
+rather than its own row's. The bumps are the feed points of the pair's drop
+check, each pad fed at five points along every strap of its rail under it.
+The block's own drop check takes its supply where the M8 straps cross its
+M7 straps.
 
-The chip grid's own share follows from the blocks' power, and this grid
-does not yet meet it. With both blocks at their signed-off 166.7 mW, a grid
-of 1.6 um straps with M9 every 50 um per rail and one feed point at each
-bump, 100 um apart, dropped 49.9% on VDD (run q4); the grid above drops
-8.79% on VDD and 5.66% on VSS (run q5), against 1%. The pair draws about
-3.1 W/mm2, and the path from the bumps to the blocks' M7 pins needs about
-nine times less resistance: a finer bump pitch or a thicker top layer than
-ASAP7's M9, neither of which was tried.
+Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
+1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
+chip has no track there; signals reach a row through its strip.
+
+The chip grid's share is 1% per rail, and with both blocks at their
+signed-off 166.7 mW this grid does not meet it in the drop check: 1.19% on
+VDD and 1.68% on VSS (run q7). The check draws each block's whole current
+from its straps at the middle row, and the line of 1.18 mA/um that the row
+then draws must spread from the bumps along it. Spread over the block's
+area as the cells draw it, the same current drops about 0.23% by hand. A
+feed point on every M9 strap, in rows every 26.352 um, reads 0.68% and
+0.97% (run q8); no bump array gives that. The M8 pair at the middle row
+stands alike for both rails, and VSS reads more only where the check places
+its nodes (run record "Chip grid of the pair").
 
 Layout and GDS
 ~~~~~~~~~~~~~~

@@ -383,15 +383,124 @@ chip grid. Two additions follow from the drop check:
   M5 pair just inside its end. Such a row's last cells were up to 3.8 um of
   M1 and M2 rail from the next strap, and clock buffers there dropped 9 mV.
 
-The chip grid's M8 straps run east to west with a pitch of 20 um for each
-rail, VSS 9.2 um and VDD 19.2 um above the block's south edge, which is the
-pair's grid seen from a block above its 10.8 um tap strip. The block draws
-about 3.3 W/mm2 (167 mW), and with a 40 um pitch its drop between the
-straps reached 1.86%. The block's static drop is analysed with supply
-sources where the M8 straps cross its M7 straps (``make power-sources``
-writes them from the routed DEF and the pair's grid settings). The drop
-limit of 2% per rail is shared, 1% in the block and 1% in the chip grid,
-with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
+The chip grid's M8 straps run east to west, 0.96 um wide, in VSS and VDD
+pairs 0.504 um apart with a pitch of 2.928 um for each rail: VSS 2.652 um
+and VDD 4.116 um above the block's south edge, and every 2.928 um above.
+This is the pair's grid seen from a block above its 10.8 um tap strip. The
+block draws about 3.3 W/mm2 (167 mW), and with a 40 um pitch its drop
+between the straps reached 1.86%. The block's static drop is analysed with
+supply sources where the M8 straps cross its M7 straps (``make
+power-sources`` writes them from the routed DEF and the pair's grid
+settings). The drop limit of 2% per rail is shared, 1% in the block and 1%
+in the chip grid, with 3 mW for each 256x64 memory and 2 mW for each 64x256
+memory.
+
+Chip grid
+~~~~~~~~~
+
+We size the chip grid from the current. At the drop check's figures a block
+draws 166.7 mW (the workload at TT) from 0.7 V, 238 mA on each rail, which
+enters through its 19 M7 straps of the rail, 12.5 mA a strap. A row of
+blocks draws 4.5 A/mm2 on each rail. The check sets 0.401 ohm a square on
+M7, M8, M9 and Pad, 8.2 ohm a V7 cut and 6.3 ohm a V8 cut, so an M7 strap
+(0.544 um) has 0.737 ohm/um and a 0.96 um strap 0.418 ohm/um. The 1% share
+is 7.0 mV.
+
+The check models a hardened block as one supply node, joined to each of its
+pin shapes at a single point in the shape's middle. The block's M7 straps
+span its height, so that point lies on the block's middle row, 126.36 um
+above its south edge, and the check draws the block's whole current from
+its straps at that row. We
+estimate two loads: the check's, with the current on the middle row, and
+the current spread over the block's area as the cells draw it. Per rail,
+for one strap of the block and for the bump that feeds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - size
+     - resistance
+     - current on the middle row
+     - current over the area
+   * - M7 from the middle row to its rail's M8 strap
+     - 0.29 um, or 1.7 um to the next strap the other way
+     - 0.18 ohm
+     - 12.5 mA, 2.3 mV
+     - 0.05 mA/um, below 0.1 mV
+   * - V7 array onto the M8 strap
+     - 12 x 7 cuts at 0.078 um
+     - 0.098 ohm
+     - 12.5 mA, 1.2 mV
+     - 0.15 mA, below 0.1 mV
+   * - M8 to the nearest M9 strap of the rail
+     - up to 0.79 um either way
+     - 0.11 ohm on average, 0.17 at most
+     - 12.5 mA, 1.4 mV
+     - below 0.1 mV
+   * - V8 array onto the M9 strap
+     - 8 x 9 cuts at 0.114 um
+     - 0.088 ohm
+     - 3.7 mA, 0.3 mV
+     - below 0.1 mV
+   * - M8 and M9 from the bump's pad
+     - 1.2 ohm a square
+     - see below
+     - 59.5 mA a bump, 6.0 mV
+     - 11.9 mA a bump, 1.4 mV
+   * - pad
+     - 16 um, on every strap of its rail beneath
+     - fed at the straps
+     - 0
+     - 0
+   * - total
+     - 
+     - 
+     - 11.2 mV, 1.6%
+     - 1.6 mV, 0.23%
+
+The mesh term treats M8 and M9 as a sheet: M8 gives 1.22 ohm a square
+across, M9 with the block's M7 straps 1.13 up. On the middle row each bump
+feeds 50.544 um of a line that draws 1.18 mA/um, and the drop from its pad
+(about 9.4 um in equivalent radius) to halfway between two bumps is
+I Rs / 2 pi ln(B / pi r0). Spread over the area, each bump feeds its own
+50.544 x 52.704 um cell, and the drop to the cell's edge is
+I Rs / 2 pi (ln(R / r0) - 1/2), with R = 29 um, the radius of a circle of
+the cell's area.
+
+In the check's model the spread along the middle row dominates, and the
+four short runs at that row add about as much again. Spread over the area,
+the spread from the bumps is all that counts. The grid of run q5 (2 um
+straps, M8 every 20 um and M9 every 25 um per rail, 3.5 ohm a square, one
+strap under each pad) gives 33 mV in its M7 run alone in the check's model
+and about 10 mV (1.4%) spread over the area, so it missed 1% either way.
+
+We take the densest grid that the rules allow. The technology LEF lets
+straps narrower than 1 um stand 0.5 um apart, where straps of 1 to 2 um
+need 1 um, so 0.96 um straps at 0.5 um give the same sheet as 2 um straps at
+1 um and halve the M7 run at the middle row. Spread over the area this grid
+leaves margin with a bump every 50 um per rail. In the check's model no
+grid of these layers does: the runs at the middle row take 5 mV of the
+7 mV before any current has spread from a bump. Narrower straps gain
+little: below 0.5 um they may stand 0.04 um apart, but their via arrays
+shrink with them (42 V7 and 16 V8 cuts at 0.48 um), and the estimate stays
+near 1.4%. The check reads 1.19% on VDD and 1.68% on VSS on this grid (run
+q7), and 0.68% and 0.97% with a feed point on every M9 strap in rows every
+26.352 um (run q8), which no bump array gives.
+
+The grid is regular over the whole chip. 90 M8 pitches make the row pitch
+of 263.52 um (a block and its strip) and 64 M9 pitches the block's width,
+so every block of every row meets the grid at the same offsets. One M8 pair
+straddles the block's middle row because the drop check draws the block's
+current there. In a chip of four rows a pair stands at each row's middle
+only because the M8 pitch divides the row pitch; with another pitch the rows
+would sit at different offsets to the grid.
+
+The bumps are an assumption that the chip must meet: for each rail a bump
+every 50.544 um across (four to a block) and 52.704 um up (five to a row),
+in rows through each block row's middle line, VDD and VSS alternating every
+25.272 um along a row, with 16 um pads that land on every M9 strap of their
+rail beneath.
 
 Sizes
 -----

@@ -275,6 +275,39 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r11_drop_and_pair_timing.rst
+   * - q6
+     - d7dfb57, pair with the views of run r5 and a chip grid of 2 um straps
+     - pair routed, GDS, sign-off power and drop (1.74% / 1.87%)
+     - 3 buffers, 2 blocks
+     - not run
+     - 
+     - 
+     - 
+     - 0
+     - die 404.4 x 263.5
+     - r12_chip_grid.rst
+   * - q7
+     - e33446a, pair with the views of run r5 and a chip grid of 0.96 um straps
+     - pair routed, GDS, sign-off power, drop (1.19% / 1.68%), and DRC, grid and routing (pass)
+     - 3 buffers, 2 blocks
+     - not run
+     - 
+     - 
+     - 
+     - 0
+     - die 404.4 x 263.5
+     - r12_chip_grid.rst
+   * - q8
+     - e33446a with a feed point on every M9 strap
+     - sign-off power and drop on the layout of q7 (0.69% / 0.97%)
+     - 3 buffers, 2 blocks
+     - not run
+     - 
+     - 
+     - 
+     - 0
+     - die 404.4 x 263.5
+     - r12_chip_grid.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
