@@ -5,7 +5,7 @@ Pair model against flat timing
 instances and at its outer ports twice, with the block's Liberty models and
 flat with both netlists and their SPEF, and holds every difference to 10 ps.
 On run q3 the paths between the instances agreed within 2.5 ps, but the outer
-ports only within 9.5 ps, and about 8 ps of that had no explanation. Run q6
+ports only within 9.5 ps, and about 8 ps of that had no explanation. Run q5a
 is the pair's layout on the views of layout r5 (the same DEF as before),
 timed once with the handed-off views of r5 and once with views written
 again from the same final database by the changed views flow.
@@ -93,7 +93,7 @@ on the outputs.
 Results
 -------
 
-Largest difference, flat minus model, on run q6's layout (the flat sessions
+Largest difference, flat minus model, on run q5a's layout (the flat sessions
 are the same in both columns):
 
 .. list-table::
@@ -161,6 +161,6 @@ Not checked
 - The whole sign-off run of the pair on the new views; the pair's ``slack``
   check was run alone (figures in the runs table).
 - The views' clock pin transitions (98, 91 and 84 ps) are still those of the
-  pair's layout of run r4; on q6 the model sessions read 95.5 to 100.0 ps at
+  pair's layout of run r4; on q5a the model sessions read 95.5 to 100.0 ps at
   SS and 86.3 to 90.5 ps at FF at the pins, early to late.
 - TT, where ``make pair-flat`` does not time.

@@ -21,18 +21,19 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
 # POWER GRID
-# M8 and M9 model the chip grid over the pair: pairs of VDD and VSS straps,
-# fed at the bumps listed in the pair section of the integration notes. The
-# block draws about 3.3 W/mm2, and with M8 straps every 40 um per rail its
-# drop between them reached 1.86% (run r4); every 20 um it fell to 1.28%.
-export GRID_M8_PITCH = 20
-export GRID_M8_OFFSET = 20
-# M9 every 25 um per rail and straps of 2 um, the widest that M8 takes: with
-# M9 every 50 um, straps of 1.6 um and the bumps fed at one point each, the
-# two blocks at their signed-off 166.7 mW dropped 49.9% (run q4).
-export GRID_M9_PITCH = 25
-export GRID_M9_OFFSET = 6.25
-export GRID_STRAP_WIDTH = 2
+# M8 and M9 model the chip grid, fed at the bumps of the integration notes;
+# the design plan derives the sizes. Straps under 1 um keep the technology
+# LEF's 0.5 um spacing, wider ones need 1 um. The M8 pitch divides the row
+# pitch of 263.52 um 90 times, and one VSS and VDD pair straddles the
+# blocks' middle row (137.16 um), where the drop check draws each block's
+# current. M9 has 64 pairs to a block's width.
+export GRID_STRAP_WIDTH = 0.96
+export GRID_M8_PITCH = 2.928
+export GRID_M8_SPACING = 0.504
+export GRID_M8_OFFSET = 13.452
+export GRID_M9_PITCH = 3.159
+export GRID_M9_SPACING = 0.619
+export GRID_M9_OFFSET = 0.79
 export STRIP_STRAP_WIDTH = 0.12
 export STRIP_STRAP_SPACING = 0.072
 export STRIP_STRAP_PITCH = 5.4
