@@ -209,7 +209,8 @@ supply together, so that a tap buffer draws over all the strip's rails
 rather than its own row's. The bumps are the feed points of the pair's drop
 check, each pad fed at five points along every strap of its rail under it.
 The block's own drop check takes its supply where the M8 straps cross its
-M7 straps.
+M7 straps, and reads 0.53% on VDD and 0.52% on VSS there (0.89% and 0.83%
+with M8 every 20 um per rail).
 
 Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the

@@ -387,8 +387,9 @@ The chip grid's M8 straps run east to west, 0.96 um wide, in VSS and VDD
 pairs 0.504 um apart with a pitch of 2.928 um for each rail: VSS 2.652 um
 and VDD 4.116 um above the block's south edge, and every 2.928 um above.
 This is the pair's grid seen from a block above its 10.8 um tap strip. The
-block draws about 3.3 W/mm2 (167 mW), and with a 40 um pitch its drop
-between the straps reached 1.86%. The block's static drop is analysed with
+block draws about 3.3 W/mm2 (167 mW). With a 40 um pitch its drop between
+the straps reached 1.86% (layout r4); layout r5 drops 0.89% with a 20 um
+pitch and 0.53% with this grid. The block's static drop is analysed with
 supply sources where the M8 straps cross its M7 straps (``make
 power-sources`` writes them from the routed DEF and the pair's grid
 settings). The drop limit of 2% per rail is shared, 1% in the block and 1%

@@ -137,8 +137,17 @@ The block's own drop
 
 With M8 every 2.928 um per rail the block's supply sources were written
 again, by the command of ``make power-sources`` run directly on the final
-DEF of r5 (the target itself would rebuild the block first). The block's
-drop check on r5 with those sources is in the table of the runs.
+DEF of r5 (the target itself would rebuild the block first), 1,615 points a
+rail. The block's ``ir`` check on r5 with them (``--only ir``, which ran
+the power check's simulation first, 30 minutes) reads ``Total power :
+1.67e-01 W`` and:
+
+.. code-block:: text
+
+   drop/VDD pass 0.52614 % (at most 1), 3.68 mV at clkbuf_6_56__f_clock_trunk_017028 (177.174, 130.41)
+   drop/VSS pass 0.516 % (at most 1), 3.61 mV at g_ring[2].u_ring.u_macro (192.014, 180.624)
+
+against 0.89% and 0.83% with M8 every 20 um.
 
 DRC
 ---
