@@ -214,7 +214,8 @@ with M8 every 20 um per rail).
 
 Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
-chip has no track there; signals reach a row through its strip.
+chip has no track there; a row's clock, reset and scan enable must reach
+its tap strip from the row's end, below M8.
 
 The chip grid's share is 1% per rail, and with both blocks at their
 signed-off 166.7 mW this grid does not meet it in the drop check: 1.19% on
