@@ -85,6 +85,10 @@ Fixes
 - Hold repair keeps 15 ps instead of 10, since r5 kept 10 ps in repair and
   2.6 ps at sign-off.
 
+Cell area fell from 21,317 to 20,694 um2, wire length from 1.37 to
+1.29 m, and the power of the workload at TT from 166.7 to 166.5 mW (the
+command's placement, routing and power checks on r5 and r6e).
+
 The floor costs hold buffers at the west inputs, whose registers now see the
 clock later against the same minimum input delay: the port registers' class
 grew by 1,275 buffers, and the larger margin added 369 (r6a) to 489 (r6e)
