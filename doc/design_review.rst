@@ -103,20 +103,22 @@ Findings on the first plan
        late in its neighbor fails hold across the boundary.
      - Minimum port delays from the neighbor's fastest launch; RVT port
        registers; matching tree levels; hold delay on each input.
-     - ``qe_pair`` sign-off on run q4 (block layout r5): hold at FF passes
-       on the block's views (+10.9 ps); the flat pair timing (q3) agrees on
-       all 556 boundary paths between the instances within 1.0 ps at FF
-       and 2.5 ps at SS, with +85 ps of hold and +82 ps of setup on them,
-       and on the outer ports and taps within 3.8 ps once the views hand
-       off the early and late clock arrival (q6).
+     - Flat timing of the pair in the release run (block layout r7, pair
+       q9): the 556 paths between the instances have at least 108.4 ps of
+       hold slack at FF and 20.9 ps of setup slack at SS, and the models
+       agree with flat timing within 2.2 ps on them and within 2.9 ps on
+       the outer ports and taps. The pair's sign-off on the block's views
+       meets hold at FF with +12.7 ps.
    * - R11
      - medium
      - An RVT clock tree to the northeast corner is estimated at 435 ps
        against the 380 ps cap.
      - LVT tree and gates, no SLVT; the cap is checked at the first tree run.
-     - The clock tree check on the routed block (run r5): 300.7 to 347.3 ps
-       at every register at SS, 302.7 to 330.3 ps at the port registers, on
-       extracted parasitics; passes, 0.7 ps above the floor.
+     - The clock tree check on the released layout (r7): 311.8 to 341.6 ps
+       at the port registers and 287.3 to 335.2 ps at the other registers at
+       SS, on extracted parasitics; the port registers early on the tree get
+       a buffer of their own after it is built. Passes, 11.8 ps above the
+       floor and 38.4 ps under the cap.
    * - R12
      - medium
      - Half of 556 pins on M6 within 35 um needs 556 M6 tracks, against about
@@ -131,8 +133,8 @@ Findings on the first plan
        inputs by about 18 ps from a wrapper register.
      - One or two hold buffers per macro input, in the channels beside the
        macros.
-     - ``glasgow_qe`` sign-off on run r5: hold at FF +2.6 ps in the
-       functional mode, after the flow's hold repair at SS and FF together;
+     - ``glasgow_qe`` sign-off in the release run (layout r7): hold at FF
+       +9.4 ps in both modes, with 3,827 hold buffers at the memory inputs;
        passes.
    * - R14
      - medium

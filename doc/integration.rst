@@ -1,78 +1,298 @@
 Integration notes
 =================
 
-These notes are for the team that places ``glasgow_qe`` in the accelerator.
-The ports and the packet protocol are specified in the interface
-specification; the design plan gives the inside.
+``glasgow_qe`` is placed 32 times in the accelerator, in four rows of eight
+instances that abut, each row on two west-to-east stream chains. These notes
+give what the chip must provide for a row and what it receives with the
+block. The ports and the packet protocol are specified in the interface
+specification, and the design plan gives the inside. Figures come from the
+release run named in the README, unless a row names another run.
 
-Placement in the row
---------------------
+The row
+-------
 
-A row is eight instances placed side by side with no routing between them.
-Every west pin has an east twin with the same index, layer and track, so the
-east pins of instance k touch the west pins of instance k+1. The pins sit on
-M4 and M6 in a band of about 80 um centred on the die's height, and the
-outline is 202.176 x 252.72 um. Its width is a whole number of 1.728 um, the
-least common multiple of the site and of the M1, M3, M5 and M7 pitches, so
-every copy keeps the vertical tracks and sites of its neighbors. ``clk``, ``rst`` and ``scan_en`` are on
-the south edge within 5 um of the southwest corner, where the row's clock
-tap and reset pipeline land. M8 and M9 are left free for the chip grid; the
-block's supply pins are its M7 straps.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - outline
+     - 202.176 x 252.72 um. The width is a whole number of 1.728 um, the
+       least common multiple of the site and of the M1, M3, M5 and M7
+       pitches, so every copy keeps its neighbors' vertical tracks and
+       sites.
+   * - abutment
+     - Instances stand side by side with no gap and no routing between
+       them; the east pins of instance k touch the west pins of instance
+       k+1.
+   * - chain and scan pins
+     - 556 on each of the west and east edges, 334 on M4 and 222 on M6, in
+       a band of about 80 um centred on the die's height. Every east pin has
+       the index, layer and track of its west twin.
+   * - ``clk``, ``rst``, ``scan_en``
+     - On M5 at the south edge, within 5 um of the southwest corner, where
+       the row's tap strip runs.
+   * - supply pins
+     - The M7 straps, 0.544 um wide every 10.8 um for each rail over the
+       full height.
+   * - layers
+     - The block uses M1 to M7 and blocks them over its whole outline. M8
+       and M9 belong to the chip grid.
+   * - row pitch
+     - 263.52 um in the pair's model: the block and a tap strip of 10.8 um
+       under it.
 
 The row's west end needs a row source and its east end a terminator:
 
-- the row source sends ``LINK_INIT`` on both chains after a row reset and
-  then keeps the credit protocol of an instance;
-- the terminator announces 8 credits after ``LINK_INIT`` and returns one
-  credit for every packet it receives.
+.. list-table::
+   :header-rows: 1
 
-Clock and reset
----------------
+   * - end
+     - duty
+   * - row source
+     - Sends ``LINK_INIT`` on both chains after a row reset, then keeps the
+       credit protocol of an instance: a packet only with a credit in hand,
+       and a coefficient chunk to an instance only against its
+       ``HALF_FREE`` report.
+   * - terminator
+     - Announces 8 credits on each chain after ``LINK_INIT``, returns one
+       credit for every packet that it receives, and takes every result
+       packet.
 
-``clk`` is the only clock. The block's tree is built for 300 to 380 ps of
-insertion delay at its port registers, so a row tap that drives every
-instance's ``clk`` pin with equal wires keeps the port registers of
-neighbors aligned. Hold across an abutted boundary depends on that
-alignment: the block's minimum input delay assumes the neighbor launches no
-more than 30 ps before the mean clock arrival. On the routed block of run r4
-the project's clock tree check reads 316 to 326 ps at the port registers
-and 312 to 350 ps at every other register at SS, on extracted parasitics.
+Clock
+-----
 
-The port budgets of the block count from its own mean clock arrival. A
-chip's constraints for the row must count from the same point, that is the
-tap's arrival at ``clk`` plus the block's mean insertion delay. The Liberty
-models include that insertion in every arc, and the views hand off the mean
-in ``glasgow_qe_arrival.tcl`` at each corner: the mean early and mean late
-arrival at the registers, as the timer takes them in hold and setup checks,
-and their midpoint. They are measured with the transition that the pair's
-clock tap gives the pin: 98 ps at SS, 91 ps at TT and 84 ps at FF, which add
-about 23 ps at SS to the figure at an ideal edge. The pair's constraints
-shift their budgets by the late mean in setup checks and by the early mean
-in hold checks. At SS these lie about 7.6% either side of the midpoint, not
+``clk`` is the only clock, 690 ps in the functional mode and 10 ns in
+shift. The block's tree is built for 300 to 380 ps of insertion delay at its
+port registers at SS, so a row tap that drives every instance's ``clk`` pin
+with equal wires keeps the port registers of neighbors aligned. The pair
+models that tap: one ``BUFx12_ASAP7_75t_L`` halfway between two ``clk``
+pins, with equal wires on M2 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin transition (ps)
+     - mean arrival, early / midpoint / late (ps)
+   * - SS
+     - 98
+     - 287.3 / 310.9 / 334.6
+   * - TT
+     - 91
+     - 220.1 / 237.8 / 255.4
+   * - FF
+     - 84
+     - 180.7 / 194.9 / 209.0
+
+The pin transitions are those that the pair's tap gave the ``clk`` pins
+after routing (pair layout of run r4); the models and the mean arrivals are
+measured with them, which added about 23 ps at SS to the figure at an ideal
+edge on layout r5. On the pair of run q5a the pins read 95.5 to 100.0 ps at SS and 86.3
+to 90.5 ps at FF. The arrivals are the means of the early and late clock
+arrival at the block's registers, as the timer takes them in hold and setup
+checks, and their midpoint; ``glasgow_qe_arrival.tcl`` hands them off. At
+SS the early and late means lie about 7.6% either side of the midpoint, not
 the 5% of the derates, because early and late clock paths also differ in
-transition and pin load; scaling the midpoint by the derates put the
-reference 8 ps early at SS. With the early and late means, the pair's outer
-ports agree with flat timing of both netlists within 1.5 ps, and the scan
-inputs within 3.8 ps (run q5a).
+transition and pin load.
 
-``rst`` is synchronous and is taken by one register at the pin. It must be at
-least 4 cycles long. Its 345 ps budget counts at the row's tap, so the tap
-buffer and its wire come out of it: 77 ps at SS in the pair's layout. The
-block's layout constraints keep 80 ps more on the reset path for them. Neighbors must leave a row reset fewer than 16 cycles
-apart, or a link stays closed. An instance reset alone keeps its neighbors
-running; its upstream link reopens only at the next row reset if the reset
-dropped all of the upstream's credits.
+On the released layout the project's clock tree check reads, at SS on
+nominal delays with an ideal edge at ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - insertion delay (ps)
+     - target (ps)
+   * - port registers
+     - 1,111
+     - 311.8 to 341.6
+     - 300 to 380
+   * - memory clock pins
+     - 16
+     - 326.6 to 338.7
+     - at most 380
+   * - other registers
+     - 33,680
+     - 287.3 to 335.2
+     - at most 380
+
+The skew is 54.3 ps over all 34,807 sinks and 29.8 ps over the port
+registers, against 60 ps. The port registers early on the tree get a clock
+buffer of their own after the tree is built, so that they keep at least
+5 ps above the 300 ps floor.
+
+The block's port budgets count from its own mean clock arrival. A chip's
+constraints for the row must count from the same point, that is the tap's
+arrival at ``clk`` plus the block's mean insertion delay, the late mean in
+setup checks and the early mean in hold checks, as the pair's constraints
+do. The Liberty models include the insertion in every arc.
+
+The block's own constraints let the upstream neighbor launch as early as
+30 ps before the mean clock arrival, and the block passes hold against that
+alone. Between two instances the real margins are those of flat timing of
+the pair, whose tap gives both ``clk`` pins the same arrival (release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths between the instances
+     - worst setup slack at SS (ps)
+     - worst hold slack at FF (ps)
+   * - chain and credit links (548)
+     - 28.8
+     - 108.4
+   * - scan links (8), in the functional mode
+     - 20.9
+     - 136.1
+
+A downstream instance clocked later than its upstream neighbor loses hold
+slack on these paths, and one clocked earlier loses setup slack. The tap
+must therefore keep every instance's ``clk`` within 20 ps before and 100 ps
+after its upstream neighbor's at every corner; we aim the row's tap at the
+pair's equal wires, within 10 ps.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - kind
+     - Synchronous, active high, taken by one register at the pin.
+   * - minimum length
+     - 4 cycles at the pin.
+   * - budget
+     - 345 ps of input delay from the mean clock arrival, counted at the
+       row's tap. The pair's tap buffer and its wire take 77 ps of it at SS,
+       and the block's layout keeps 80 ps more on the reset path for them.
+   * - timing at the pins
+     - With ``rst`` first high in cycle A and first low again in cycle U,
+       outputs are quiet from cycle A+3 to U+2, a packet or credit on the
+       input pins in cycles A+1 to U+1 is dropped, and one in cycle U+2 or
+       later is taken.
+   * - link initialization
+     - ``LINK_INIT`` leaves on both chains 16 cycles after the reset ends,
+       in cycle U+18 at the pin.
+   * - row reset
+     - Neighbors must leave reset fewer than 16 cycles apart, or a link
+       stays closed.
+
+An instance reset alone drops all that it holds and keeps its neighbors
+running. Its upstream neighbor keeps the credits it holds, and the reset
+instance announces none to it until the upstream neighbor sends
+``LINK_INIT``, which it does only after its own reset; credits spent on
+packets that the reset dropped stay lost. If the upstream neighbor still
+holds credits, the row source can enumerate the row again and restart the
+batch. If the dropped packets took all its credits, for example because
+the reset instance's ingress buffer was full, the upstream link stays
+closed until the next row reset (review finding R23). The downstream
+neighbor receives ``LINK_INIT`` and announces its free entries again.
 
 Scan
 ----
 
-Eight chains enter at ``scan_in`` on the west edge and leave at ``scan_out``
-on the east edge, so the chains of a row join by abutment. ``scan_en`` is 0
-in functional mode. Shift runs at 10 ns. The memory macros are not on the
-chains.
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
---------------
+   * - item
+     - rule
+   * - chains
+     - Eight, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
+       east edge, of 4,348 or 4,349 flops; the chains of a row join by
+       abutment. Every link inverts, since the scan flop has only an
+       inverted output.
+   * - shift
+     - ``clk`` at 10 ns with ``scan_en`` high. Each side of an abutted scan
+       link and the scan enable's tree get half the period, counted from
+       the mean clock arrival.
+   * - ``scan_en``
+     - Held at 0 in the functional mode. The clock gates take it as their
+       test enable.
+   * - memories
+     - Not on the chains.
+
+Power
+-----
+
+The drop limit of 2% per rail is shared: 1% inside the block, from its M7
+pins to the cells, and 1% in the chip grid, from the bumps to the block's
+M7 pins. The drop check takes the block's power from its workload at TT,
+with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - block power (workload at TT)
+     - 166.5 mW
+   * - block current at 0.7 V
+     - 238 mA on each rail, about 3.3 W/mm2 over the outline
+   * - drop inside the block, sources where the chip grid's M8 crosses the
+       block's M7
+     - 0.52% on VDD and on VSS, against 1%
+   * - drop in the chip grid, over the pair with both blocks at their power
+     - 1.19% on VDD and 1.68% on VSS, against 1%; not met
+
+The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
+each rail over its full height. It needs from the chip a grid on M8 and M9
+and a bump array; the pair models both, and the design plan derives them
+(Power grid):
+
+- M8 east to west, straps of 0.96 um in VSS and VDD pairs 0.504 um apart,
+  every 2.928 um for each rail: VSS 2.652 um and VDD 4.116 um above each
+  block's south edge and every 2.928 um above, so that a pair straddles the
+  block's middle row (VSS 125.628 um, VDD 127.092 um). The pitch divides the
+  row pitch of 263.52 um (block and strip) 90 times, so every row of the
+  chip meets the grid alike.
+- M9 south to north, straps of 0.96 um alternating VSS and VDD, every
+  3.159 um for each rail (64 to the block's width): VSS 0.79 um and VDD
+  2.369 um east of each block's west edge. M9 also joins the strip's M2
+  rails.
+- Full via arrays at every crossing of a rail: 12 x 7 V7 cuts on each M7
+  strap, 8 x 9 V8 cuts at a 0.114 um pitch.
+- For each rail a bump every 50.544 um across and 52.704 um up, in rows
+  through each block row's middle line (137.16 um in the pair), VDD and
+  VSS alternating every 25.272 um along a row (VDD 12.636 um east of a
+  block's west edge), each with a 16 um pad that lands on every M9 strap of
+  its rail beneath.
+
+In the strip, M5 straps of 0.12 um on a 5.4 um pitch tie the rails of each
+supply together, so that a tap buffer draws over all the strip's rails
+rather than its own row's. The bumps are the feed points of the pair's drop
+check, each pad fed at five points along every strap of its rail under it.
+The block's own drop check takes its supply where the M8 straps cross its
+M7 straps.
+
+Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
+1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
+chip has no track there; a row's clock, reset and scan enable must reach
+its tap strip from the row's end, below M8.
+
+The chip grid's share is 1% per rail, and with both blocks at their
+signed-off 166.7 mW this grid does not meet it in the drop check: 1.19% on
+VDD and 1.68% on VSS (run q7). The check draws each block's whole current
+from its straps at the middle row, and the line of 1.18 mA/um that the row
+then draws must spread from the bumps along it. Spread over the block's
+area as the cells draw it, the same current drops about 0.23% by hand. A
+feed point on every M9 strap, in rows every 26.352 um, reads 0.68% and
+0.97% (run q8); no bump array gives that. The M8 pair at the middle row
+stands alike for both rails, and VSS reads more only where the check places
+its nodes (run record "Chip grid of the pair").
+
+Hand-off package
+----------------
+
+``make handoff`` gathers the views and short reports of the measured
+figures in one folder, with a manifest that names every file with its
+checksum, the commit and the layout run. It runs after ``make signoff`` and
+fails if any report that it reads is missing, incomplete or older than what
+it was made from, or if the block is not signed off.
 
 ``make views`` writes the hand-off into ``build/glasgow_qe/views/`` from the
 routed database of the layout flow:
@@ -127,25 +347,73 @@ at every corner; and the abstract keeps to the layers above.
 placement estimates in place of extraction and no GDS, in
 ``build/glasgow_qe/views_4_cts/``; those views are for trying the flow only.
 
-Estimates
-~~~~~~~~~
+Abstract
+~~~~~~~~
 
-The memories have a typical timing view only, and the same view stands in
-all three models. Every arc whose path passes through a memory is therefore
-an estimate at SS and FF. The constraints derate the memories by 10%, against
-5% for the cells, and that derate reaches the setup and hold arcs only.
+The abstract marks ``clk`` as a clock pin. It carries no antenna figures,
+and on this kit the views cannot give it any: the layout tool's abstract
+writer has no option for antenna data, and the kit has none to write, since
+the ASAP7 technology LEF defines no antenna rules and its cell and memory
+LEFs give no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``. A router on this
+kit therefore checks no antenna ratio at the block's pins. Every signal pin
+of the block meets exactly one cell pin inside, its port buffer or inverter.
+``make pin-antenna`` reads the final DEF and, since the LEFs give no
+figures, takes the drawn gate area that a pin drives from the kit's cell
+netlists: 0.01296 um2 on ``clk`` (BUFx24), 0.00648 um2 on ``scan_en``
+(BUFx6f), and 0.00216 um2 on ``rst``, every ``scan_in`` and every chain and
+credit input (BUFx2 or BUFx4), on layout r5. Each output is driven by one
+BUFx2, BUFx3 or INVx1. The kit gives no diffusion area for these and its
+netlists carry no drain areas, so none is stated. On a kit with antenna
+rules the figures must come from its cell LEF, and the same target then adds
+them up by pin.
 
-Not checked
-~~~~~~~~~~~
+What the models contain
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- The models against flat timing at any level but the pair, where
-  ``make pair-flat`` compares them path by path at SS and FF.
-- The GDS, which is copied as the flow writes it.
-- The abstract against the GDS, beyond the layers of its pins and
-  obstructions; the abstract carries no antenna figures.
-- The shift mode, for which no model is written, and power, which the models
-  leave out.
-- Parasitics at other than the one extraction corner of the kit.
+The models hold the functional mode's timing arcs with the insertion delay
+in every arc, and the cells' area. The memories have a typical timing view
+only, and the same view stands in all three models. Every arc whose path
+passes through a memory is therefore an estimate at SS and FF. The
+constraints derate the memories by 10%, against 5% for the cells, and that
+derate reaches the setup and hold arcs only.
+
+- No model is written for the shift mode, and none holds power.
+- The kit has one extraction corner, so one SPEF stands for every corner.
+- The models are compared with flat timing only at the pair, where ``make
+  pair-flat`` compares them path by path at SS and FF.
+- The GDS is copied as the flow writes it, and the abstract is checked
+  against it only for the layers of its pins and obstructions.
+- Figures that rest on the memories' typical-only views are estimates: the
+  memory paths' slack at SS and FF, the memories' power (3 mW for each
+  256x64 and 2 mW for each 64x256, as the specification states) and the
+  drop figures that include it.
+
+What is not signed off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is signed off. The pair, which stands for the chip's row, is not,
+and each open item is a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure or reason
+     - what stands in
+   * - drop in the chip grid
+     - 1.19% on VDD and 1.68% on VSS against 1%; the check draws each
+       block's whole current from its M7 straps at the block's middle row
+     - the hand estimate of the design plan (Power grid)
+   * - the pair's port budgets
+     - The command reads them against the clock port, since the instances'
+       registers are hidden in their models.
+     - ``make pair-flat`` times the same ports flat against the registers.
+   * - parasitics of the seam and the outer pins
+     - Those 1,668 nets join by abutment and have no wire.
+     - ``make pair-flat`` reads the blocks' own SPEF under both instances.
+   * - buffers at the pair's ports
+     - The ports are the blocks' pins, buffered inside each block.
+     - the block's own electrical check
 
 The pair
 --------
@@ -181,56 +449,6 @@ The outer pins of the pair are copies of the blocks' pins, with the same
 layer, track and shape, so a third block abuts the pair as it would a block.
 The layout script moves the M6 and M7 tracks by the strip's height so that
 the blocks' pins stay on the pair's tracks.
-
-Power grid
-~~~~~~~~~~
-
-The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
-each rail over its full height. It needs from the chip a grid on M8 and M9
-and a bump array; the pair models both, and the design plan derives them
-(Power grid):
-
-- M8 east to west, straps of 0.96 um in VSS and VDD pairs 0.504 um apart,
-  every 2.928 um for each rail: VSS 2.652 um and VDD 4.116 um above each
-  block's south edge and every 2.928 um above, so that a pair straddles the
-  block's middle row (VSS 125.628 um, VDD 127.092 um). The pitch divides the
-  row pitch of 263.52 um (block and strip) 90 times, so every row of the
-  chip meets the grid alike.
-- M9 south to north, straps of 0.96 um alternating VSS and VDD, every
-  3.159 um for each rail (64 to the block's width): VSS 0.79 um and VDD
-  2.369 um east of each block's west edge. M9 also joins the strip's M2
-  rails.
-- Full via arrays at every crossing of a rail: 12 x 7 V7 cuts on each M7
-  strap, 8 x 9 V8 cuts at a 0.114 um pitch.
-- For each rail a bump every 50.544 um across and 52.704 um up, in rows
-  through each block row's middle line (137.16 um in the pair), VDD and
-  VSS alternating every 25.272 um along a row (VDD 12.636 um east of a
-  block's west edge), each with a 16 um pad that lands on every M9 strap of
-  its rail beneath.
-
-In the strip, M5 straps of 0.12 um on a 5.4 um pitch tie the rails of each
-supply together, so that a tap buffer draws over all the strip's rails
-rather than its own row's. The bumps are the feed points of the pair's drop
-check, each pad fed at five points along every strap of its rail under it.
-The block's own drop check takes its supply where the M8 straps cross its
-M7 straps, and reads 0.53% on VDD and 0.52% on VSS there (0.89% and 0.83%
-with M8 every 20 um per rail).
-
-Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
-1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
-chip has no track there; a row's clock, reset and scan enable must reach
-its tap strip from the row's end, below M8.
-
-The chip grid's share is 1% per rail, and with both blocks at their
-signed-off 166.7 mW this grid does not meet it in the drop check: 1.19% on
-VDD and 1.68% on VSS (run q7). The check draws each block's whole current
-from its straps at the middle row, and the line of 1.18 mA/um that the row
-then draws must spread from the bumps along it. Spread over the block's
-area as the cells draw it, the same current drops about 0.23% by hand. A
-feed point on every M9 strap, in rows every 26.352 um, reads 0.68% and
-0.97% (run q8); no bump array gives that. The M8 pair at the middle row
-stands alike for both rails, and VSS reads more only where the check places
-its nodes (run record "Chip grid of the pair").
 
 Layout and GDS
 ~~~~~~~~~~~~~~
