@@ -275,6 +275,17 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r14_clock_floor_and_hold_buffers.rst
+   * - r7
+     - 065451b, fresh clone, release run
+     - routed, GDS, views, whole sign-off, project checks
+     - 114,596 final (9,755 hold buffers)
+     - +36.8 (+38.6 sign-off)
+     - 0
+     - +9.1 (+9.4 sign-off)
+     - 793
+     - 0
+     - 198.7 x 248.4
+     - r15_release.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
@@ -375,6 +386,17 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r12_chip_grid.rst
+   * - q9
+     - 065451b, fresh clone, release run, pair with the views of r7
+     - pair routed, GDS, whole sign-off, flat timing
+     - 3 buffers, 2 blocks
+     - +20.1 (sign-off, views; +20.9 flat between the instances)
+     - 0
+     - +12.7 at FF (sign-off, views; +108.4 flat between the instances)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r15_release.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

@@ -1,14 +1,175 @@
 Sign-off excerpts
 =================
 
-Lines of the sign-off command's output from the whole runs of both levels:
-the block on layout r5 (design files of commit 5f3402c, supply sources of
-b7fcc0d), and the pair q5 on r5's views (files of commit 1ec033b), with
-the earlier pair runs that led to it. Notes that repeat are left out, and
-the longest lines are cut.
+Lines of the sign-off command's output. The release run comes first: one
+``make signoff`` on a fresh clone of commit 065451b, block layout r7 and
+pair q9 (run record "Release run"). The runs before it follow, the block on
+layout r5 and the pair q5 on r5's views. Notes that repeat are left out,
+and the longest lines are cut.
 
-glasgow_qe
-----------
+Release run, glasgow_qe
+-----------------------
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 67 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  lvs          7 of 7 items passed, 310 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  equiv        6 of 6 items passed, 320 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  crossings    4 of 4 items passed, 417 s
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  rtl          6 of 6 items passed, 2263 s
+   PASS  electrical   13 of 13 items passed, 2508 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2515 s
+   PASS  corners      11 of 11 items passed, 2521 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  slack        36 of 36 items passed, 2522 s
+           note: paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  power        3 of 3 items passed, 2534 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  coverage     7 of 7 items passed, 2570 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+           note: 1 of 1037 points left out, in qe_config: the phase resets to CLEAR and is loaded only with the eight phase codes, so the other eight values of its four  ...
+           note: 1 of 1037 points left out, in qe_remainder: stage_program is loaded only from slot_program, which resets to 0 and takes only the five program codes 0 to 4
+           note: 2 of 1037 points left out, in qe_remainder: a weight operand's index is the pair index a(a-1)/2 + b of s_k and a lower member of its mask, with b < a <= ...
+           note: 2 of 1037 points left out, in qe_lane: the other slot still holds at a compare only if the output register has stayed full since that slot's compare; th ...
+   PASS  macros       11 of 11 items passed, 3084 s
+   PASS  bench        14 of 14 items passed, 4084 s
+   PASS  exceptions   3 of 3 items passed, 4643 s
+   PASS  clocks       10 of 10 items passed, 4645 s
+   PASS  constrained  19 of 19 items passed, 4645 s
+   PASS  sdc          20 of 20 items passed, 4646 s
+   PASS  ir           2 of 2 items passed, 5356 s
+           note: static, with ideal supplies: VDD at the 1615 points of power.sources; VSS at the 1615 points of power.sources
+   PASS  routing      6 of 6 items passed, 5818 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  gatesim      22 of 22 items passed, 6588 s
+   PASS  drc          3 of 3 items passed, 7170 s
+           note: the deck ran on 110 of the die's 546 windows; --seed draws others
+           note: 82466 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 7482 s
+           note: all: set aside by rule, without proof, and redrawn: 7. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 2 (all): rtl/qe_merge.sv:88: u_merge.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_merge.w_mode
+           note: survivor 19 (all): rtl/qe_divider.sv:367: '(slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS' stuck at 0, in the log ...
+           note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 99 (control): rtl/qe_divider.sv:318: 'written[h][k][e] == step' stuck at 1, in the logic of u_divider.skip
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=88100 die_area_um2=51094 core_area_um2=49362 cell_area_um2=20694 wire_length_um=1.2913e+06 power_m ...
+   SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release run, qe_pair
+--------------------
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   OPEN  parasitics   0 of 3 items passed, 26 s
+           fail SS: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cm ...
+           fail TT: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cm ...
+           fail FF: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cm ...
+   OPEN  electrical   12 of 13 items passed, 27 s
+           fail port_buffers: 1112 ports meet logic with no buffer or pad between: cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in_header[1 ...
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 28 s
+           note: timed by the project's Liberty views as given, not flat: glasgow_qe
+   PASS  size         2 of 2 items passed, 29 s
+           note: cells inside glasgow_qe are not counted
+   PASS  structure    6 of 6 items passed, 29 s
+   PASS  corners      11 of 11 items passed, 29 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  equiv        3 of 3 items passed, 31 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  rtl          3 of 3 items passed, 54 s
+   PASS  crossings    4 of 4 items passed, 60 s
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  routing      6 of 6 items passed, 124 s
+   PASS  grid         7 of 7 items passed, 202 s
+   PASS  clocks       2 of 2 items passed, 250 s
+   PASS  exceptions   3 of 3 items passed, 250 s
+   PASS  constrained  19 of 19 items passed, 294 s
+   PASS  bench        11 of 11 items passed, 357 s
+   PASS  power        3 of 3 items passed, 523 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each glasgow_qe counts with the 166.5 mW of its own run
+   OPEN  sdc          16 of 20 items passed, 559 s
+           fail input_delay/func: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 553 more: [0.2572, 0.5846] ns against the mean clock arrival at SS (min at m ...
+           fail output_delay/func: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 553 more: [-0.2873, -0.08463] ns against the mean clock arrival at SS (min at ...
+           fail input_delay/shift: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 545 more: [0.2572, 0.5846] ns against the mean clock arrival at SS (min at  ...
+           fail output_delay/shift: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 545 more: [-0.2873, -0.08463] ns against the mean clock arrival at SS (min a ...
+   PASS  macros       7 of 7 items passed, 571 s
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+           note: fakeram7_64x256 is not placed at this level, so its views were not compared
+   PASS  coverage     3 of 3 items passed, 576 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  gatesim      16 of 16 items passed, 722 s
+   OPEN  ir           0 of 2 items passed, 810 s
+           fail drop/VDD: 1.1861 % (at most 1), 8.3 mV at u_east (303.872, 137.16) [open: 1.19% on VDD and 1.68% on VSS (run q7) against the chip grid's 1%, with each bl ...
+           fail drop/VSS: 1.6769 % (at most 1), 11.7 mV at u_west (100.928, 137.16) [open: 1.19% on VDD and 1.68% on VSS (run q7) against the chip grid's 1%, with each b ...
+           note: static, with ideal supplies: VDD at the 1000 points of power.sources; VSS at the 1000 points of power.sources
+   PASS  lvs          7 of 7 items passed, 844 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: glasgow_qe
+   PASS  mutants      2 of 2 items passed, 2779 s
+           note: survivor 1 (all): rtl/qe_divider.sv:184: u_east.u_divider.next_window_limit[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 17)
+           note: survivor 16 (all): rtl/qe_merge.sv:564: '(status_valid == 2'b00) && own_request' stuck at 1 in '(status_valid == 2'b00) && own_request && w_mode', in th ...
+           note: survivor 21 (all): rtl/qe_divider.sv:393: 'written[h][k][e] != STEPS' stuck at 0, in the logic of u_east.u_divider.all_written
+           note: survivor 27 (all): rtl/qe_lane.sv:80: u_east.u_pool.g_lane[1].u_lane.restart stuck at 0 as the condition of 'if (restart) begin', in the logic of u_east ...
+           note: survivor 94 (control): rtl/qe_lane.sv:743: '!holding[1]' stuck at 0, in the logic of u_west.u_pool.g_lane[0].u_lane.drain_begin
+   PASS  drc          3 of 3 items passed, 3525 s
+           note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+           note: 260620 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_cycles=1.9417e+05 synth_cells=3 die_area_um2=1.0655e+05 core_area_um2=4257.8 cell_area_um2=0.69984 wire_length_um=642.35 power_mw=333.05 period_ns=0.69 ...
+   SIGNOFF OPEN qe_pair (not signed off): 25 passed; open: ir, parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Release run, hand-off package
+-----------------------------
+
+::
+
+   HANDOFF PASS: 10 views and 6 reports in build/handoff, listed in build/handoff/MANIFEST.txt
+   sign-off     glasgow_qe PASS, 29 passed, 5 not applicable
+   sign-off     qe_pair OPEN, 25 passed, 4 open, 5 not applicable
+
+Layout r5 and pair q5
+---------------------
+
+glasgow_qe, layout r5
+~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -63,10 +224,11 @@ setup +38.2 ps at SS and +101.2 ps at FF, hold +18.1 ps at SS and +2.6 ps
 at FF. The shift mode has the same hold figures and more than 4.4 ns of
 setup slack. The drop is 0.89% on VDD and 0.83% on VSS. The three surviving
 mutants are among those argued in the mutation record. ``runs/signoff.csv``
-holds the run's figures, as the command wrote them with ``--record``.
+held the run's figures, as the command wrote them with ``--record``, until
+those of layout r6e replaced them.
 
-qe_pair
--------
+qe_pair, run q5
+~~~~~~~~~~~~~~~
 
 Run q5, with the denser chip grid and the pair bench of commit a925e6a:
 
