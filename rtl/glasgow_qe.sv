@@ -254,6 +254,7 @@ module glasgow_qe
   for (genvar j = 0; j < 4; j++) begin : g_state
     qe_sram_64x256 u_state (
       .clk,
+      .scan_en,
       .ce    (state_ce[j]),
       .we    (state_we[j]),
       .addr  (state_addr[j]),
@@ -277,6 +278,7 @@ module glasgow_qe
     for (genvar w = 0; w < 4; w++) begin : g_word
       qe_sram_256x64 u_coef (
         .clk,
+        .scan_en,
         .ce    (half_ce),
         .we    (cfg_coef_we[h]),
         .addr  (half_addr),
@@ -296,6 +298,7 @@ module glasgow_qe
   for (genvar w = 0; w < 4; w++) begin : g_ring
     qe_sram_256x64 u_ring (
       .clk,
+      .scan_en,
       .ce    (ring_ce),
       .we    (ring_we),
       .addr  (ring_addr),

@@ -125,6 +125,7 @@ module qe_config_tb;
   for (genvar j = 0; j < 4; j++) begin : g_state
     qe_sram_64x256 u_state (
       .clk,
+      .scan_en (1'b0),
       .ce    (tb_owns ? tb_ce[j] : cfg_ce[j]),
       .we    (tb_owns ? tb_we[j] : cfg_we[j]),
       .addr  (tb_owns ? tb_addr : cfg_addr[j]),
@@ -142,6 +143,7 @@ module qe_config_tb;
     for (genvar w = 0; w < 4; w++) begin : g_word
       qe_sram_256x64 u_coef (
         .clk,
+        .scan_en (1'b0),
         .ce    (coef_we[h] | div_ce[h]),
         .we    (coef_we[h]),
         .addr  (coef_we[h] ? coef_addr : div_addr),

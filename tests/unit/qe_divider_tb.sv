@@ -194,6 +194,7 @@ module qe_divider_tb;
   for (genvar j = 0; j < 4; j++) begin : g_state
     qe_sram_64x256 u_state (
       .clk,
+      .scan_en (1'b0),
       .ce    (state_ce[j]),
       .we    (state_we[j]),
       .addr  (state_addr[j]),
@@ -206,6 +207,7 @@ module qe_divider_tb;
     for (genvar w = 0; w < 4; w++) begin : g_word
       qe_sram_256x64 u_coef (
         .clk,
+        .scan_en (1'b0),
         .ce    (tb_coef_we[h] | div_coef_ce[h]),
         .we    (tb_coef_we[h]),
         .addr  (tb_coef_we[h] ? tb_coef_addr : div_coef_addr[h]),
@@ -218,6 +220,7 @@ module qe_divider_tb;
   for (genvar w = 0; w < 4; w++) begin : g_ring
     qe_sram_256x64 u_ring (
       .clk,
+      .scan_en (1'b0),
       .ce    (ring_ce),
       .we    (ring_we),
       .addr  (ring_addr),

@@ -122,6 +122,7 @@ module qe_merge_tb;
   for (genvar w = 0; w < 4; w++) begin : g_ring
     qe_sram_256x64 u_ring (
       .clk,
+      .scan_en (1'b0),
       .ce    (ring_ce),
       .we    (ring_we),
       .addr  (ring_addr),

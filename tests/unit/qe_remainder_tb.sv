@@ -143,6 +143,7 @@ module qe_remainder_tb;
   for (genvar j = 0; j < 4; j++) begin : g_state
     qe_sram_64x256 u_state (
       .clk,
+      .scan_en (1'b0),
       .ce    (by_dut ? rem_ce[j] : tb_ce[j]),
       .we    (by_dut ? rem_we[j] : tb_we[j]),
       .addr  (by_dut ? rem_addr[j] : tb_addr[j]),
