@@ -63,3 +63,12 @@ max = 408
 [[goal]]
 figure = "die_area_um2"                           # 202.176 x 252.72 um, 62% utilization of the frozen netlist
 max = 51094
+
+# POWER AND AREA (release 1.1)
+[[goal]]
+figure = "power_mw"                               # workload at TT, each memory at 3 or 2 mW; 10% under release 1.0's 102 mW so counted
+max = 92
+
+[[goal]]
+figure = "cell_area_um2"                          # no more than release 1.0's cells
+max = 20694
