@@ -249,11 +249,25 @@ doc/placed.png: $(BUILD)/placed.png
 doc/routed.png: $(BUILD)/routed.png
 	cp $< $@
 
+# MEMORY VIEWS
+# The sign-off command counts each memory at the specification's power, which
+# its configuration adds to the memory's own. These copies of the kit's views
+# keep every timing group and drop the power groups, so that the figure is
+# counted once.
+MEMORY_VIEWS := build/memory_views
+MEMORY_VIEW_FILES := $(MEMORY_VIEWS)/fakeram_256x64.lib $(MEMORY_VIEWS)/fakeram7_64x256.lib
+
+.PHONY: memory-views
+memory-views: $(MEMORY_VIEW_FILES)
+
+$(MEMORY_VIEWS)/%.lib: $(LIBERTY)/%.lib scripts/memory_views.py
+	python3 scripts/memory_views.py $< $@
+
 # CHECKS
 # Job count
 early_run = signoff run signoff/$(DESIGN).toml -j $(1) --out $(BUILD)/early --early $(BUILD)/placed.def
 
-early: $(BUILD)/placed.def
+early: $(BUILD)/placed.def memory-views
 	$(call early_run,$(THREADS))
 
 check-floorplan: $(BUILD)/placed.def
@@ -393,7 +407,7 @@ sim:
 	done
 
 # SIGN-OFF OF THE BENCH AND ITS MUTANTS
-bench:
+bench: memory-views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff-bench --only lock,design,bench,mutants,coverage
 
 clean:
@@ -575,7 +589,7 @@ CI_EARLY_THREADS := 2
 CI_EARLY_LOG := $(BUILD)/reports/early.log
 
 .PHONY: ci-layout
-ci: model formal unit sim bench check-floorplan
+ci: model formal unit sim bench check-floorplan memory-views
 	@mkdir -p $(BUILD)/reports
 	@$(call early_run,$(CI_EARLY_THREADS)) > $(CI_EARLY_LOG) 2>&1 & early=$$!; \
 	status=0; \
@@ -616,7 +630,7 @@ PROJECT_CHECKS_LOG := build/signoff/project_checks.log
 # THREADS the layout stages take.
 SIGNOFF_THREADS ?= 4
 
-signoff: route-check views pair-gds power-sources
+signoff: route-check views pair-gds power-sources memory-views
 	@mkdir -p $(dir $(PROJECT_CHECKS_LOG))
 	@{ status=0; for target in checks scan-sim reset-sim pair-flat; do \
 		echo "== make $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== make $$target failed"; }; \

@@ -54,13 +54,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
 # MEMORIES
+# The kit's views less their power groups, so that each memory counts at the
+# specification's figure alone; make memory-views writes them.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = "build/memory_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = "build/memory_views/fakeram7_64x256.lib"
 
 # SCAN
 [[inserted]]
