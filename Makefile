@@ -162,11 +162,13 @@ view_libs = $(foreach vt,LVT RVT SLVT,\
 	$(LIBERTY)/fakeram_256x64.lib $(LIBERTY)/fakeram7_64x256.lib
 
 # Clock pin transition in ps at each corner, as the pair's clock tap gives it
-# after routing (pair layout of run r4). The handed-off mean clock arrival is
-# measured at it.
-CLOCK_PIN_TRANSITION_ss := 98
-CLOCK_PIN_TRANSITION_tt := 91
-CLOCK_PIN_TRANSITION_ff := 84
+# after routing: the mean of both instances' early and late transitions on
+# pair layout q9 (release 1.0), read on the block's model as make pair-flat
+# prints them (SS 96.3 to 101.5, TT 89.1 to 94.1, FF 86.9 to 91.8). The
+# handed-off mean clock arrival is measured at it.
+CLOCK_PIN_TRANSITION_ss := 99
+CLOCK_PIN_TRANSITION_tt := 92
+CLOCK_PIN_TRANSITION_ff := 89
 
 # Corner, library corner
 view_model = echo "views: $(1) model"; CORNER=$(1) CORNER_LIBS='$(call view_libs,$(2))' DATABASE=$(VIEWS_DB) \
@@ -559,7 +561,9 @@ pair-flat: $(PAIR_DATABASE) pair-views
 		|| { tail -20 $(PAIR_FLAT)/parasitics.log; exit 1; }
 	@{ $(call pair_session,model,ss,setup,SS); $(call pair_session,flat,ss,setup,SS); } & \
 	{ $(call pair_session,model,ff,hold,FF); $(call pair_session,flat,ff,hold,FF); } & \
+	{ $(call pair_session,model,tt,setup,TT); } & \
 	wait; \
+	grep -h '^clock pin transition' $(PAIR_FLAT)/model_ss.log $(PAIR_FLAT)/model_tt.log $(PAIR_FLAT)/model_ff.log; \
 	python3 scripts/pair_flat_compare.py --corner $(PAIR_FLAT)/model_ss.tsv $(PAIR_FLAT)/flat_ss.tsv \
 		--corner $(PAIR_FLAT)/model_ff.tsv $(PAIR_FLAT)/flat_ff.tsv > $(PAIR_FLAT)/compare.log; \
 	compared=$$?; cat $(PAIR_FLAT)/compare.log; exit $$compared

@@ -165,6 +165,21 @@ if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0
 }
 puts "port budgets from $reference"
 
+# CLOCK PIN TRANSITION
+# The block's views take the transition at its clock pin as the tap gives it,
+# read here on the model, where the pin's load is the model's.
+if {$session eq "model"} {
+    foreach name $instances {
+        set pin [get_pins $name/clk]
+        set late [get_property $pin slew_max_rise]
+        set early [get_property $pin slew_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            error "No transition at $name/clk"
+        }
+        puts [format "clock pin transition %s/clk: early %.1f ps, late %.1f ps" $name $early $late]
+    }
+}
+
 # The pair's drivers are judged once the SDC has set its constants.
 count_drivers ""
 puts "drivers without parasitics: $idle_drivers constant or unloaded, [llength $unannotated] others"
