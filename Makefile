@@ -265,6 +265,19 @@ memory-views: $(MEMORY_VIEW_FILES)
 $(MEMORY_VIEWS)/%.lib: $(LIBERTY)/%.lib scripts/memory_views.py
 	python3 scripts/memory_views.py $< $@
 
+# POWER BY CELL CLASS
+# The sign-off run's per-instance power, split by how each flop is clocked,
+# the clock tree, hold buffers and the rest, on the run's own layout.
+POWER_RUN ?= build/signoff/$(DESIGN)
+
+.PHONY: power-groups
+power-groups:
+	@DATABASE=$(POWER_RUN)/layout/final.odb OUT=$(POWER_RUN)/power/classes.tsv \
+		openroad -no_splash -exit scripts/clock_classes.tcl > $(POWER_RUN)/power/classes.log 2>&1 \
+		|| { tail -5 $(POWER_RUN)/power/classes.log; exit 1; }
+	@python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/classes.tsv \
+		--limits signoff/$(DESIGN).limits.toml --memories-at-limits
+
 # CHECKS
 # Job count
 early_run = signoff run signoff/$(DESIGN).toml -j $(1) --out $(BUILD)/early --early $(BUILD)/placed.def
