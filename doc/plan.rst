@@ -332,6 +332,64 @@ that hold only data have no reset. Register banks that load rarely (points,
 weights, powers, z, operand registers of the lanes) are clock gated through
 ``qe_clock_gate``, an ICG cell with its test enable on ``scan_en``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 clocked about 20,000 of its 35,000 flops in every cycle, either
+with no enable or with the enable built as a mux in front of the flop, and
+they drew 37 mW of its 102 mW (memories at their stated power). A gated flop
+draws about a sixth of the power of a clocked one, and the clock buffers behind a closed
+gate draw nothing. Release 1.1 therefore gates by these rules:
+
+- Every register bank of about 16 flops or more that loads under a condition
+  gets a ``qe_clock_gate`` whose enable is exactly that condition. The
+  ingress buffers of both chains get one gate per entry, which covers its
+  header and payload.
+- A bank that is loaded every cycle but read only together with a valid bit
+  loads only in a cycle in which the valid bit that it is loaded with is
+  set, which is the incoming valid or a local result that fills a slot.
+  This covers the chains' spine payloads, whose east port register already
+  holds its last packet while ``*_out_valid`` is low. Gating the payload on
+  the stage's own valid would send the first packet after an idle spell
+  with the payload of the packet before it.
+- In each memory wrapper the address register loads only with ``ce``, the
+  write data register only with ``ce`` and ``we``. The macro takes an access
+  one cycle after the wrapper's port and changes its output in the cycle
+  after that, so the read data register loads at the end of that cycle, on
+  ``ce`` delayed through two registers. The macro reads address and data
+  only with its enable and changes its output only after an access (a write
+  returns the old word), so the wrapper's ports are unchanged.
+- A bank with a synchronous reset has the reset in its gate's enable, or
+  stays ungated.
+- Port registers stay on the free clock. They need their own insertion
+  window at the pins, and the port paths have no time for a gate's delay.
+- The lanes' pipeline registers stay on the free clock, because the lanes
+  are busy in nearly every cycle of the quotient pass.
+
+Every gate's test enable is ``scan_en``, so in shift every flop is clocked
+and every chain shifts. In ``func`` the test enable is held at 0 by case
+analysis. The tree builder treats a gate's clock pin as a sink and builds a
+tree of its own below the gate, so the registers behind a gate can arrive
+later than free ones by the gate's delay and its tree. The insertion window
+and the skew are measured at register and memory clock pins, never at
+gates, and the gates' own enable setup is timed as any other setup check
+at SS. An enable is the bank's load condition as it stands, with no
+register added, since a registered enable would move the load a cycle
+later. The gated RTL is shown equal to the synthesized and the routed
+netlist by the equivalence check, and the unit benches and every run of the
+top-level bench pass unchanged, with the same cycles per coefficient. The
+gated RTL is not proved against release 1.0's RTL. The benches compare
+every result packet with the reference model's, and the chain runs check
+every forwarded packet and its latency.
+
+The memories count at their stated power, 3 mW for each 256x64 and 2 mW
+for each 64x256. The sign-off command adds this figure to each memory's own
+power, and the kit's memory views carry about 4 mW of clock energy and
+leakage of their own, so the command is given copies of those views with
+the power groups taken out and every timing group kept. ``make
+memory-views`` writes them into the build folder from the kit at build
+time, and they are never committed.
+
 Floorplan
 ---------
 
