@@ -277,3 +277,77 @@ position 0, and the issue rules of the stage engines.
      - The reset section gives the cycles at which outputs are quiet and
        inputs are dropped.
      - ``reset_min``. Passes.
+
+Findings on the clock gating plan
+---------------------------------
+
+The clock gating of release 1.1 changed the clocking of a signed-off design,
+so its section of the plan was read in the same way by one reader who had
+only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - A spine payload gated on its stage's own valid stays closed in the
+       cycle in which the first packet after an idle spell arrives, so that
+       packet leaves with the previous packet's payload. Gated on the
+       incoming valid alone, a local result that fills a free slot leaves
+       with a stale payload.
+     - The payload loads on the valid that it is loaded with, the incoming
+       valid or a local result.
+     - ``chain``, ``stall`` and ``workload`` (results filling slots after
+       idle spells), and the chain unit bench.
+   * - G2
+     - medium
+     - With gates as tree sinks, either the gated registers arrive a gate
+       and a buffer level (at least 36 ps at SS) after free ones, or the
+       gates arrive that much early, and skew over all sinks reads 91 ps.
+     - The window and skew are measured at register and memory clock pins
+       only; gates are timed by their enable setup checks; each memory's
+       clock is fed from an ungated part of the tree.
+     - The project's clock tree check on the routed layout in both modes,
+       and the sign-off timing checks.
+   * - G3
+     - medium
+     - "The cycle after an access", read at the wrapper's port, gives a read
+       data enable of ``ce`` delayed once, so the last read of a burst is
+       never captured.
+     - The enable is ``ce`` delayed through two registers, stated in the
+       plan.
+     - Every bench run reads the memories; the divider, merge, config and
+       remainder unit benches read them alone and in bursts.
+   * - G4
+     - medium
+     - Release 1.0's drop and grid figures (166.7 mW, 238 mA per rail) count
+       each memory at 7 or 6 mW, about 4 mW of the kit's own on top of the
+       stated 3 or 2 mW, so the chip grid derivation rests on a double
+       count.
+     - Memory views without power groups; ``make power-groups`` fails when
+       a memory draws power of its own; drop checks of both levels run
+       again.
+     - The block's power and drop checks and the pair's drop check on
+       release 1.0's layout with the memories so counted, and again on
+       release 1.1.
+   * - G5
+     - low
+     - "One or two levels of logic" for an enable contradicts an enable that
+       is exactly the load condition: an addressed configuration load takes
+       three or four levels.
+     - Enables are the load conditions as they stand; the gates' enable
+       setup is timed at SS.
+     - The sign-off setup check at SS.
+   * - G6
+     - low
+     - The equivalence check compares the gated RTL only with its own
+       netlists, so G1 and G3 would pass it.
+     - None in this release: no proof against release 1.0's RTL was made.
+     - The bench and unit bench runs above; stated as a weakness in the
+       README.
