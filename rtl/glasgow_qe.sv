@@ -62,6 +62,7 @@ module glasgow_qe
 
   qe_cmd_chain u_cmd (
     .clk,
+    .scan_en,
     .rst             (rst_cmd),
     .in_valid        (cmd_in_valid),
     .in_header       (cmd_in_header),

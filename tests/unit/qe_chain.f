@@ -1,4 +1,6 @@
 rtl/qe_pkg.sv
+rtl/qe_clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 rtl/qe_cmd_chain.sv
 rtl/qe_res_chain.sv
 tests/unit/qe_chain_source.sv

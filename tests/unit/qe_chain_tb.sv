@@ -76,6 +76,7 @@ module qe_chain_tb;
   for (genvar k = 0; k < NODES; k++) begin : g_node
     qe_cmd_chain u_cmd (
       .clk,
+      .scan_en         (1'b0),
       .rst             (unit_rst[k+1]),
       .in_valid        (link_valid[CMD][k]),
       .in_header       (link_header[CMD][k]),
