@@ -87,6 +87,7 @@ module glasgow_qe
 
   qe_res_chain u_res (
     .clk,
+    .scan_en,
     .rst           (rst_res),
     .in_valid      (res_in_valid),
     .in_header     (res_in_header),

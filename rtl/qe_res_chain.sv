@@ -3,6 +3,7 @@ module qe_res_chain
   import qe_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   // WEST PORT
@@ -78,11 +79,23 @@ module qe_res_chain
 
   // The west packet is written at the tail every time; the tail only advances
   // when the packet does not leave straight from the west port register.
-  always_ff @(posedge clk) begin
-    if (west_packet) begin
-      entry_header[write_pointer]  <= west_header;
-      entry_payload[write_pointer] <= west_payload;
+  for (genvar e = 0; e < INGRESS_ENTRIES; e++) begin : g_entry
+    logic         write;
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    assign write = west_packet && (write_pointer == POINTER_BITS'(e));
+
+    qe_clock_gate u_gate (.clk, .enable(write), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= west_header;
+      payload <= west_payload;
     end
+
+    assign entry_header[e]  = header;
+    assign entry_payload[e] = payload;
   end
 
   always_comb begin

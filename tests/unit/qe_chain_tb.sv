@@ -95,6 +95,7 @@ module qe_chain_tb;
 
     qe_res_chain u_res (
       .clk,
+      .scan_en       (1'b0),
       .rst           (unit_rst[k+1]),
       .in_valid      (link_valid[RES][k]),
       .in_header     (link_header[RES][k]),
