@@ -225,11 +225,25 @@ module qe_cmd_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      queue_header[queue_write]  <= head_header;
-      queue_payload[queue_write] <= head_payload;
+  // The take reaches these gates through the head's own decode, three levels
+  // from flops, one more than the other gates of the node.
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic         write;
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    assign write = head_take && (queue_write == 1'(e));
+
+    qe_clock_gate u_gate (.clk, .enable(write), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= head_header;
+      payload <= head_payload;
     end
+
+    assign queue_header[e]  = header;
+    assign queue_payload[e] = payload;
   end
 
   assign own_valid   = queue_valid[0];
