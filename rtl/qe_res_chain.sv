@@ -205,11 +205,16 @@ module qe_res_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_valid && local_ready) begin
-      held_header  <= local_header;
-      held_payload <= local_payload;
-    end
+  logic held_load;
+  logic held_clk;
+
+  assign held_load = local_valid && local_ready;
+
+  qe_clock_gate u_held_gate (.clk, .enable(held_load), .scan_en, .gated_clk(held_clk));
+
+  always_ff @(posedge held_clk) begin
+    held_header  <= local_header;
+    held_payload <= local_payload;
   end
 
   // SLOT REQUEST
