@@ -252,8 +252,11 @@ module qe_cmd_chain
 
   // SPINE
   logic [1:0]        spine_valid;
+  logic [1:0]        spine_load;
   logic [1:0][15:0]  spine_header;
   logic [1:0][255:0] spine_payload;
+  logic [1:0][15:0]  stage_header;
+  logic [1:0][255:0] stage_payload;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -262,15 +265,38 @@ module qe_cmd_chain
       spine_valid <= {spine_valid[0], head_launch};
   end
 
+  // A stage's contents are used only beside its valid bit, so each stage
+  // loads only for a packet. Stage 0 loads whenever a head packet finds a
+  // credit, a superset of the launch that keeps the own decode out of the
+  // gate's enable.
+  assign spine_load[0] = head_valid && credit_free;
+  assign spine_load[1] = spine_valid[0];
+
   // ENUM leaves with its index raised by one; the increment sits in the
   // spine, away from the head multiplexer.
-  always_ff @(posedge clk) begin
-    spine_header[0]  <= head_header;
-    spine_payload[0] <= head_payload;
-    spine_header[1]  <= spine_header[0];
-    spine_payload[1] <= spine_payload[0];
+  always_comb begin
+    stage_header[0]  = head_header;
+    stage_payload[0] = head_payload;
+    stage_header[1]  = spine_header[0];
+    stage_payload[1] = spine_payload[0];
     if (spine_header[0][15:12] == PKT_ENUM)
-      spine_header[1][7:0] <= spine_header[0][7:0] + 8'd1;
+      stage_header[1][7:0] = spine_header[0][7:0] + 8'd1;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_spine
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    qe_clock_gate u_gate (.clk, .enable(spine_load[s]), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= stage_header[s];
+      payload <= stage_payload[s];
+    end
+
+    assign spine_header[s]  = header;
+    assign spine_payload[s] = payload;
   end
 
   // LINK INITIALIZATION TIMER
