@@ -161,8 +161,11 @@ module qe_res_chain
   // SPINE
   logic [1:0]        spine_valid;
   logic [1:0]        spine_slot;
+  logic [1:0]        spine_load;
   logic [1:0][15:0]  spine_header;
   logic [1:0][255:0] spine_payload;
+  logic [1:0][15:0]  stage_header;
+  logic [1:0][255:0] stage_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,11 +177,31 @@ module qe_res_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    spine_header[0]  <= head_header;
-    spine_payload[0] <= head_payload;
-    spine_header[1]  <= spine_header[0];
-    spine_payload[1] <= spine_payload[0];
+  // A stage's contents are used only for a forwarded packet, so each stage
+  // loads only for one. An empty slot leaves them as they were, since the
+  // held packet fills it at the east port register.
+  assign spine_load[0] = head_launch;
+  assign spine_load[1] = spine_valid[0] && !spine_slot[0];
+
+  assign stage_header[0]  = head_header;
+  assign stage_payload[0] = head_payload;
+  assign stage_header[1]  = spine_header[0];
+  assign stage_payload[1] = spine_payload[0];
+
+  for (genvar s = 0; s < 2; s++) begin : g_spine
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    qe_clock_gate u_gate (.clk, .enable(spine_load[s]), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= stage_header[s];
+      payload <= stage_payload[s];
+    end
+
+    assign spine_header[s]  = header;
+    assign spine_payload[s] = payload;
   end
 
   // LOCAL HOLDING REGISTER
