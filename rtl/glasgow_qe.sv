@@ -62,6 +62,7 @@ module glasgow_qe
 
   qe_cmd_chain u_cmd (
     .clk,
+    .scan_en,
     .rst             (rst_cmd),
     .in_valid        (cmd_in_valid),
     .in_header       (cmd_in_header),
@@ -86,6 +87,7 @@ module glasgow_qe
 
   qe_res_chain u_res (
     .clk,
+    .scan_en,
     .rst           (rst_res),
     .in_valid      (res_in_valid),
     .in_header     (res_in_header),

@@ -3,6 +3,7 @@ module qe_cmd_chain
   import qe_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   // WEST PORT
@@ -111,12 +112,26 @@ module qe_cmd_chain
 
   // The west packet is written at the tail every time; the tail only advances
   // when the packet does not leave straight from the west port register.
-  always_ff @(posedge clk) begin
-    if (west_packet) begin
-      entry_header[write_pointer]  <= west_header;
-      entry_payload[write_pointer] <= west_payload;
-      entry_own[write_pointer]     <= west_own;
+  for (genvar e = 0; e < INGRESS_ENTRIES; e++) begin : g_entry
+    logic         write;
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+    logic         own;
+
+    assign write = west_packet && (write_pointer == POINTER_BITS'(e));
+
+    qe_clock_gate u_gate (.clk, .enable(write), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= west_header;
+      payload <= west_payload;
+      own     <= west_own;
     end
+
+    assign entry_header[e]  = header;
+    assign entry_payload[e] = payload;
+    assign entry_own[e]     = own;
   end
 
   always_comb begin
@@ -210,11 +225,25 @@ module qe_cmd_chain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      queue_header[queue_write]  <= head_header;
-      queue_payload[queue_write] <= head_payload;
+  // The take reaches these gates through the head's own decode, three levels
+  // from flops, one more than the other gates of the node.
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic         write;
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    assign write = head_take && (queue_write == 1'(e));
+
+    qe_clock_gate u_gate (.clk, .enable(write), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= head_header;
+      payload <= head_payload;
     end
+
+    assign queue_header[e]  = header;
+    assign queue_payload[e] = payload;
   end
 
   assign own_valid   = queue_valid[0];
@@ -223,8 +252,11 @@ module qe_cmd_chain
 
   // SPINE
   logic [1:0]        spine_valid;
+  logic [1:0]        spine_load;
   logic [1:0][15:0]  spine_header;
   logic [1:0][255:0] spine_payload;
+  logic [1:0][15:0]  stage_header;
+  logic [1:0][255:0] stage_payload;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -233,15 +265,38 @@ module qe_cmd_chain
       spine_valid <= {spine_valid[0], head_launch};
   end
 
+  // A stage's contents are used only beside its valid bit, so each stage
+  // loads only for a packet. Stage 0 loads whenever a head packet finds a
+  // credit, a superset of the launch that keeps the own decode out of the
+  // gate's enable.
+  assign spine_load[0] = head_valid && credit_free;
+  assign spine_load[1] = spine_valid[0];
+
   // ENUM leaves with its index raised by one; the increment sits in the
   // spine, away from the head multiplexer.
-  always_ff @(posedge clk) begin
-    spine_header[0]  <= head_header;
-    spine_payload[0] <= head_payload;
-    spine_header[1]  <= spine_header[0];
-    spine_payload[1] <= spine_payload[0];
+  always_comb begin
+    stage_header[0]  = head_header;
+    stage_payload[0] = head_payload;
+    stage_header[1]  = spine_header[0];
+    stage_payload[1] = spine_payload[0];
     if (spine_header[0][15:12] == PKT_ENUM)
-      spine_header[1][7:0] <= spine_header[0][7:0] + 8'd1;
+      stage_header[1][7:0] = spine_header[0][7:0] + 8'd1;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_spine
+    logic         gated_clk;
+    logic [15:0]  header;
+    logic [255:0] payload;
+
+    qe_clock_gate u_gate (.clk, .enable(spine_load[s]), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      header  <= stage_header[s];
+      payload <= stage_payload[s];
+    end
+
+    assign spine_header[s]  = header;
+    assign spine_payload[s] = payload;
   end
 
   // LINK INITIALIZATION TIMER
