@@ -264,16 +264,31 @@ check-floorplan: $(BUILD)/placed.def
 
 # FINAL LAYOUT CHECKS
 # The floorplan and scan checks again, and the clock tree in each mode, on the
-# final DEF with the flow's extracted parasitics, and a count of the hold
-# buffers by the endpoint that each one serves. An empty CHECK_SPEF times on
-# placement estimates, and the output marks every figure so. Every check runs
-# before the verdict, and each log stays in the checks folder.
+# final DEF with the flow's extracted parasitics, a count of the hold buffers
+# by the endpoint that each one serves, and the abstract against release
+# 1.0's. An empty CHECK_SPEF times on placement estimates, and the output
+# marks every figure so. Every check runs before the verdict, and each log
+# stays in the checks folder.
 CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECKS := $(BUILD)/checks
 
+# ABSTRACT AGAINST RELEASE 1.0
+# Release 1.1 must drop into a chip that placed the 1.0 abstract, so its
+# outline, pins and obstructions must equal the committed table row for row.
+# CHECK_LEF=file compares another abstract; by default the views are made
+# current first.
+CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
+ABSTRACT_TABLE := signoff/$(DESIGN)_1.0_abstract.tsv
+CHECK_LEF_SOURCE := $(if $(filter $(VIEWS)/$(DESIGN).lef,$(CHECK_LEF)),$(VIEWS)/logs/check.log)
+check_abstract = python3 scripts/abstract_pins.py $(CHECK_LEF) --against $(ABSTRACT_TABLE)
+
+.PHONY: check-abstract
+check-abstract: $(CHECK_LEF_SOURCE)
+	@$(check_abstract)
+
 .PHONY: checks
-checks: $(CHECK_DEF)
+checks: $(CHECK_DEF) $(CHECK_LEF_SOURCE)
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v DONT_USE_CELLS='$(DONT_USE_CELLS)' \
@@ -288,6 +303,8 @@ checks: $(CHECK_DEF)
 	DATABASE=$(FLOW_RESULTS)/6_final.odb PORT_REGISTERS_TCL=flow/port_registers.tcl \
 		$(PNR_SCRIPT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
 	sed -n '/^class /,$$p' $(CHECKS)/hold_buffers.log; \
+	$(check_abstract) > $(CHECKS)/abstract.log 2>&1 || status=1; \
+	echo "abstract:"; cat $(CHECKS)/abstract.log; \
 	exit $$status
 
 # EQUIVALENCE

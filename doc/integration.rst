@@ -304,7 +304,10 @@ routed database of the layout flow:
 - ``glasgow_qe.lef``: the abstract. The chain and scan pins are on M4 and M6
   as placed, ``clk``, ``rst`` and ``scan_en`` on M5 at the south edge, and
   the supplies are the M7 straps. M1 to M7 are blocked over the whole
-  outline, so the chip routes over the block on M8 and M9 only.
+  outline, so the chip routes over the block on M8 and M9 only. Later
+  releases keep release 1.0's outline, pins and obstructions exactly:
+  ``make checks`` compares every abstract with the table of the 1.0
+  abstract in ``signoff/`` and fails on any row that differs.
 - ``glasgow_qe_ss.lib``, ``glasgow_qe_tt.lib`` and ``glasgow_qe_ff.lib``:
   timing models of the functional mode at the kit's slow, typical and fast
   corners.
