@@ -615,12 +615,32 @@ GRID_M8_OFFSET := $(call grid_setting,GRID_M8_OFFSET)
 GRID_M8_SPACING := $(call grid_setting,GRID_M8_SPACING)
 GRID_STRAP_WIDTH := $(call grid_setting,GRID_STRAP_WIDTH)
 TAP_STRIP_HEIGHT := $(call grid_setting,TAP_STRIP_HEIGHT)
-.PHONY: power-sources
+power_sources = python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(1) \
+	--pitch $(GRID_M8_PITCH) \
+	--offset $(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_STRAP_WIDTH) + $(GRID_M8_SPACING), 4))') \
+	$(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT), 4))')
+
+# The sign-off command reads the committed copy, which CI needs before any
+# build, so the sources are written under build/ and the committed copy must
+# equal them. Only make update-power-sources writes the checkout.
+POWER_SOURCES := $(BUILD)/power/$(DESIGN).sources.toml
+COMMITTED_SOURCES := signoff/$(DESIGN).sources.toml
+
+.PHONY: power-sources update-power-sources
 power-sources: $(BUILD)/final/$(DESIGN).gds
-	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).sources.toml \
-		--pitch $(GRID_M8_PITCH) \
-		--offset $(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_STRAP_WIDTH) + $(GRID_M8_SPACING), 4))') \
-		$(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT), 4))')
+	@mkdir -p $(dir $(POWER_SOURCES))
+	$(call power_sources,$(POWER_SOURCES))
+	@diff $(COMMITTED_SOURCES) $(POWER_SOURCES) > $(POWER_SOURCES).diff; \
+	case $$? in \
+		0) echo "power-sources: $(COMMITTED_SOURCES) equals the sources of this layout and grid";; \
+		1) head -20 $(POWER_SOURCES).diff; \
+			echo "power-sources: FAIL: $(COMMITTED_SOURCES) differs from $(POWER_SOURCES) in $$(grep -c '^[<>]' $(POWER_SOURCES).diff) lines;" \
+				"run make update-power-sources and commit the file"; exit 1;; \
+		*) echo "power-sources: FAIL: cannot compare $(COMMITTED_SOURCES) with $(POWER_SOURCES)"; exit 1;; \
+	esac
+
+update-power-sources: $(BUILD)/final/$(DESIGN).gds
+	$(call power_sources,$(COMMITTED_SOURCES))
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs before the verdict. The project's own

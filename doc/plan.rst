@@ -415,8 +415,8 @@ block draws about 3.3 W/mm2 (167 mW). With a 40 um pitch its drop between
 the straps reached 1.86% (layout r4); layout r5 drops 0.89% with a 20 um
 pitch and 0.53% with this grid. The block's static drop is analysed with
 supply sources where the M8 straps cross its M7 straps (``make
-power-sources`` writes them from the routed DEF and the pair's grid
-settings). The drop limit of 2% per rail is shared, 1% in the block and 1%
+power-sources`` derives them from the routed DEF and the pair's grid
+settings, and fails if the committed copy differs). The drop limit of 2% per rail is shared, 1% in the block and 1%
 in the chip grid, with 3 mW for each 256x64 memory and 2 mW for each 64x256
 memory.
 
