@@ -43,6 +43,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# RECORDS OF INPUTS
+# A folder of reports holds the checksums of the files that its reports are
+# made from, written just before they are made, and make handoff compares them
+# with the files that it packs. Files, record
+record_inputs = rm -f $(2); sha256sum $(sort $(patsubst $(CURDIR)/%,%,$(1))) > $(2).new && mv $(2).new $(2)
+
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE_CELLS))
 
@@ -282,6 +288,9 @@ CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
 ABSTRACT_TABLE := signoff/$(DESIGN)_1.0_abstract.tsv
 CHECK_LEF_SOURCE := $(if $(filter $(VIEWS)/$(DESIGN).lef,$(CHECK_LEF)),$(VIEWS)/logs/check.log)
 check_abstract = python3 scripts/abstract_pins.py $(CHECK_LEF) --against $(ABSTRACT_TABLE)
+CHECK_INPUTS = $(CHECK_DEF) $(CHECK_SPEF) $(FLOW_RESULTS)/6_final.odb $(BUILD)/synth/synth.v $(CHECK_LEF) $(ABSTRACT_TABLE) \
+	flow/config.mk flow/port_registers.tcl $(wildcard constraints/$(DESIGN)_*.sdc) \
+	scripts/check_floorplan.tcl scripts/check_clock_tree.tcl scripts/count_hold_buffers.tcl scripts/abstract_pins.py
 
 .PHONY: check-abstract
 check-abstract: $(CHECK_LEF_SOURCE)
@@ -291,6 +300,7 @@ check-abstract: $(CHECK_LEF_SOURCE)
 checks: $(CHECK_DEF) $(CHECK_LEF_SOURCE)
 	@mkdir -p $(CHECKS)
 	@status=0; \
+	$(call record_inputs,$(CHECK_INPUTS),$(CHECKS)/inputs.sha256) || status=1; \
 	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
 	echo "floorplan and scan:"; grep -E '^(FAIL|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
@@ -350,6 +360,9 @@ $(GATE_SIM)/cells.v: $(GATE_SIM)/final.v scripts/cell_models.py
 # A broken chain fails the trace, and the shift is still simulated so that
 # both verdicts are seen.
 scan-sim: $(GATE_SIM)/cells.v
+	@rm -f $(GATE_SIM)/chains.args $(GATE_SIM)/scan.log
+	@$(call record_inputs,$(SIM_NETLIST) $(GATE_SIM)/cells.v $(wildcard tb/models/*.sv) tests/scan/scan_shift_tb.sv \
+		scripts/scan_chains.py,$(GATE_SIM)/inputs.sha256)
 	@python3 scripts/scan_chains.py $(SIM_NETLIST) --liberty $(SLOW_LIBS) > $(GATE_SIM)/chains.args; \
 		trace=$$?; \
 		$(call simulate_top,$(SIM_NETLIST) $(GATE_MODELS) tests/scan/scan_shift_tb.sv,scan_shift_tb,$(GATE_SIM)/cache) \
@@ -553,10 +566,15 @@ pair_session = SESSION=$(1) CORNER=$(2) CHECK=$(3) CELL_LIBS='$(call pair_corner
 # The layout writes its database beside the routed DEF.
 $(PAIR_FINAL)/$(PAIR).odb: $(PAIR_FINAL)/qe_pair.def ;
 
+PAIR_FLAT_INPUTS = $(PAIR_DATABASE) $(BLOCK_VIEWS)/$(DESIGN).v $(call pair_block_spef,ss) $(call pair_block_spef,ff) \
+	$(BLOCK_VIEWS)/$(DESIGN)_ss.lib $(BLOCK_VIEWS)/$(DESIGN)_ff.lib $(BLOCK_VIEWS)/$(DESIGN)_arrival.tcl \
+	$(wildcard constraints/$(PAIR)_*.sdc) scripts/pair_parasitics.tcl scripts/pair_flat_timing.tcl scripts/pair_flat_compare.py
+
 .PHONY: pair-flat
 pair-flat: $(PAIR_DATABASE) pair-views
 	@rm -rf $(PAIR_FLAT)
 	@mkdir -p $(PAIR_FLAT)
+	@$(call record_inputs,$(PAIR_FLAT_INPUTS),$(PAIR_FLAT)/inputs.sha256)
 	PAIR_DATABASE=$(PAIR_DATABASE) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
 		PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PNR_SCRIPT) scripts/pair_parasitics.tcl > $(PAIR_FLAT)/parasitics.log 2>&1 \
 		|| { tail -20 $(PAIR_FLAT)/parasitics.log; exit 1; }
@@ -670,9 +688,9 @@ signoff: route-check views pair-gds power-sources
 # folder for the chip's team. It rebuilds nothing, since a rebuilt input
 # would no longer be the one that was signed off, so make signoff must have
 # run first on the same layout. The target fails on any report that is
-# missing, unreadable, incomplete or older than what it was made from, and
-# on a block that is not signed off. LAYOUT_RUN names the layout run in the
-# manifest.
+# missing, unreadable or incomplete, on any input whose content differs from
+# the checksum recorded when its report was made, and on a block that is not
+# signed off. LAYOUT_RUN names the layout run in the manifest.
 HANDOFF := build/handoff
 LAYOUT_RUN ?=
 

@@ -291,8 +291,14 @@ Hand-off package
 ``make handoff`` gathers the views and short reports of the measured
 figures in one folder, with a manifest that names every file with its
 checksum, the commit and the layout run. It runs after ``make signoff`` and
-fails if any report that it reads is missing, incomplete or older than what
-it was made from, or if the block is not signed off.
+fails if any report that it reads is missing or incomplete, or if the block
+is not signed off. Staleness is judged by content. The sign-off command
+records a checksum of every input in its report, and ``make checks``, ``make
+scan-sim`` and ``make pair-flat`` write the checksums of theirs
+(``inputs.sha256`` beside their logs) before they run. Every input must
+still match, and each record must list the final DEF, the views or the
+pair's database that the package holds, so a new date alone fails nothing
+and changed content always fails.
 
 ``make views`` writes the hand-off into ``build/glasgow_qe/views/`` from the
 routed database of the layout flow:

@@ -3,6 +3,7 @@
 import argparse
 import collections
 import datetime
+import functools
 import hashlib
 import json
 import os
@@ -32,6 +33,7 @@ class Missing(Exception):
 
 
 # FILES
+@functools.cache
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -73,10 +75,10 @@ def one(pattern, text, source, flags=re.M):
     return found[0]
 
 
-def not_older(path, than, problems):
-    for other in than:
-        if path.stat().st_mtime < other.stat().st_mtime:
-            problems.append(f"{path} is older than {other}, so it was not made from it")
+def project_path(name, build, root):
+    if name.startswith("build/"):
+        return build / name[len("build/"):]
+    return Path(name) if name.startswith("/") else root / name
 
 
 def local(text):
@@ -109,6 +111,32 @@ def signed_ps(value_ns):
     return f"{value_ns * 1000:+.1f}"
 
 
+# RECORDS OF INPUTS
+# Staleness is judged by content. Make writes the checksums of a report
+# folder's inputs just before it makes the reports, and every input must still
+# match them. The required files tie the reports to the package's layout and
+# views.
+def check_record(folder, build, root, required, problems):
+    record = folder / "inputs.sha256"
+    entries = {}
+    for line in read_text(record).splitlines():
+        found = re.match(r"^([0-9a-f]{64})  (.+)$", line)
+        if not found:
+            raise Missing(f"{record}: unparsed line '{line}'")
+        entries[found.group(2)] = found.group(1)
+    listed = set()
+    for name, digest in sorted(entries.items()):
+        path = project_path(name, build, root)
+        listed.add(path.resolve())
+        if not path.is_file():
+            problems.append(f"{name} is missing, and the reports in {folder} were made from it")
+        elif sha256(path) != digest:
+            problems.append(f"{name} differs from the file that the reports in {folder} were made from")
+    for path in required:
+        if path.resolve() not in listed:
+            problems.append(f"{record} does not list {path}, so the reports in {folder} were not made from it")
+
+
 # SIGN-OFF REPORTS
 def signoff_report(build, level, problems):
     path = build / "signoff" / level / "report.json"
@@ -125,7 +153,7 @@ def signoff_report(build, level, problems):
 
 def check_inputs(report, level, build, root, problems):
     for name, digest in sorted(report["inputs"].items()):
-        path = build / name[len("build/"):] if name.startswith("build/") else root / name
+        path = project_path(name, build, root)
         if not path.is_file():
             problems.append(f"{level}: sign-off input {name} is missing")
         elif sha256(path) != digest:
@@ -339,7 +367,6 @@ def clock_section(build, views, report, problems):
     for mode in MODES:
         source = build / DESIGN / "checks" / f"clock_tree_{mode}.log"
         text = read_text(source)
-        not_older(source, [build / DESIGN / "final" / f"{DESIGN}.def"], problems)
         setting = one(r"^mode (\S+), (\S+), (.+?), parasitics (\w+)", text, source)
         if setting[0] != mode or setting[3] != "extracted":
             problems.append(f"{source}: mode {setting[0]} with {setting[3]} parasitics, not {mode} with extracted ones")
@@ -432,7 +459,6 @@ def layout_section(build, root, views, reports, problems):
     lines = heading("Layout")
     floorplan_log = build / DESIGN / "checks" / "floorplan.log"
     text = read_text(floorplan_log)
-    not_older(floorplan_log, [build / DESIGN / "final" / f"{DESIGN}.def"], problems)
     failures = int(one(r"^(\d+) failures$", text, floorplan_log))
     if failures:
         problems.append(f"{floorplan_log}: {failures} failures")
@@ -459,6 +485,12 @@ def layout_section(build, root, views, reports, problems):
               "Twin pairs in the abstract of this package (west pin, east pin at the same",
               "layer and height): " + ", ".join(f"{count} on {layer}" for layer, count in sorted(pairs.items()))
               + f"; {len(faults)} pins without a level twin.", ""]
+    abstract_log = build / DESIGN / "checks" / "abstract.log"
+    abstract = one(r"^(ABSTRACT (?:PASS|FAIL).*)$", read_text(abstract_log), abstract_log)
+    if not abstract.startswith("ABSTRACT PASS"):
+        problems.append(f"{abstract_log}: {abstract}")
+    lines += ["The outline, pins and obstructions against release 1.0's abstract", "(make checks):", "",
+              local(abstract), ""]
 
     lines += heading("Static IR drop", "-")
     lines += ["The sign-off command's static drop check at each level, with ideal supplies",
@@ -516,7 +548,6 @@ def scan_section(build, views, floorplan_text, problems):
     traced = re.findall(r"\+length(\d+)=(\d+) \+invert\1=([01])", read_text(scan / "chains.args"))
     log_path = scan / "scan.log"
     log = read_text(log_path)
-    not_older(log_path, [netlist, scan / "chains.args"], problems)
     shifted = {int(chain): (int(length), kind, int(bits))
                for chain, length, kind, bits in re.findall(r"^chain (\d+): (\d+) flops, (inverting|not inverting), (\d+) bits checked$", log, re.M)}
     wrong = re.findall(r"^chain (\d+): (\d+) of (\d+) bits wrong and (\d+) unknown.*$", log, re.M)
@@ -555,14 +586,9 @@ def scan_section(build, views, floorplan_text, problems):
 
 
 # PAIR FLAT TIMING
-def pair_flat_section(build, views, problems):
+def pair_flat_section(build, problems):
     source = build / PAIR / "flat" / "compare.log"
     text = read_text(source)
-    database = build / PAIR / "final" / f"{PAIR}.odb"
-    if not database.is_file():
-        raise Missing(f"{database} is missing")
-    not_older(source, [database, *(views / name for name in (f"{DESIGN}.v", f"{DESIGN}.spef", f"{DESIGN}_ss.lib", f"{DESIGN}_ff.lib"))],
-              problems)
     verdict = one(r"^PAIR FLAT (PASS|FAIL)$", text, source)
     if verdict != "PASS":
         problems.append(f"{source}: PAIR FLAT {verdict}")
@@ -688,6 +714,19 @@ def main():
             if f"build/{DESIGN}/views/{name}" not in reports[PAIR]["inputs"]:
                 problems.append(f"{PAIR}: the sign-off run did not read {name} from the views")
 
+    # Inputs of the project's reports
+    records = {
+        build / DESIGN / "checks": [build / DESIGN / "final" / f"{DESIGN}.def", views / f"{DESIGN}.lef"],
+        build / "scansim": [build / "scansim" / "final.v"],
+        build / PAIR / "flat": [build / PAIR / "final" / f"{PAIR}.odb",
+                                *(views / name for name in (f"{DESIGN}.v", f"{DESIGN}.spef", f"{DESIGN}_ss.lib", f"{DESIGN}_ff.lib"))],
+    }
+    for folder, required in records.items():
+        try:
+            check_record(folder, build, root, required, problems)
+        except (Missing, OSError) as error:
+            problems.append(str(error))
+
     # Reports
     floorplan_text = ""
     sections = [
@@ -696,7 +735,7 @@ def main():
         ("clock.txt", lambda: clock_section(build, views, reports[DESIGN], problems), (DESIGN,)),
         ("layout.txt", lambda: layout_section(build, root, views, reports, problems), (DESIGN, PAIR)),
         ("scan.txt", lambda: scan_section(build, views, floorplan_text, problems), ()),
-        ("pair_flat.txt", lambda: pair_flat_section(build, views, problems), ()),
+        ("pair_flat.txt", lambda: pair_flat_section(build, problems), ()),
     ]
     try:
         floorplan_text = read_text(build / DESIGN / "checks" / "floorplan.log")
@@ -731,6 +770,7 @@ def main():
                for mode in MODES for corner in CORNERS for check in ("setup", "hold")}
     inputs |= {f"scansim/{name}": build / "scansim" / name for name in ("chains.args", "scan.log")}
     inputs[f"{PAIR}/flat/compare.log"] = build / PAIR / "flat" / "compare.log"
+    inputs |= {f"{folder.relative_to(build)}/inputs.sha256": folder / "inputs.sha256" for folder in records}
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     try:
         text = manifest(partial, root, arguments.run, reports, inputs, written)
