@@ -43,6 +43,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# RECORDS OF INPUTS
+# A folder of reports holds the checksums of the files that its reports are
+# made from, written just before they are made, and make handoff compares them
+# with the files that it packs. Files, record
+record_inputs = rm -f $(2); sha256sum $(sort $(patsubst $(CURDIR)/%,%,$(1))) > $(2).new && mv $(2).new $(2)
+
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE_CELLS))
 
@@ -293,18 +299,37 @@ check-floorplan: $(BUILD)/placed.def
 
 # FINAL LAYOUT CHECKS
 # The floorplan and scan checks again, and the clock tree in each mode, on the
-# final DEF with the flow's extracted parasitics, and a count of the hold
-# buffers by the endpoint that each one serves. An empty CHECK_SPEF times on
-# placement estimates, and the output marks every figure so. Every check runs
-# before the verdict, and each log stays in the checks folder.
+# final DEF with the flow's extracted parasitics, a count of the hold buffers
+# by the endpoint that each one serves, and the abstract against release
+# 1.0's. An empty CHECK_SPEF times on placement estimates, and the output
+# marks every figure so. Every check runs before the verdict, and each log
+# stays in the checks folder.
 CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECKS := $(BUILD)/checks
 
+# ABSTRACT AGAINST RELEASE 1.0
+# Release 1.1 must drop into a chip that placed the 1.0 abstract, so its
+# outline, pins and obstructions must equal the committed table row for row.
+# CHECK_LEF=file compares another abstract; by default the views are made
+# current first.
+CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
+ABSTRACT_TABLE := signoff/$(DESIGN)_1.0_abstract.tsv
+CHECK_LEF_SOURCE := $(if $(filter $(VIEWS)/$(DESIGN).lef,$(CHECK_LEF)),$(VIEWS)/logs/check.log)
+check_abstract = python3 scripts/abstract_pins.py $(CHECK_LEF) --against $(ABSTRACT_TABLE)
+CHECK_INPUTS = $(CHECK_DEF) $(CHECK_SPEF) $(FLOW_RESULTS)/6_final.odb $(BUILD)/synth/synth.v $(CHECK_LEF) $(ABSTRACT_TABLE) \
+	flow/config.mk flow/port_registers.tcl $(wildcard constraints/$(DESIGN)_*.sdc) \
+	scripts/check_floorplan.tcl scripts/check_clock_tree.tcl scripts/count_hold_buffers.tcl scripts/abstract_pins.py
+
+.PHONY: check-abstract
+check-abstract: $(CHECK_LEF_SOURCE)
+	@$(check_abstract)
+
 .PHONY: checks
-checks: $(CHECK_DEF)
+checks: $(CHECK_DEF) $(CHECK_LEF_SOURCE)
 	@mkdir -p $(CHECKS)
 	@status=0; \
+	$(call record_inputs,$(CHECK_INPUTS),$(CHECKS)/inputs.sha256) || status=1; \
 	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
 	echo "floorplan and scan:"; grep -E '^(FAIL|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
@@ -317,6 +342,8 @@ checks: $(CHECK_DEF)
 	DATABASE=$(FLOW_RESULTS)/6_final.odb PORT_REGISTERS_TCL=flow/port_registers.tcl \
 		$(PNR_SCRIPT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
 	sed -n '/^class /,$$p' $(CHECKS)/hold_buffers.log; \
+	$(check_abstract) > $(CHECKS)/abstract.log 2>&1 || status=1; \
+	echo "abstract:"; cat $(CHECKS)/abstract.log; \
 	exit $$status
 
 # EQUIVALENCE
@@ -362,6 +389,9 @@ $(GATE_SIM)/cells.v: $(GATE_SIM)/final.v scripts/cell_models.py
 # A broken chain fails the trace, and the shift is still simulated so that
 # both verdicts are seen.
 scan-sim: $(GATE_SIM)/cells.v
+	@rm -f $(GATE_SIM)/chains.args $(GATE_SIM)/scan.log
+	@$(call record_inputs,$(SIM_NETLIST) $(GATE_SIM)/cells.v $(wildcard tb/models/*.sv) tests/scan/scan_shift_tb.sv \
+		scripts/scan_chains.py,$(GATE_SIM)/inputs.sha256)
 	@python3 scripts/scan_chains.py $(SIM_NETLIST) --liberty $(SLOW_LIBS) > $(GATE_SIM)/chains.args; \
 		trace=$$?; \
 		$(call simulate_top,$(SIM_NETLIST) $(GATE_MODELS) tests/scan/scan_shift_tb.sv,scan_shift_tb,$(GATE_SIM)/cache) \
@@ -565,10 +595,15 @@ pair_session = SESSION=$(1) CORNER=$(2) CHECK=$(3) CELL_LIBS='$(call pair_corner
 # The layout writes its database beside the routed DEF.
 $(PAIR_FINAL)/$(PAIR).odb: $(PAIR_FINAL)/qe_pair.def ;
 
+PAIR_FLAT_INPUTS = $(PAIR_DATABASE) $(BLOCK_VIEWS)/$(DESIGN).v $(call pair_block_spef,ss) $(call pair_block_spef,ff) \
+	$(BLOCK_VIEWS)/$(DESIGN)_ss.lib $(BLOCK_VIEWS)/$(DESIGN)_ff.lib $(BLOCK_VIEWS)/$(DESIGN)_arrival.tcl \
+	$(wildcard constraints/$(PAIR)_*.sdc) scripts/pair_parasitics.tcl scripts/pair_flat_timing.tcl scripts/pair_flat_compare.py
+
 .PHONY: pair-flat
 pair-flat: $(PAIR_DATABASE) pair-views
 	@rm -rf $(PAIR_FLAT)
 	@mkdir -p $(PAIR_FLAT)
+	@$(call record_inputs,$(PAIR_FLAT_INPUTS),$(PAIR_FLAT)/inputs.sha256)
 	PAIR_DATABASE=$(PAIR_DATABASE) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef \
 		PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PNR_SCRIPT) scripts/pair_parasitics.tcl > $(PAIR_FLAT)/parasitics.log 2>&1 \
 		|| { tail -20 $(PAIR_FLAT)/parasitics.log; exit 1; }
@@ -629,12 +664,32 @@ GRID_M8_OFFSET := $(call grid_setting,GRID_M8_OFFSET)
 GRID_M8_SPACING := $(call grid_setting,GRID_M8_SPACING)
 GRID_STRAP_WIDTH := $(call grid_setting,GRID_STRAP_WIDTH)
 TAP_STRIP_HEIGHT := $(call grid_setting,TAP_STRIP_HEIGHT)
-.PHONY: power-sources
+power_sources = python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(1) \
+	--pitch $(GRID_M8_PITCH) \
+	--offset $(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_STRAP_WIDTH) + $(GRID_M8_SPACING), 4))') \
+	$(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT), 4))')
+
+# The sign-off command reads the committed copy, which CI needs before any
+# build, so the sources are written under build/ and the committed copy must
+# equal them. Only make update-power-sources writes the checkout.
+POWER_SOURCES := $(BUILD)/power/$(DESIGN).sources.toml
+COMMITTED_SOURCES := signoff/$(DESIGN).sources.toml
+
+.PHONY: power-sources update-power-sources
 power-sources: $(BUILD)/final/$(DESIGN).gds
-	python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).sources.toml \
-		--pitch $(GRID_M8_PITCH) \
-		--offset $(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT) + $(GRID_STRAP_WIDTH) + $(GRID_M8_SPACING), 4))') \
-		$(shell python3 -c 'print(round($(GRID_M8_OFFSET) - $(TAP_STRIP_HEIGHT), 4))')
+	@mkdir -p $(dir $(POWER_SOURCES))
+	$(call power_sources,$(POWER_SOURCES))
+	@diff $(COMMITTED_SOURCES) $(POWER_SOURCES) > $(POWER_SOURCES).diff; \
+	case $$? in \
+		0) echo "power-sources: $(COMMITTED_SOURCES) equals the sources of this layout and grid";; \
+		1) head -20 $(POWER_SOURCES).diff; \
+			echo "power-sources: FAIL: $(COMMITTED_SOURCES) differs from $(POWER_SOURCES) in $$(grep -c '^[<>]' $(POWER_SOURCES).diff) lines;" \
+				"run make update-power-sources and commit the file"; exit 1;; \
+		*) echo "power-sources: FAIL: cannot compare $(COMMITTED_SOURCES) with $(POWER_SOURCES)"; exit 1;; \
+	esac
+
+update-power-sources: $(BUILD)/final/$(DESIGN).gds
+	$(call power_sources,$(COMMITTED_SOURCES))
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs before the verdict. The project's own
@@ -664,9 +719,9 @@ signoff: route-check views pair-gds power-sources memory-views
 # folder for the chip's team. It rebuilds nothing, since a rebuilt input
 # would no longer be the one that was signed off, so make signoff must have
 # run first on the same layout. The target fails on any report that is
-# missing, unreadable, incomplete or older than what it was made from, and
-# on a block that is not signed off. LAYOUT_RUN names the layout run in the
-# manifest.
+# missing, unreadable or incomplete, on any input whose content differs from
+# the checksum recorded when its report was made, and on a block that is not
+# signed off. LAYOUT_RUN names the layout run in the manifest.
 HANDOFF := build/handoff
 LAYOUT_RUN ?=
 

@@ -291,8 +291,14 @@ Hand-off package
 ``make handoff`` gathers the views and short reports of the measured
 figures in one folder, with a manifest that names every file with its
 checksum, the commit and the layout run. It runs after ``make signoff`` and
-fails if any report that it reads is missing, incomplete or older than what
-it was made from, or if the block is not signed off.
+fails if any report that it reads is missing or incomplete, or if the block
+is not signed off. Staleness is judged by content. The sign-off command
+records a checksum of every input in its report, and ``make checks``, ``make
+scan-sim`` and ``make pair-flat`` write the checksums of theirs
+(``inputs.sha256`` beside their logs) before they run. Every input must
+still match, and each record must list the final DEF, the views or the
+pair's database that the package holds, so a new date alone fails nothing
+and changed content always fails.
 
 ``make views`` writes the hand-off into ``build/glasgow_qe/views/`` from the
 routed database of the layout flow:
@@ -304,7 +310,10 @@ routed database of the layout flow:
 - ``glasgow_qe.lef``: the abstract. The chain and scan pins are on M4 and M6
   as placed, ``clk``, ``rst`` and ``scan_en`` on M5 at the south edge, and
   the supplies are the M7 straps. M1 to M7 are blocked over the whole
-  outline, so the chip routes over the block on M8 and M9 only.
+  outline, so the chip routes over the block on M8 and M9 only. Later
+  releases keep release 1.0's outline, pins and obstructions exactly:
+  ``make checks`` compares every abstract with the table of the 1.0
+  abstract in ``signoff/`` and fails on any row that differs.
 - ``glasgow_qe_ss.lib``, ``glasgow_qe_tt.lib`` and ``glasgow_qe_ff.lib``:
   timing models of the functional mode at the kit's slow, typical and fast
   corners.
