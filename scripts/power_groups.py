@@ -43,8 +43,11 @@ def main():
                 missing.append(name)
                 continue
             count[cls] += 1
-            if cls == "memories" and float(row["total_w"]) != 0.0:
-                memory_own.append((name, float(row["total_w"]) * 1e3))
+            # A memory's own power is its internal and leakage power; the
+            # switching power of its output nets is the wires' and stays in.
+            own = float(row["internal_w"]) + float(row["leakage_w"])
+            if cls == "memories" and own != 0.0:
+                memory_own.append((name, own * 1e3))
             power[cls] += float(row["total_w"]) * 1e3 + added.get(row["cell"], 0.0)
     if missing:
         sys.exit(f"{len(missing)} instances of the power report have no class, such as {missing[:3]}")
