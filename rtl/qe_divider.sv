@@ -255,7 +255,11 @@ module qe_divider
   logic [3:0] chunk_in_range;
   logic       qpass_sent;
 
-  always_ff @(posedge clk) begin
+  logic range_clk;
+
+  qe_clock_gate u_range_gate (.clk, .enable(rst || !in_pass || count_pop), .scan_en, .gated_clk(range_clk));
+
+  always_ff @(posedge range_clk) begin
     if (rst || !in_pass) begin
       chunk_in_range <= '0;
       range_issued   <= '0;
@@ -350,33 +354,63 @@ module qe_divider
     else
       ready_q <= ready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issued  <= '0;
-      written <= '0;
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int k = 0; k < 4; k++) begin
+  // Each slot's counters load through a gate of their own, open for reset,
+  // a start of the half and a skip, issue or result of one of the engines.
+  for (genvar h = 0; h < 2; h++) begin : g_count_half
+    for (genvar k = 0; k < 4; k++) begin : g_count_slot
+      logic                    issued_clk;
+      logic                    written_clk;
+      logic [ENGINES-1:0][6:0] issued_count;
+      logic [3:0][6:0]         written_count;
+
+      qe_clock_gate u_issued_gate (
+        .clk,
+        .enable    (rst || start_now[h] || (|skip[h][k]) || (|issue_hit[h][k])),
+        .scan_en,
+        .gated_clk (issued_clk)
+      );
+
+      qe_clock_gate u_written_gate (
+        .clk,
+        .enable    (rst || start_now[h] || (|skip[h][k][3:0]) || (|result_hit[h][k])),
+        .scan_en,
+        .gated_clk (written_clk)
+      );
+
+      always_ff @(posedge issued_clk) begin
+        if (rst) begin
+          issued_count <= '0;
+        end else begin
           for (int e = 0; e < ENGINES; e++) begin
             if (start_now[h]) begin
               if (kind_q[h] == CHUNK_H)
-                issued[h][k][e] <= (e == 0 && k == 0) ? 7'd0 : STEPS;
+                issued_count[e] <= (e == 0 && k == 0) ? 7'd0 : STEPS;
               else if (kind_q[h] == CHUNK_LINEAR)
-                issued[h][k][e] <= (e == 0 && slot_used[h][k]) ? 7'd0 : STEPS;
+                issued_count[e] <= (e == 0 && slot_used[h][k]) ? 7'd0 : STEPS;
               else
-                issued[h][k][e] <= (slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS;
+                issued_count[e] <= (slot_valid[h][k] && (e == MERGE_ENGINE || 3'(e) < slot_stages[h][k])) ? 7'd0 : STEPS;
             end else if (skip[h][k][e] || issue_hit[h][k][e]) begin
-              issued[h][k][e] <= issued[h][k][e] + 7'd1;
+              issued_count[e] <= issued_count[e] + 7'd1;
             end
-          end
-          for (int e = 0; e < 4; e++) begin
-            if (start_now[h])
-              written[h][k][e] <= (slot_valid[h][k] && !linear_mode[h] && 3'(e) < slot_stages[h][k]) ? 7'd0 : STEPS;
-            else if (skip[h][k][e] || result_hit[h][k][e])
-              written[h][k][e] <= written[h][k][e] + 7'd1;
           end
         end
       end
+
+      always_ff @(posedge written_clk) begin
+        if (rst) begin
+          written_count <= '0;
+        end else begin
+          for (int e = 0; e < 4; e++) begin
+            if (start_now[h])
+              written_count[e] <= (slot_valid[h][k] && !linear_mode[h] && 3'(e) < slot_stages[h][k]) ? 7'd0 : STEPS;
+            else if (skip[h][k][e] || result_hit[h][k][e])
+              written_count[e] <= written_count[e] + 7'd1;
+          end
+        end
+      end
+
+      assign issued[h][k]  = issued_count;
+      assign written[h][k] = written_count;
     end
   end
 
@@ -430,14 +464,16 @@ module qe_divider
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_mine) begin
-      result_half  <= result_tag[13];
-      result_slot  <= result_tag[12:11];
-      result_stage <= result_tag[10:9];
-      result_addr  <= {1'b1, group_q[result_tag[13]], result_tag[12:11]};
-      result_word  <= result_data;
-    end
+  logic result_clk;
+
+  qe_clock_gate u_result_gate (.clk, .enable(result_mine), .scan_en, .gated_clk(result_clk));
+
+  always_ff @(posedge result_clk) begin
+    result_half  <= result_tag[13];
+    result_slot  <= result_tag[12:11];
+    result_stage <= result_tag[10:9];
+    result_addr  <= {1'b1, group_q[result_tag[13]], result_tag[12:11]};
+    result_word  <= result_data;
   end
 
   always_comb begin
@@ -544,46 +580,48 @@ module qe_divider
   assign address_last     = 2'(address_stages - 3'd1);
   assign address_previous = address_engine - 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (seq_state == SEQ_ADDRESS) begin
-      sel_step   <= sel_merge_next ? issued[sel_half][sel_slot][MERGE_ENGINE][5:0] : issued[sel_half][sel_slot][address_engine][5:0];
-      sel_stages <= address_stages;
-      sel_linear <= linear_mode[sel_half];
-      sel_merge  <= sel_merge_next;
-      sel_last   <= last_range[sel_half];
-      read_addr  <= {1'b1, group_q[sel_half], sel_slot};
+  logic address_clk;
 
-      if (linear_mode[sel_half]) begin
-        read_mask      <= (kind_q[sel_half] == CHUNK_LINEAR) ? 4'b0011 : 4'b0000;
-        coef_read      <= 1'b1;
-        coef_read_addr <= (kind_q[sel_half] == CHUNK_LINEAR) ? {issued[sel_half][sel_slot][0][5:0], sel_slot} : {2'b00, issued[sel_half][sel_slot][0][5:0]};
-        a_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? A_STATE : A_NEG_ZT;
-        a_point        <= '0;
-        b_coef         <= 1'b1;
-        b_macro        <= '0;
-        c_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
-        c_macro        <= 2'd1;
-      end else if (sel_merge_next) begin
-        read_mask      <= 4'b0001 << address_points[{address_last, 1'b0} +: 2];
-        coef_read      <= 1'b0;
-        coef_read_addr <= '0;
-        a_source       <= A_POWER;
-        a_point        <= '0;
-        b_coef         <= 1'b0;
-        b_macro        <= address_points[{address_last, 1'b0} +: 2];
-        c_source       <= C_ZERO;
-        c_macro        <= '0;
-      end else begin
-        read_mask      <= (4'b0001 << address_points[{address_engine, 1'b0} +: 2]) | ((address_engine != 2'd0) ? (4'b0001 << address_points[{address_previous, 1'b0} +: 2]) : 4'b0000);
-        coef_read      <= (address_engine == 2'd0);
-        coef_read_addr <= {issued[sel_half][sel_slot][address_engine][5:0], sel_slot};
-        a_source       <= A_POINT;
-        a_point        <= address_points[{address_engine, 1'b0} +: 2];
-        b_coef         <= 1'b0;
-        b_macro        <= address_points[{address_engine, 1'b0} +: 2];
-        c_source       <= (address_engine == 2'd0) ? C_COEF : C_STATE;
-        c_macro        <= address_points[{address_previous, 1'b0} +: 2];
-      end
+  qe_clock_gate u_address_gate (.clk, .enable(seq_state == SEQ_ADDRESS), .scan_en, .gated_clk(address_clk));
+
+  always_ff @(posedge address_clk) begin
+    sel_step   <= sel_merge_next ? issued[sel_half][sel_slot][MERGE_ENGINE][5:0] : issued[sel_half][sel_slot][address_engine][5:0];
+    sel_stages <= address_stages;
+    sel_linear <= linear_mode[sel_half];
+    sel_merge  <= sel_merge_next;
+    sel_last   <= last_range[sel_half];
+    read_addr  <= {1'b1, group_q[sel_half], sel_slot};
+
+    if (linear_mode[sel_half]) begin
+      read_mask      <= (kind_q[sel_half] == CHUNK_LINEAR) ? 4'b0011 : 4'b0000;
+      coef_read      <= 1'b1;
+      coef_read_addr <= (kind_q[sel_half] == CHUNK_LINEAR) ? {issued[sel_half][sel_slot][0][5:0], sel_slot} : {2'b00, issued[sel_half][sel_slot][0][5:0]};
+      a_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? A_STATE : A_NEG_ZT;
+      a_point        <= '0;
+      b_coef         <= 1'b1;
+      b_macro        <= '0;
+      c_source       <= (kind_q[sel_half] == CHUNK_LINEAR) ? C_STATE : C_ZERO;
+      c_macro        <= 2'd1;
+    end else if (sel_merge_next) begin
+      read_mask      <= 4'b0001 << address_points[{address_last, 1'b0} +: 2];
+      coef_read      <= 1'b0;
+      coef_read_addr <= '0;
+      a_source       <= A_POWER;
+      a_point        <= '0;
+      b_coef         <= 1'b0;
+      b_macro        <= address_points[{address_last, 1'b0} +: 2];
+      c_source       <= C_ZERO;
+      c_macro        <= '0;
+    end else begin
+      read_mask      <= (4'b0001 << address_points[{address_engine, 1'b0} +: 2]) | ((address_engine != 2'd0) ? (4'b0001 << address_points[{address_previous, 1'b0} +: 2]) : 4'b0000);
+      coef_read      <= (address_engine == 2'd0);
+      coef_read_addr <= {issued[sel_half][sel_slot][address_engine][5:0], sel_slot};
+      a_source       <= A_POINT;
+      a_point        <= address_points[{address_engine, 1'b0} +: 2];
+      b_coef         <= 1'b0;
+      b_macro        <= address_points[{address_engine, 1'b0} +: 2];
+      c_source       <= (address_engine == 2'd0) ? C_COEF : C_STATE;
+      c_macro        <= address_points[{address_previous, 1'b0} +: 2];
     end
   end
 
@@ -606,12 +644,16 @@ module qe_divider
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  always_ff @(posedge clk)
     for (int j = 0; j < 4; j++)
       state_addr[j] <= write_hit[j] ? result_addr : read_addr;
-    if (write_hit != 4'b0000)
-      write_data <= result_word;
-  end
+
+  qe_clock_gate u_write_gate (.clk, .enable(write_hit != 4'b0000), .scan_en, .gated_clk(write_clk));
+
+  always_ff @(posedge write_clk)
+    write_data <= result_word;
 
   for (genvar h = 0; h < 2; h++) begin : g_coef
     assign coef_addr[h] = coef_read_addr;
