@@ -696,8 +696,13 @@ module qe_divider
   logic [3:0][13:0] a_select;  // points, powers of each half, state macro 0, -Z_T(z)
   logic [3:0][5:0]  b_select;  // coefficient halves, state macros
   logic [3:0][5:0]  c_select;  // coefficient halves, state macros
+  logic             select_clk;
 
-  always_ff @(posedge clk) begin
+  // The selects are read only at the capture, and their sources hold from
+  // SEQ_READ to the capture, so they load only in SEQ_READ.
+  qe_clock_gate u_select_gate (.clk, .enable(seq_state == SEQ_READ), .scan_en, .gated_clk(select_clk));
+
+  always_ff @(posedge select_clk) begin
     for (int q = 0; q < 4; q++) begin
       for (int j = 0; j < 4; j++)
         a_select[q][j] <= (a_source == A_POINT) && (a_point == 2'(j));
