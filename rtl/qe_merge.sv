@@ -154,20 +154,28 @@ module qe_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
-      queue_read  <= '0;
-      queue_head  <= {4{QUEUE_ENTRIES'(1)}};
       queue_count <= '0;
       queue_any   <= 1'b0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 3'd1;
-      if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
-        for (int q = 0; q < 4; q++)
-          queue_head[q] <= {queue_head[q][QUEUE_ENTRIES-2:0], queue_head[q][QUEUE_ENTRIES-1]};
-      end
       queue_count <= queue_count_next;
       queue_any   <= queue_count_next != 4'd0;
+    end
+  end
+
+  logic pop_clk;
+
+  qe_clock_gate u_pop_gate (.clk, .enable(rst || queue_pop), .scan_en, .gated_clk(pop_clk));
+
+  always_ff @(posedge pop_clk) begin
+    if (rst) begin
+      queue_read <= '0;
+      queue_head <= {4{QUEUE_ENTRIES'(1)}};
+    end else begin
+      queue_read <= queue_read + 3'd1;
+      for (int q = 0; q < 4; q++)
+        queue_head[q] <= {queue_head[q][QUEUE_ENTRIES-2:0], queue_head[q][QUEUE_ENTRIES-1]};
     end
   end
 
@@ -299,6 +307,7 @@ module qe_merge
   logic [31:0]      borrowed_word;
   logic             sum_clk;
   logic             diff_clk;
+  logic             pair_clk;
 
   assign modulus_index = 3'(add_step - 4'd1);
 
@@ -308,8 +317,17 @@ module qe_merge
   assign byte_carry[0]  = add_carry;
   assign byte_borrow[0] = sub_borrow;
 
+  // The byte pairs are read only in RING_ACC_ADD, which follows
+  // RING_ACC_CAPTURE, so they load only in those two states.
+  qe_clock_gate u_pair_gate (
+    .clk,
+    .enable    ((ring_state == RING_ACC_CAPTURE) || (ring_state == RING_ACC_ADD)),
+    .scan_en,
+    .gated_clk (pair_clk)
+  );
+
   for (genvar k = 0; k < 4; k++) begin : g_byte
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk) begin
       pair_sum[k]        <= 9'(sum_word[8*k +: 8]) + 9'(diff_word[8*k +: 8]);
       pair_difference[k] <= {1'b0, sum_word[224 + 8*k +: 8]} - {1'b0, modulus_word[8*k +: 8]};
     end
@@ -380,9 +398,12 @@ module qe_merge
     else
       diff_word <= queue_value;
 
-  always_ff @(posedge clk)
-    if (ring_state == RING_TAKE_CAPTURE)
-      take_data <= ring_rdata;
+  logic take_clk;
+
+  qe_clock_gate u_take_gate (.clk, .enable(take_done), .scan_en, .gated_clk(take_clk));
+
+  always_ff @(posedge take_clk)
+    take_data <= ring_rdata;
 
   // RING REQUEST
   always_ff @(posedge clk) begin
@@ -406,17 +427,33 @@ module qe_merge
       ring_addr <= op_entry;
   end
 
-  always_ff @(posedge clk) begin
+  logic ring_write_clk;
+
+  qe_clock_gate u_ring_write_gate (
+    .clk,
+    .enable    (acc_done || clearing || (ring_state == RING_TAKE_ZERO)),
+    .scan_en,
+    .gated_clk (ring_write_clk)
+  );
+
+  always_ff @(posedge ring_write_clk)
     if (acc_done)
       ring_wdata <= sub_borrow ? sum_word : diff_word;
-    else if (clearing || (ring_state == RING_TAKE_ZERO))
+    else
       ring_wdata <= '0;
-  end
 
   // OUTSTANDING ACCUMULATES
   logic [3:0][7:0] outstanding;
+  logic            outstanding_clk;
 
-  always_ff @(posedge clk) begin
+  qe_clock_gate u_outstanding_gate (
+    .clk,
+    .enable    (rst || acc_issue_q || acc_done),
+    .scan_en,
+    .gated_clk (outstanding_clk)
+  );
+
+  always_ff @(posedge outstanding_clk) begin
     if (rst) begin
       outstanding <= '0;
     end else begin
@@ -471,16 +508,23 @@ module qe_merge
       own_header = {PKT_WCOEF, instance_number, emit_entry - 8'd1};
   end
 
+  logic window_clk;
+
+  qe_clock_gate u_window_gate (.clk, .enable(rst || !in_pass || window_step), .scan_en, .gated_clk(window_clk));
+
+  always_ff @(posedge window_clk)
+    if (rst || !in_pass)
+      window_emitted <= '0;
+    else
+      window_emitted <= window_emitted + 16'd1;
+
   always_ff @(posedge clk) begin
     if (rst || !in_pass) begin
-      emit_state     <= EMIT_IDLE;
-      emit_step      <= '0;
-      window_step    <= 1'b0;
-      window_emitted <= '0;
+      emit_state  <= EMIT_IDLE;
+      emit_step   <= '0;
+      window_step <= 1'b0;
     end else begin
       window_step <= (emit_state == EMIT_SENT) && own_leave && (emit_step == 6'd63);
-      if (window_step)
-        window_emitted <= window_emitted + 16'd1;
       case (emit_state)
         EMIT_IDLE:
           if (window_open)
@@ -511,7 +555,18 @@ module qe_merge
 
   // Whether the carry is zero is found as it is loaded, from the result
   // register, so the final status does not wait on a 256-bit reduction.
-  always_ff @(posedge clk)
+  // Outside LPASS the clear is clocked only while carry_nonzero shows a
+  // word left to clear.
+  logic carry_clk;
+
+  qe_clock_gate u_carry_gate (
+    .clk,
+    .enable    (rst || (!w_mode && carry_nonzero) || (emit_state == EMIT_RESULT && division_result)),
+    .scan_en,
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk)
     if (rst || !w_mode) begin
       carry         <= '0;
       carry_nonzero <= 1'b0;
