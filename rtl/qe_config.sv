@@ -153,22 +153,29 @@ module qe_config
   end
 
   // BATCH REGISTERS
-  always_ff @(posedge clk) begin
+  logic batch_clk;
+  logic mask_clk;
+
+  qe_clock_gate u_batch_gate (.clk, .enable(rst || take_batch), .scan_en, .gated_clk(batch_clk));
+
+  always_ff @(posedge batch_clk) begin
     if (rst) begin
       batch_p  <= '0;
       batch_nt <= '0;
       batch_nb <= '0;
-    end else if (take_batch) begin
+    end else begin
       batch_p  <= own_payload[5:0];
       batch_nt <= own_payload[10:8];
       batch_nb <= own_payload[31:16];
     end
   end
 
-  always_ff @(posedge clk) begin
+  qe_clock_gate u_mask_gate (.clk, .enable(rst || take_mask), .scan_en, .gated_clk(mask_clk));
+
+  always_ff @(posedge mask_clk) begin
     if (rst)
       masks <= '0;
-    else if (take_mask)
+    else
       masks[packet_index[4:0]] <= own_payload[3:0];
   end
 
@@ -196,6 +203,8 @@ module qe_config
   logic [3:0]   write_ce;
   logic [5:0]   write_entry;
   logic [255:0] write_data;
+  logic         write_load;
+  logic         write_clk;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -205,7 +214,13 @@ module qe_config
         write_ce[j] <= clearing || (take_eval && (phase == PH_SETUP) && (packet_index[1:0] == 2'(j)));
   end
 
-  always_ff @(posedge clk) begin
+  // The top reads the entry and data only with write_ce, so they load only
+  // in the cycles that set it.
+  assign write_load = clearing || (take_eval && (phase == PH_SETUP));
+
+  qe_clock_gate u_write_gate (.clk, .enable(write_load), .scan_en, .gated_clk(write_clk));
+
+  always_ff @(posedge write_clk) begin
     write_entry <= clearing ? clear_entry : {1'b0, packet_index[6:2]};
     write_data  <= clearing ? '0 : own_payload;
   end
@@ -293,12 +308,26 @@ module qe_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_chunk_head) begin
-      half_kind[bind_half]  <= own_payload[1:0];
-      half_group[bind_half] <= own_payload[6:4];
-      half_range[bind_half] <= own_payload[31:16];
+  for (genvar h = 0; h < 2; h++) begin : g_bind
+    logic        load;
+    logic        gated_clk;
+    logic [1:0]  kind;
+    logic [2:0]  group;
+    logic [15:0] range;
+
+    assign load = take_chunk_head && (bind_half == h[0]);
+
+    qe_clock_gate u_gate (.clk, .enable(load), .scan_en, .gated_clk);
+
+    always_ff @(posedge gated_clk) begin
+      kind  <= own_payload[1:0];
+      group <= own_payload[6:4];
+      range <= own_payload[31:16];
     end
+
+    assign half_kind[h]  = kind;
+    assign half_group[h] = group;
+    assign half_range[h] = range;
   end
 
   assign coef_we[0] = coef_taken && !fill_half;
@@ -419,7 +448,13 @@ module qe_config
   // long after BATCH. A
   // count of chunks is a multiple of four, so less two it ends in 2'b10 and
   // is never below 2.
-  always_ff @(posedge clk) begin
+  // The batch registers hold through the passes, so the stages are clocked
+  // only outside them.
+  logic count_clk;
+
+  qe_clock_gate u_count_gate (.clk, .enable(!in_pass), .scan_en, .gated_clk(count_clk));
+
+  always_ff @(posedge count_clk) begin
     groups         <= 4'((7'(batch_p) + 7'd3) >> 2);
     block_pairs[0] <= ({4'd0, batch_nb} & {20{groups[0]}}) + ({3'd0, batch_nb, 1'd0} & {20{groups[1]}});
     block_pairs[1] <= ({2'd0, batch_nb, 2'd0} & {20{groups[2]}}) + ({1'd0, batch_nb, 3'd0} & {20{groups[3]}});
@@ -470,10 +505,19 @@ module qe_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic due_load;
+  logic due_clk;
+
+  assign due_load = rst || take_batch || pass_entry || (freed_report != 2'b00);
+
+  qe_clock_gate u_due_gate (.clk, .enable(due_load), .scan_en, .gated_clk(due_clk));
+
+  always_ff @(posedge due_clk)
     reports_due <= next_due;
-    due_any     <= next_any;
-    due_more    <= next_more;
+
+  always_ff @(posedge clk) begin
+    due_any  <= next_any;
+    due_more <= next_more;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_report
