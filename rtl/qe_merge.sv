@@ -457,8 +457,17 @@ module qe_merge
     if (rst) begin
       outstanding <= '0;
     end else begin
-      for (int w = 0; w < 4; w++)
-        outstanding[w] <= outstanding[w] + {7'd0, acc_issue_q && (acc_window_q == 2'(w))} - {7'd0, acc_done && (op_window == 2'(w))};
+      for (int w = 0; w < 4; w++) begin
+        logic up;
+        logic down;
+
+        up   = acc_issue_q && (acc_window_q == 2'(w));
+        down = acc_done && (op_window == 2'(w));
+        if (up && !down)
+          outstanding[w] <= outstanding[w] + 8'd1;
+        else if (down && !up)
+          outstanding[w] <= outstanding[w] - 8'd1;
+      end
     end
   end
 
