@@ -137,6 +137,7 @@ module qe_remainder
   logic [255:0] result_value;
   logic         result_mine;
   logic         result_clk;
+  logic         result_nonzero;
   logic [1:0]   result_action;
   logic [2:0]   result_slot;
   logic [4:0]   result_entry;
@@ -159,6 +160,11 @@ module qe_remainder
     result_entry  <= result_tag[4:0];
     result_value  <= result_data;
   end
+
+  // Whether a result is zero is found from the result bus as it is taken,
+  // so that the check's enable starts at a register.
+  always_ff @(posedge result_clk)
+    result_nonzero <= |result_data;
 
   assign write_coming = result_mine && (result_tag[13:12] != ACT_CHECK);
 
@@ -219,19 +225,23 @@ module qe_remainder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_clk;
+
+  always_ff @(posedge clk)
     if (pick) begin
       select_slot       <= pick_slot;
       select_polynomial <= slot_polynomial[pick_slot];
     end
-    if (select_valid) begin
-      stage_slot       <= select_slot;
-      stage_program    <= slot_program[select_slot];
-      stage_polynomial <= slot_polynomial[select_slot];
-      stage_count      <= slot_count[select_slot];
-      stage_offset     <= slot_offset[select_slot];
-      stage_step       <= slot_step[select_slot];
-    end
+
+  qe_clock_gate u_stage_gate (.clk, .enable(select_valid), .scan_en, .gated_clk(stage_clk));
+
+  always_ff @(posedge stage_clk) begin
+    stage_slot       <= select_slot;
+    stage_program    <= slot_program[select_slot];
+    stage_polynomial <= slot_polynomial[select_slot];
+    stage_count      <= slot_count[select_slot];
+    stage_offset     <= slot_offset[select_slot];
+    stage_step       <= slot_step[select_slot];
   end
 
   // POINT LISTS
@@ -267,14 +277,12 @@ module qe_remainder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      set_point   <= select_set_point;
-      set_count   <= select_set_count;
-      top         <= 2'(select_set_count - 3'd1);
-      other_point <= select_other_point;
-      other_count <= select_other_count;
-    end
+  always_ff @(posedge stage_clk) begin
+    set_point   <= select_set_point;
+    set_count   <= select_set_count;
+    top         <= 2'(select_set_count - 3'd1);
+    other_point <= select_other_point;
+    other_count <= select_other_count;
   end
 
   // JOB DESCRIPTOR
@@ -445,35 +453,28 @@ module qe_remainder
 
   // SLOT UPDATE
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic staged_here;
+    logic       staged_here;
+    logic       step_load;
+    logic       step_clk;
+    logic [2:0] program_code;
+    logic [4:0] polynomial;
+    logic [2:0] count;
+    logic [1:0] offset;
+    logic [2:0] step;
 
     assign staged_here = stage_valid && (stage_slot == s[2:0]);
+    assign step_load   = rst || slot_load[s] || (staged_here && has_job);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        slot_active[s]     <= 1'b0;
-        slot_waiting[s]    <= 1'b0;
-        slot_program[s]    <= '0;
-        slot_polynomial[s] <= '0;
-        slot_count[s]      <= '0;
-        slot_offset[s]     <= '0;
-        slot_step[s]       <= '0;
+        slot_active[s]  <= 1'b0;
+        slot_waiting[s] <= 1'b0;
       end else if (slot_load[s]) begin
-        slot_active[s]     <= 1'b1;
-        slot_waiting[s]    <= 1'b0;
-        slot_program[s]    <= load_program[s];
-        slot_polynomial[s] <= load_polynomial[s];
-        slot_count[s]      <= (load_program[s] == PROG_NEWTON) ? 3'd1 : 3'd0;
-        slot_offset[s]     <= '0;
-        slot_step[s]       <= '0;
+        slot_active[s]  <= 1'b1;
+        slot_waiting[s] <= 1'b0;
       end else begin
         if (pick && (pick_slot == s[2:0]))
           slot_waiting[s] <= 1'b1;
-        if (staged_here && has_job) begin
-          slot_count[s]  <= next_count;
-          slot_offset[s] <= next_offset;
-          slot_step[s]   <= next_step;
-        end
         if (staged_here && !has_job) begin
           slot_active[s]  <= 1'b0;
           slot_waiting[s] <= 1'b0;
@@ -482,6 +483,34 @@ module qe_remainder
           slot_waiting[s] <= 1'b0;
       end
     end
+
+    qe_clock_gate u_step_gate (.clk, .enable(step_load), .scan_en, .gated_clk(step_clk));
+
+    always_ff @(posedge step_clk) begin
+      if (rst) begin
+        program_code <= '0;
+        polynomial   <= '0;
+        count        <= '0;
+        offset       <= '0;
+        step         <= '0;
+      end else if (slot_load[s]) begin
+        program_code <= load_program[s];
+        polynomial   <= load_polynomial[s];
+        count        <= (load_program[s] == PROG_NEWTON) ? 3'd1 : 3'd0;
+        offset       <= '0;
+        step         <= '0;
+      end else begin
+        count  <= next_count;
+        offset <= next_offset;
+        step   <= next_step;
+      end
+    end
+
+    assign slot_program[s]    = program_code;
+    assign slot_polynomial[s] = polynomial;
+    assign slot_count[s]      = count;
+    assign slot_offset[s]     = offset;
+    assign slot_step[s]       = step;
   end
 
   // OPERAND FETCH
@@ -531,13 +560,15 @@ module qe_remainder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid && has_job) begin
-      fetch_operands[0] <= issue_a;
-      fetch_operands[1] <= issue_b;
-      fetch_operands[2] <= issue_c;
-      job_tag           <= {TAG_REMAINDER, issue_action, stage_slot, 1'b0, issue_macro, issue_entry};
-    end
+  logic fetch_clk;
+
+  qe_clock_gate u_fetch_gate (.clk, .enable(stage_valid && has_job), .scan_en, .gated_clk(fetch_clk));
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_operands[0] <= issue_a;
+    fetch_operands[1] <= issue_b;
+    fetch_operands[2] <= issue_c;
+    job_tag           <= {TAG_REMAINDER, issue_action, stage_slot, 1'b0, issue_macro, issue_entry};
   end
 
   always_comb begin
@@ -567,12 +598,35 @@ module qe_remainder
 
   // The select of the capture stage is kept in four copies, one for each
   // quarter of the operand, to bound its load.
+  // Each stage is read only while its valid bit is set, so it loads only
+  // in the cycle before, as the stage ahead holds a fetched operand.
   logic [3:0][SELECTS-1:0] capture;
+  logic [3:0]              capture_clk;
 
-  always_ff @(posedge clk) begin
-    capture_operand <= {capture_operand[2:0], fetch_operand};
-    capture_select  <= {capture_select[1:0], push_select};
-    capture         <= {4{capture_select[2]}};
+  qe_clock_gate u_capture_gate_0 (.clk, .enable(fetch_active), .scan_en, .gated_clk(capture_clk[0]));
+
+  for (genvar k = 1; k < 4; k++) begin : g_capture_gate
+    qe_clock_gate u_gate (.clk, .enable(capture_valid[k-1]), .scan_en, .gated_clk(capture_clk[k]));
+  end
+
+  always_ff @(posedge capture_clk[0]) begin
+    capture_operand[0] <= fetch_operand;
+    capture_select[0]  <= push_select;
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    capture_operand[1] <= capture_operand[0];
+    capture_select[1]  <= capture_select[0];
+  end
+
+  always_ff @(posedge capture_clk[2]) begin
+    capture_operand[2] <= capture_operand[1];
+    capture_select[2]  <= capture_select[1];
+  end
+
+  always_ff @(posedge capture_clk[3]) begin
+    capture_operand[3] <= capture_operand[2];
+    capture            <= {4{capture_select[2]}};
   end
 
   // STATE MEMORY
@@ -664,10 +718,17 @@ module qe_remainder
   always_ff @(posedge clk)
     fail_clear <= rst || (phase_entry && phase_now == PH_QCHECK);
 
-  always_ff @(posedge clk) begin
+  logic fail_set;
+  logic fail_clk;
+
+  assign fail_set = result_held && (result_action == ACT_CHECK) && result_nonzero;
+
+  qe_clock_gate u_fail_gate (.clk, .enable(fail_clear || fail_set), .scan_en, .gated_clk(fail_clk));
+
+  always_ff @(posedge fail_clk) begin
     if (fail_clear)
       fail_mask <= '0;
-    else if (result_held && (result_action == ACT_CHECK) && (|result_value))
+    else
       fail_mask[result_entry] <= 1'b1;
   end
 
@@ -815,14 +876,23 @@ module qe_remainder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic status_clk;
+
+  qe_clock_gate u_status_gate (
+    .clk,
+    .enable    (report_setup || report_check || group_complete),
+    .scan_en,
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (report_setup) begin
       status_code    <= ST_SETUP_DONE;
       status_payload <= '0;
     end else if (report_check) begin
       status_code    <= ST_QUOTIENT_DONE;
       status_payload <= fail_mask;
-    end else if (group_complete) begin
+    end else begin
       status_code    <= ST_LPOWER_FREE;
       status_payload <= {29'd0, group_number};
     end
