@@ -444,13 +444,18 @@ module qe_lane
     end
   end
 
+  logic reduce_rows_clk;
+
   always_ff @(posedge clk) begin
     reduce_take_slot <= mul3_info.slot;
     reduce_sum_slot  <= reduce_take_slot;
     reduce_slot      <= reduce_sum_slot;
-    if (mul3_reduce_step)
-      reduce_rows <= {mul3_rows[1][31:0], mul3_rows[0][31:0]};
   end
+
+  qe_clock_gate u_reduce_rows_gate (.clk, .enable(mul3_reduce_step), .scan_en, .gated_clk(reduce_rows_clk));
+
+  always_ff @(posedge reduce_rows_clk)
+    reduce_rows <= {mul3_rows[1][31:0], mul3_rows[0][31:0]};
 
   for (genvar k = 0; k < 4; k++) begin : g_reduce_byte
     always_ff @(posedge clk)
@@ -478,18 +483,25 @@ module qe_lane
 
   assign tail_rows_next = full_add(64'(tail_top), 64'(mul3_rows[0][63:32]), 64'(mul3_rows[1][63:32]));
 
+  logic tail_rows_clk;
+  logic tail_high_clk;
+
   always_ff @(posedge clk) begin
     tail_top       <= top_word[mul2_info.slot];
     tail_rows_take <= mul3_last_reduce;
-    if (mul3_last_reduce) begin
-      tail_rows[0] <= tail_rows_next[0][32:0];
-      tail_rows[1] <= tail_rows_next[1][32:0];
-    end
   end
 
-  always_ff @(posedge clk)
-    if (tail_rows_take)
-      tail_high <= block_sum(34'(tail_rows[0]), 34'(tail_rows[1]));
+  qe_clock_gate u_tail_rows_gate (.clk, .enable(mul3_last_reduce), .scan_en, .gated_clk(tail_rows_clk));
+
+  always_ff @(posedge tail_rows_clk) begin
+    tail_rows[0] <= tail_rows_next[0][32:0];
+    tail_rows[1] <= tail_rows_next[1][32:0];
+  end
+
+  qe_clock_gate u_tail_high_gate (.clk, .enable(tail_rows_take), .scan_en, .gated_clk(tail_high_clk));
+
+  always_ff @(posedge tail_high_clk)
+    tail_high <= block_sum(34'(tail_rows[0]), 34'(tail_rows[1]));
 
   // ACCUMULATOR READ
   // A word's column adds the low half of its product, the high half of the
@@ -622,18 +634,31 @@ module qe_lane
   assign tail_sum   = tail_high + 34'(word_carry);
 
   for (genvar s = 0; s < 2; s++) begin : g_top
-    always_ff @(posedge clk) begin
+    logic        top_clk;
+    logic        reduce_m_clk;
+    logic [31:0] word;
+    logic [1:0]  carry;
+    logic [31:0] m;
+
+    qe_clock_gate u_top_gate (.clk, .enable(sum_top[s] || tail_push[s]), .scan_en, .gated_clk(top_clk));
+
+    always_ff @(posedge top_clk) begin
       if (sum_top[s]) begin
-        top_word[s]  <= acc_sum[31:0];
-        top_carry[s] <= acc_sum[33:32];
-      end else if (tail_push[s]) begin
-        top_word[s]  <= 32'(top_carry[s]) + 32'(tail_sum[33:32]);
+        word  <= acc_sum[31:0];
+        carry <= acc_sum[33:32];
+      end else begin
+        word  <= 32'(carry) + 32'(tail_sum[33:32]);
       end
     end
 
-    always_ff @(posedge clk)
-      if (reduce_valid && reduce_slot == s)
-        reduce_m[s] <= reduce_word;
+    qe_clock_gate u_reduce_m_gate (.clk, .enable(reduce_valid && reduce_slot == s), .scan_en, .gated_clk(reduce_m_clk));
+
+    always_ff @(posedge reduce_m_clk)
+      m <= reduce_word;
+
+    assign top_word[s]  = word;
+    assign top_carry[s] = carry;
+    assign reduce_m[s]  = m;
   end
 
   // ACCUMULATOR WORDS
@@ -759,9 +784,12 @@ module qe_lane
     end
   end
 
-  always_ff @(posedge clk)
-    if (|drain_begin)
-      drain_excess <= excess[drain_begin[1]];
+  logic drain_clk;
+
+  qe_clock_gate u_drain_gate (.clk, .enable(|drain_begin), .scan_en, .gated_clk(drain_clk));
+
+  always_ff @(posedge drain_clk)
+    drain_excess <= excess[drain_begin[1]];
 
   // Both operands are registered a cycle ahead of their use. A word is read
   // at index 0 as the drain begins, and at index 1 ahead of each shift.
@@ -821,9 +849,8 @@ module qe_lane
   always_ff @(posedge result_clk)
     result <= {result_word, result[255:32]};
 
-  always_ff @(posedge clk)
-    if (|drain_begin)
-      result_tag <= run_tag[drain_begin[1]];
+  always_ff @(posedge drain_clk)
+    result_tag <= run_tag[drain_begin[1]];
 
   assign taken = out_valid && out_ready;
 
@@ -895,12 +922,19 @@ module qe_lane
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (start && phase_slot == s)
-        run_tag[s] <= job_tag[s];
+    logic        run_tag_clk;
+    logic [15:0] tag;
+
+    qe_clock_gate u_run_tag_gate (.clk, .enable(start && phase_slot == s), .scan_en, .gated_clk(run_tag_clk));
+
+    always_ff @(posedge run_tag_clk)
+      tag <= job_tag[s];
+
+    assign run_tag[s] = tag;
+
+    always_ff @(posedge clk)
       if (compare_done && compare_slot == s)
         excess[s] <= !below_twice ? 2'd2 : {1'b0, !below_once};
-    end
   end
 
 endmodule
