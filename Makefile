@@ -332,7 +332,7 @@ checks: $(CHECK_DEF) $(CHECK_LEF_SOURCE)
 	$(call record_inputs,$(CHECK_INPUTS),$(CHECKS)/inputs.sha256) || status=1; \
 	DEF=$(CHECK_DEF) STAGE=final CONFIG=flow/config.mk SYNTH=$(BUILD)/synth/synth.v DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 		$(PNR_SCRIPT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
-	echo "floorplan and scan:"; grep -E '^(FAIL|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
+	echo "floorplan and scan:"; grep -E '^(FAIL|open|Error|\[ERROR|[0-9]+ failures)' $(CHECKS)/floorplan.log; \
 	for mode in func shift; do \
 		DEF=$(CHECK_DEF) SPEF='$(CHECK_SPEF)' MODE=$$mode SDC=constraints/$(DESIGN)_$$mode.sdc SLOW_LIBS='$(SLOW_LIBS)' \
 			$(PNR_SCRIPT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || status=1; \

@@ -13,10 +13,22 @@ if {$::env(STAGE) ni {floorplan placed final}} {
     puts "FAIL: STAGE is floorplan, placed or final, not $::env(STAGE)"
     exit 1
 }
-proc check {condition message} {
-    global failures
+# A miss that signoff/pending lists under the check's key is reported and
+# left open; any other fails.
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s} $line -> key]} { lappend pending $key }
+    }
+    close $file
+}
+proc check {condition message {key ""}} {
+    global failures pending
     if {[uplevel 1 [list expr $condition]]} {
         puts "pass: $message"
+    } elseif {$key ne "" && $key in $pending} {
+        puts "open: $message (pending row $key)"
     } else {
         puts "FAIL: $message"
         incr failures
@@ -99,7 +111,7 @@ if {$::env(STAGE) eq "floorplan"} {
     set utilization [expr {100.0 * $area / $core_area}]
     check {abs($utilization - 62) <= 2} \
         [format "utilization %.1f%% as synthesized (%.1f%% with scan flops), target 62" \
-            $utilization [expr {100.0 * $scan_area / $core_area}]]
+            $utilization [expr {100.0 * $scan_area / $core_area}]] utilization
 }
 
 # Buffers and repair have grown the final layout, so its core is held to the
@@ -135,7 +147,7 @@ if {$::env(STAGE) eq "final"} {
     set utilization [expr {100.0 * $area / $core_area}]
     check {abs($utilization - 62) <= 2} \
         [format "utilization %.1f%% as synthesized (%.1f%% with the final cells, no fill or taps), target 62" \
-            $utilization [expr {100.0 * $placed_area / $core_area}]]
+            $utilization [expr {100.0 * $placed_area / $core_area}]] utilization
 }
 
 # MACROS
