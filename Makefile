@@ -290,6 +290,29 @@ checks: $(CHECK_DEF)
 	sed -n '/^class /,$$p' $(CHECKS)/hold_buffers.log; \
 	exit $$status
 
+# MEMORY CLOCKS
+# Clock arrival at each memory against the registers that drive its inputs,
+# hold and setup at its pins, the clock tree's cells and the cell area, at SS
+# and FF, on the tree before repair (estimated wires) and on the final layout
+# (extracted).
+HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/layout.mk)
+
+# Corner, library corner's files, database, parasitics
+memory_report = CORNER=$(1) CORNER_LIBS='$(2)' DATABASE=$(FLOW_RESULTS)/$(3).odb SPEF='$(4)' \
+	FUNC_SDC=$(SYNTH_SDC) HOLD_MARGIN=$(HOLD_MARGIN) $(PNR_SCRIPT) scripts/report_memory_clocks.tcl \
+	> $(CHECKS)/memory_$(3)_$(1).log 2>&1 || status=1; \
+	echo "$(3), $(1):"; grep -E '^(gap|memory (input|setup)|clock tree|cell area)' $(CHECKS)/memory_$(3)_$(1).log;
+
+.PHONY: memory-clocks
+memory-clocks: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(call memory_report,ff,$(FAST_LIBS),4_1_pre_repair,) \
+	$(call memory_report,ss,$(SLOW_LIBS),4_1_pre_repair,) \
+	$(call memory_report,ff,$(FAST_LIBS),6_final,$(CHECK_SPEF)) \
+	$(call memory_report,ss,$(SLOW_LIBS),6_final,$(CHECK_SPEF)) \
+	exit $$status
+
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and the hand-off netlist
 # of the routed block against the synthesized one flop by flop, with scan_en
