@@ -329,6 +329,32 @@ puts "Clock finish: $count input ports buffered again"
 if {$count > 0} {
     detailed_placement
 }
+
+# RESET PATH
+# The reset has 425 ps of setup budget in layout and none for hold, and its
+# register comes about 35 ps after the mean arrival at FF, so repair leaves
+# its path a few ps short of the hold margin. Repair after global routing
+# then took a buffer off it for setup on its estimates, and sign-off missed
+# hold there by 0.8 to 1.9 ps (layouts r16c and r16d). The path keeps its
+# buffers from here on.
+set reset_buffers {}
+set nets [list [[$block findBTerm rst] getNet]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend reset_buffers [string map {\\ {}} [$inst getName]]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach name $reset_buffers {
+    set_dont_touch [get_cells $name]
+}
+puts "Clock finish: [llength $reset_buffers] buffers on the reset's path kept"
+
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
