@@ -66,13 +66,13 @@ estimate and the latest registers about 1 ps earlier, so 40 ps keeps the
 routed skew near 55 ps. A branch that slows the net's other loads by more
 than 5 ps is passed by, which is what the first hookup beside the leaves
 already cost. Where no branch falls inside the window, the nearest one is
-taken (g_state[3] in r16d, 3.8 ps early on the estimate).
+taken (g_state[3] in r16d and r16e, 3.8 ps early on the estimate).
 
 Ten of the twelve coefficient and ring memories now hang on a tree net
-above their write-data registers' clock gate. The gate of a
-state memory's write data can sit much higher (g_state[0]'s is fed one level
-below the trunk), where a branch would come far too early, so the state
-memories branch beside their address registers. Before repair, 865 pins
+above their write-data registers' clock gate. The gate of a state memory's
+write data can sit much higher (g_state[0]'s is fed one level below the
+trunk), where a branch would come far too early, so the state memories
+branch beside their address registers. Before repair, 865 pins
 still fall short of the margin at FF: 397 on the state memories, 281 on the
 coefficient memories of g_half[1] and 132 on g_ring[2] and g_ring[3].
 
