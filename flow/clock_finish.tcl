@@ -87,7 +87,7 @@ estimate_parasitics -placement
 # 50 ps of hold and the memories' 10% derate. Hung beside its registers'
 # leaves, a memory was clocked 34 to 51 ps after them at FF, on a branch that
 # shared only the trunk with them, and its inputs took 4,122 hold buffers
-# (layout r16a). Each memory's buffer is therefore tried on every tree net
+# (layout h1). Each memory's buffer is therefore tried on every tree net
 # above those registers and short of a clock gate, in each cell of
 # MEMORY_CLOCK_CELLS, and stays where the memory's inputs fall least short of
 # the hold margin. The skew limit bounds how early a memory may come: at most
@@ -335,7 +335,7 @@ if {$count > 0} {
 # register comes about 35 ps after the mean arrival at FF, so repair leaves
 # its path a few ps short of the hold margin. Repair after global routing
 # then took a buffer off it for setup on its estimates, and sign-off missed
-# hold there by 0.8 to 1.9 ps (layouts r16c and r16d). The path keeps its
+# hold there by 0.8 to 1.9 ps (layouts h3 and h4). The path keeps its
 # buffers from here on.
 set reset_buffers {}
 set nets [list [[$block findBTerm rst] getNet]]

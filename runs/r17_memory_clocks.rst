@@ -1,10 +1,10 @@
 Memory clock branches and hold at the memory inputs
 ===================================================
 
-Draft. Layout r16a is the block from the RTL of commit 2ac2069, whose memory
+Layout h1 is the block from the RTL of commit 2ac2069, whose memory
 wrappers load their address, write-data and read-data registers through
 clock gates, built from synthesis with the flow of release 1.0 by ``make
-final THREADS=8``. Runs r16b to r16e restart at the clock tree from r16a's
+final THREADS=8``. Runs h2 to h5 restart at the clock tree from h1's
 placement with the changes below. Sign-off slacks come from the command's
 ``slack`` and ``electrical`` checks. Memory figures come from ``make
 memory-clocks``, which times the functional mode with one corner loaded,
@@ -15,7 +15,7 @@ Cause
 -----
 
 Release 1.0 spent 3,827 of its 9,755 hold buffers on the 1,944 memory input
-pins, and r16a spent 4,122 of 10,248. Each input comes straight from a
+pins, and h1 spent 4,122 of 10,248. Each input comes straight from a
 wrapper register through one inverter, about 57 ps at FF, against the
 macro's 50 ps of hold and 8 ps of hold uncertainty. The memories' clocks
 came too late for that. Each memory had a BUFx4f of its own, hung on the
@@ -27,7 +27,7 @@ memory's branch and that of its register met only at the trunk, so the 5%
 derates acted on 100 to 150 ps of unshared tree on each side, with 12.3 ps
 of reconvergence credit.
 
-The worst pin of r16a before repair, at FF (cut):
+The worst pin of h1 before repair, at FF (cut):
 
 ::
 
@@ -61,12 +61,12 @@ earlier branch earns hold directly.
 
 Two bounds keep the tree within its limits. A memory may lead the latest
 register by at most 40 ps on the slow estimate and may not come after it:
-after routing, the memories of r16b read about 17 ps earlier than that
+after routing, the memories of h2 read about 17 ps earlier than that
 estimate and the latest registers about 1 ps earlier, so 40 ps keeps the
 routed skew near 55 ps. A branch that slows the net's other loads by more
 than 5 ps is passed by, which is what the first hookup beside the leaves
 already cost. Where no branch falls inside the window, the nearest one is
-taken (g_state[3] in r16d and r16e, 3.8 ps early on the estimate).
+taken (g_state[3] in h4 and h5, 3.8 ps early on the estimate).
 
 Ten of the twelve coefficient and ring memories now hang on a tree net
 above their write-data registers' clock gate. The gate of a state memory's
@@ -79,17 +79,17 @@ coefficient memories of g_half[1] and 132 on g_ring[2] and g_ring[3].
 Reset path
 ----------
 
-Sign-off failed hold in r16c (-1.9 ps) and r16d (-0.8 ps) on one path in
+Sign-off failed hold in h3 (-1.9 ps) and h4 (-0.8 ps) on one path in
 both modes, from ``rst`` to ``u_rst_port.rst_out``. The reset has 425 ps of
 setup budget in layout and none for hold, and its register came 35.7 ps
-after the mean arrival at FF (34.3 ps in r16a), so repair leaves the path a
-few ps short of its 15 ps margin in every run, r16a included. After the
+after the mean arrival at FF (34.3 ps in h1), so repair leaves the path a
+few ps short of its 15 ps margin in every run, h1 included. After the
 tree stage the path held four hold buffers and the port's input buffer.
 Repair after global routing then removed the input buffer to recover setup
-on its estimates, which took the data path at FF from 61.1 ps (r16a, where
-the buffer survived) to 49.8 ps. From r16e on, ``flow/clock_finish.tcl``
+on its estimates, which took the data path at FF from 61.1 ps (h1, where
+the buffer survived) to 49.8 ps. From h5 on, ``flow/clock_finish.tcl``
 marks the buffers on the reset's path so that later repair keeps them. In
-r16e repair after global routing ended with that path's setup at +5.8 ps on
+h5 repair after global routing ended with that path's setup at +5.8 ps on
 its estimate, short of the 15 ps setup margin, and sign-off read +9.0 ps
 of hold on it.
 
@@ -100,8 +100,8 @@ Results
    :header-rows: 1
 
    * - figure
-     - r16a (before)
-     - r16e (after)
+     - h1 (before)
+     - h5 (after)
    * - hold buffers at memory inputs
      - 4,122 (370.0 um2)
      - 1,378 (122.3 um2)
@@ -174,43 +174,43 @@ keeps its 96 clock gates, and the memories keep one buffer each.
      - hold buffers (memory inputs)
      - skew (ps)
      - sign-off setup / hold (ps)
-   * - r16a
+   * - h1
      - flow of release 1.0
      - 10,248 (4,122)
      - 54.2
      - +32.3 / +10.8
-   * - r16b
+   * - h2
      - branches, lead 45 ps, slowing 3 ps, a memory without a branch stays
      - 8,037 (1,466)
      - 60.7
      - +13.5 / +5.1
-   * - r16c
-     - r16b with lead 40 ps and slowing 5 ps
+   * - h3
+     - h2 with lead 40 ps and slowing 5 ps
      - 7,852 (1,754)
      - 54.0
      - +48.9 / -1.9
-   * - r16d
-     - r16c, a memory without a branch takes the nearest
+   * - h4
+     - h3, a memory without a branch takes the nearest
      - 7,312 (1,376)
      - 53.8
      - +56.6 / -0.8
-   * - r16e
-     - r16d, the reset's path keeps its buffers after the tree stage
+   * - h5
+     - h4, the reset's path keeps its buffers after the tree stage
      - 7,294 (1,378)
      - 51.2
      - +45.8 / +9.0
 
-In r16b the earliest memory came at 296.4 ps while g_state[2] found no
+In h2 the earliest memory came at 296.4 ps while g_state[2] found no
 branch and stayed the latest sink (357.1 ps), so the tree check failed on a
-skew of 60.7 ps. In r16c g_state[3] stayed on its first net and was the
+skew of 60.7 ps. In h3 g_state[3] stayed on its first net and was the
 latest sink at 353.2 ps.
 
 Failing and open items
 ----------------------
 
-- r16b failed the project's clock tree check (skew 60.7 ps), and r16c and
-  r16d failed sign-off hold on the reset's path (see above).
-- In r16e the reset's path is still the worst hold path (+9.0 ps at
+- h2 failed the project's clock tree check (skew 60.7 ps), and h3 and
+  h4 failed sign-off hold on the reset's path (see above).
+- In h5 the reset's path is still the worst hold path (+9.0 ps at
   sign-off). Against the layout's 425 ps budget its setup is +26.9 ps after
   routing, measured with the layout tool's timer on the final database,
   and was +5.8 ps on the global-route estimate, below the repair's setup
@@ -221,14 +221,14 @@ Failing and open items
   write-data gates in the tree bound how early those memories can come.
 - The layout stages restart by the content of the DEF that the stage
   before writes. The reset buffers' mark lives only in the database, so
-  r16e's global routing had to be restarted by removing its stamp by hand.
+  h5's global routing had to be restarted by removing its stamp by hand.
 - The command's ``clocks`` check was not run, so the memory clock pins'
   slew at TT (at most 60 ps) is unchecked for the BUFx6f and BUFx8 branches
   and for the longer wires. Neither were its ``sdc`` and ``placement``
   checks, the whole sign-off, the equivalence proofs, the scan and reset
   simulations, the hand-off views or the power check.
 - The memory report judges nothing and was not tried on a bad input. On
-  r16a and r16b it was run by hand on copies of their databases, since the
+  h1 and h2 it was run by hand on copies of their databases, since the
   build folder keeps only the latest layout.
 
 Commands
@@ -236,8 +236,8 @@ Commands
 
 ::
 
-   make final THREADS=8                      # r16a from synthesis
-   make route THREADS=8; make final THREADS=8   # r16b to r16e, from the tree
+   make final THREADS=8                      # h1 from synthesis
+   make route THREADS=8; make final THREADS=8   # h2 to h5, from the tree
    make checks THREADS=8
    make memory-clocks THREADS=4
    signoff run signoff/glasgow_qe.toml --only slack,electrical -j 4 --out build/so-timing
