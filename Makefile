@@ -273,7 +273,8 @@ $(MEMORY_VIEWS)/%.lib: $(LIBERTY)/%.lib scripts/memory_views.py
 
 # POWER BY CELL CLASS
 # The sign-off run's per-instance power, split by how each flop is clocked,
-# the clock tree, hold buffers and the rest, on the run's own layout.
+# the clock tree, hold buffers and the rest, on the run's own layout, and
+# how far each clock gate stands from its registers.
 POWER_RUN ?= build/signoff/$(DESIGN)
 
 .PHONY: power-groups
@@ -283,6 +284,9 @@ power-groups:
 		|| { tail -5 $(POWER_RUN)/power/classes.log; exit 1; }
 	@python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/classes.tsv \
 		--limits signoff/$(DESIGN).limits.toml --memories-at-limits
+	@DATABASE=$(POWER_RUN)/layout/final.odb openroad -no_splash -exit scripts/clock_gate_places.tcl \
+		> $(POWER_RUN)/power/clock_gates.log 2>&1 || { tail -5 $(POWER_RUN)/power/clock_gates.log; exit 1; }
+	@grep -A5 '^clock gates' $(POWER_RUN)/power/clock_gates.log
 
 # CHECKS
 # Job count
