@@ -1,9 +1,8 @@
 # MEMORY CLOCKS
-# Each memory gets a buffer of its own at its clock pin, first fed from the
-# net nearest to it one level above the register leaves. The search runs from
-# the clock port through buffers and inverters only, so that no memory lands
-# behind a clock gate. The buffer moves to its own branch once the timing
-# after the tree is known (below).
+# Each memory gets a buffer of its own at its clock pin, fed from the net
+# nearest to it one level above the register leaves, so that it sees the
+# latency of its registers. The search runs from the clock port through
+# buffers and inverters only, so that no memory lands behind a clock gate.
 source $::env(DESIGN_DIR)/keep_out.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +60,7 @@ foreach name $::memory_clock_pins {
     set net [lindex $best 1]
     $clock_pin connect $net
     lassign [free_point $x $y $keep_out $core $dbu] x y
-    insert_buffer -buffer_cell [lindex $::env(MEMORY_CLOCK_CELLS) 0] -load_pins [get_pins [string map {\\ {}} $name]/clk] \
+    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_CELL) -load_pins [get_pins [string map {\\ {}} $name]/clk] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name memory_clock_$k -net_name memory_clock_$k
     puts [format "Clock finish: %s fed from %s, %.1f um away" $name [$net getName] \
@@ -80,143 +79,6 @@ foreach cell [get_cells clock_trunk_*] {
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-
-# MEMORY CLOCK BRANCHES
-# The wrapper registers drive the memory pins through one inverter, against
-# 50 ps of hold and the memories' 10% derate. Hung beside its registers'
-# leaves, a memory was clocked 34 to 51 ps after them at FF, on a branch that
-# shared only the trunk with them, and its inputs took 4,122 hold buffers
-# (layout h1). Each memory's buffer is therefore tried on every tree net
-# above those registers and short of a clock gate, in each cell of
-# MEMORY_CLOCK_CELLS, and stays where the memory's inputs fall least short of
-# the hold margin. The skew limit bounds how early a memory may come: at most
-# MEMORY_CLOCK_LEAD before the latest register on the slow estimate, and no
-# later than that register. Where no branch arrives inside that window, the
-# one nearest to it is taken. A branch that slows the net's other loads by
-# more than MEMORY_CLOCK_SLOWING is passed by, so that the tree above the
-# registers keeps its balance.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc ungated_clock_nets {register} {
-    set nets {}
-    set net [[$register findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        lappend nets $net
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            break
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            set nets {}
-            set net [[$driver findITerm CLK] getNet]
-        } else {
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-    return $nets
-}
-
-proc memory_input_registers {memory} {
-    set registers [dict create]
-    foreach iterm [$memory getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
-        set nets [list [$iterm getNet]]
-        while {[llength $nets] > 0} {
-            set nets [lassign $nets net]
-            set driver [net_driver $net]
-            if {$driver eq ""} continue
-            if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-                lappend nets [[$driver findITerm A] getNet]
-            } elseif {[[$driver getMaster] isSequential]} {
-                dict set registers [$driver getName] $driver
-            }
-        }
-    }
-    return [dict values $registers]
-}
-
-set memory_pins [lmap name $::memory_clock_pins { string map {\\ {}} $name/clk }]
-set latest 0
-foreach pin [all_registers -clock_pins] {
-    if {[get_full_name $pin] in $memory_pins} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-        set latest [expr {max($latest, $arrival)}]
-    }
-}
-set floor [expr {$latest - $::env(MEMORY_CLOCK_LEAD)}]
-set margin $::env(HOLD_SLACK_MARGIN)
-set db [ord::get_db]
-
-foreach name $::memory_clock_pins {
-    set memory [$block findInst $name]
-    set memory_name [string map {\\ {}} $name]
-    set buffer [net_driver [[$memory findITerm clk] getNet]]
-    set buffer_input [$buffer findITerm A]
-    set first [$buffer_input getNet]
-    set inputs [get_pins -of_objects [get_cells $memory_name] -filter "direction == input"]
-    set inputs [lmap pin $inputs { expr {[get_property $pin lib_pin_name] eq "clk" ? [continue] : $pin} }]
-
-    set nets [dict create [$first getName] $first]
-    foreach register [memory_input_registers $memory] {
-        foreach net [ungated_clock_nets $register] {
-            dict set nets [$net getName] $net
-        }
-    }
-
-    $buffer_input disconnect
-    estimate_parasitics -placement
-    set best {}
-    dict for {net_name net} $nets {
-        set probe {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![string match memory_clock_* [[$iterm getInst] getName]]} {
-                set probe [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-                break
-            }
-        }
-        if {$probe eq {}} continue
-        set before [get_property $probe arrival_max_rise]
-        $buffer_input connect $net
-        foreach cell $::env(MEMORY_CLOCK_CELLS) {
-            $buffer swapMaster [$db findMaster $cell]
-            estimate_parasitics -placement
-            set arrival [get_property [get_pins $memory_name/clk] arrival_max_rise]
-            set slowing [expr {[get_property $probe arrival_max_rise] - $before}]
-            if {$slowing > $::env(MEMORY_CLOCK_SLOWING)} continue
-            set miss [expr {max($floor - $arrival, $arrival - $latest, 0)}]
-            set shortfall 0
-            foreach pin $inputs {
-                set slack [get_property $pin slack_min]
-                if {$slack < $margin} {
-                    set shortfall [expr {$shortfall + $margin - $slack}]
-                }
-            }
-            if {$best eq {} || $miss < [lindex $best 0]
-                    || ($miss == [lindex $best 0] && $shortfall < [lindex $best 1])} {
-                set best [list $miss $shortfall $net $cell $arrival]
-            }
-        }
-        $buffer_input disconnect
-    }
-    if {$best eq {}} {
-        error "Clock finish: every branch for $memory_name slows its net by more than $::env(MEMORY_CLOCK_SLOWING) ps"
-    }
-    lassign $best miss shortfall net cell arrival
-    $buffer swapMaster [$db findMaster $cell]
-    $buffer_input connect $net
-    puts [format "Clock finish: %s on %s through %s, %.1f ps (%.1f ps outside the window), %.0f ps short of the hold margin" \
-        $memory_name [$net getName] $cell $arrival $miss $shortfall]
-}
-detailed_placement
 estimate_parasitics -placement
 report_clock_latency
 
@@ -291,9 +153,6 @@ estimate_parasitics -placement
 report_clock_latency
 
 # REPAIR
-# The tree as built, before repair, for measuring the hold that repair is
-# asked to fix.
-write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 repair_timing_helper
 detailed_placement
 
@@ -329,32 +188,6 @@ puts "Clock finish: $count input ports buffered again"
 if {$count > 0} {
     detailed_placement
 }
-
-# RESET PATH
-# The reset has 425 ps of setup budget in layout and none for hold, and its
-# register comes about 35 ps after the mean arrival at FF, so repair leaves
-# its path a few ps short of the hold margin. Repair after global routing
-# then took a buffer off it for setup on its estimates, and sign-off missed
-# hold there by 0.8 to 1.9 ps (layouts h3 and h4). The path keeps its
-# buffers from here on.
-set reset_buffers {}
-set nets [list [[$block findBTerm rst] getNet]]
-while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            lappend reset_buffers [string map {\\ {}} [$inst getName]]
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-}
-foreach name $reset_buffers {
-    set_dont_touch [get_cells $name]
-}
-puts "Clock finish: [llength $reset_buffers] buffers on the reset's path kept"
-
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

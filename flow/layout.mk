@@ -15,14 +15,7 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFERS = 3
-# Memory clock branches, in ps of late slow-corner arrival on estimated wires.
-# After routing the memories read about 17 ps earlier than this estimate and
-# the latest registers about 1 ps earlier (layout h2), so a lead of 40
-# keeps the routed skew near 55 ps. The first hookup beside the leaves
-# already slowed its net by 4 to 6 ps.
-export MEMORY_CLOCK_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export MEMORY_CLOCK_LEAD = 40
-export MEMORY_CLOCK_SLOWING = 5
+export MEMORY_CLOCK_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_FLOOR_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_FLOOR_MARGIN = 28
 export SKIP_CTS_REPAIR_TIMING = 1
