@@ -353,8 +353,8 @@ checks: $(CHECK_DEF) $(CHECK_LEF_SOURCE)
 # MEMORY CLOCKS
 # Clock arrival at each memory against the registers that drive its inputs,
 # hold and setup at its pins, the clock tree's cells and the cell area, at SS
-# and FF, on the tree before repair (estimated wires) and on the final layout
-# (extracted).
+# and FF, on the final layout (extracted). Record r17 also read the tree
+# stage's database before repair, which the flow no longer keeps.
 HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/layout.mk)
 
 # Corner, library corner's files, database, parasitics
@@ -367,8 +367,6 @@ memory_report = CORNER=$(1) CORNER_LIBS='$(2)' DATABASE=$(FLOW_RESULTS)/$(3).odb
 memory-clocks: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	$(call memory_report,ff,$(FAST_LIBS),4_1_pre_repair,) \
-	$(call memory_report,ss,$(SLOW_LIBS),4_1_pre_repair,) \
 	$(call memory_report,ff,$(FAST_LIBS),6_final,$(CHECK_SPEF)) \
 	$(call memory_report,ss,$(SLOW_LIBS),6_final,$(CHECK_SPEF)) \
 	exit $$status
