@@ -241,3 +241,59 @@ Commands
    make checks THREADS=8
    make memory-clocks THREADS=4
    signoff run signoff/glasgow_qe.toml --only slack,electrical -j 4 --out build/so-timing
+
+On the gated RTL
+----------------
+
+Layouts h1 to h5 carry the gated memory wrappers only. With every unit
+gated (commit 65be9df and later), the registers alone spread 57 ps at SS
+(layout r8, with release 1.0's memory hookup, record r18), which leaves the
+branches almost no room under the 60 ps skew limit. Three layouts from r8's
+placement tried them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - hold buffers (memory inputs)
+     - memory clocks, SS (ps)
+     - other registers, SS (ps)
+     - skew (ps)
+   * - r8
+     - release 1.0's hookup
+     - 12,202 (4,638)
+     - 337.6 to 365.0
+     - 309.1 to 365.9
+     - 56.8
+   * - r9
+     - branches as in h5
+     - 10,056 (1,940)
+     - 287.9 to 343.6
+     - 307.8 to 365.1
+     - 77.2
+   * - r11
+     - lead 35 ps, a memory may come 15 ps after the latest register, the
+       first hookup exempt from the slowing bound
+     - 10,771 (2,843)
+     - 311.3 to 357.0
+     - 309.7 to 375.2
+     - 65.5
+   * - r12
+     - lead 35 ps, none after the latest register, a memory without a
+       branch keeps its first hookup
+     - 10,669 (2,930)
+     - 309.1 to 365.7
+     - 307.0 to 371.7
+     - 64.7
+
+In r9 ``g_state[2]`` found no branch inside the window and took the nearest,
+28 ps early on the estimate and 287.9 ps after routing. In r11 and r12 it
+stayed beside the leaves, on a net whose own registers it slowed, and the
+latest registers moved from 365 to 372 and 375 ps. A run r10 was stopped at
+the tree stage when its log showed ``g_state[2]`` early again. Release 1.1
+therefore keeps release 1.0's memory hookup (layout r8), and its memory
+inputs take 4,638 hold buffers. The cause stands as found above; a fix
+needs the gated registers' own spread reduced first, so that the memories
+can come earlier within the skew limit.
+
