@@ -222,7 +222,11 @@ Power
 The drop limit of 2% per rail is shared: 1% inside the block, from its M7
 pins to the cells, and 1% in the chip grid, from the bumps to the block's
 M7 pins. The drop check takes the block's power from its workload at TT,
-with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory.
+with 3 mW for each 256x64 memory and 2 mW for each 64x256 memory. Release
+1.0's figures counted each memory at 7 or 6 mW, since the kit's memory
+views add about 4 mW of their own; from release 1.1 on the sign-off command
+reads the views without their power groups (design plan, Clock gating), and
+release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
 
 .. list-table::
    :header-rows: 1
@@ -274,16 +278,16 @@ Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
 chip has no track there; a row's clock, reset and scan enable must reach
 its tap strip from the row's end, below M8.
 
-The chip grid's share is 1% per rail, and with both blocks at their
-signed-off 166.7 mW this grid does not meet it in the drop check: 1.19% on
-VDD and 1.68% on VSS (run q7). The check draws each block's whole current
-from its straps at the middle row, and the line of 1.18 mA/um that the row
-then draws must spread from the bumps along it. Spread over the block's
-area as the cells draw it, the same current drops about 0.23% by hand. A
-feed point on every M9 strap, in rows every 26.352 um, reads 0.68% and
-0.97% (run q8); no bump array gives that. The M8 pair at the middle row
-stands alike for both rails, and VSS reads more only where the check places
-its nodes (run record "Chip grid of the pair").
+The chip grid's share is 1% per rail. With both blocks at release 1.1's
+69.92 mW the drop check reads 0.50% on VDD and 0.70% on VSS on this grid
+(run q10). The check draws each block's whole current from its straps at
+the middle row, so the worst points stay there; spread over the block's
+area as the cells draw it, the same current would drop less. Release 1.0's
+figures on this grid (1.19% and 1.68%, run q7) counted each memory at 7 or
+6 mW and each block at 166.7 mW; with the memories at their stated power
+they read 0.73% and 1.03% (run m2). The M8 pair at the middle row stands
+alike for both rails, and VSS reads more only where the check places its
+nodes (run record "Chip grid of the pair").
 
 Hand-off package
 ----------------
@@ -394,14 +398,16 @@ derate reaches the setup and hold arcs only.
   against it only for the layers of its pins and obstructions.
 - Figures that rest on the memories' typical-only views are estimates: the
   memory paths' slack at SS and FF, the memories' power (3 mW for each
-  256x64 and 2 mW for each 64x256, as the specification states) and the
-  drop figures that include it.
+  256x64 and 2 mW for each 64x256, as the specification states, counted
+  alone since release 1.1) and the drop figures that include it.
 
 What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block is signed off. The pair, which stands for the chip's row, is not,
-and each open item is a row of ``signoff/pending``:
+The pair, which stands for the chip's row, is not signed off; each open
+item is a ``tool:`` row of ``signoff/pending``. Its drop met the chip
+grid's 1% from release 1.1 on, once the memories counted at their stated
+power and the block's power fell (0.50% on VDD, 0.70% on VSS, run q10).
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +415,6 @@ and each open item is a row of ``signoff/pending``:
    * - item
      - figure or reason
      - what stands in
-   * - drop in the chip grid
-     - 1.19% on VDD and 1.68% on VSS against 1%; the check draws each
-       block's whole current from its M7 straps at the block's middle row
-     - the hand estimate of the design plan (Power grid)
    * - the pair's port budgets
      - The command reads them against the clock port, since the instances'
        registers are hidden in their models.

@@ -469,7 +469,7 @@ The chip grid's M8 straps run east to west, 0.96 um wide, in VSS and VDD
 pairs 0.504 um apart with a pitch of 2.928 um for each rail: VSS 2.652 um
 and VDD 4.116 um above the block's south edge, and every 2.928 um above.
 This is the pair's grid seen from a block above its 10.8 um tap strip. The
-block draws about 3.3 W/mm2 (167 mW). With a 40 um pitch its drop between
+block drew about 3.3 W/mm2 (167 mW, release 1.0 with the memories counted twice). With a 40 um pitch its drop between
 the straps reached 1.86% (layout r4); layout r5 drops 0.89% with a 20 um
 pitch and 0.53% with this grid. The block's static drop is analysed with
 supply sources where the M8 straps cross its M7 straps (``make
@@ -481,7 +481,15 @@ memory.
 Chip grid
 ~~~~~~~~~
 
-We size the chip grid from the current. At the drop check's figures a block
+We sized the chip grid for release 1.0 from the current below. Those
+figures counted each memory at 7 or 6 mW, the kit's memory views adding
+about 4 mW to the stated 3 or 2 mW. With the memories at their stated power
+release 1.0 draws 102.1 mW, and release 1.1 draws 69.9 mW, 100 mA on each
+rail, so every current and drop in the table scales by 0.42: the check's
+model then gives 4.7 mV (0.67%), and the check reads 0.50% on VDD and
+0.70% on VSS (run q10).
+
+At release 1.0's figures a block
 draws 166.7 mW (the workload at TT) from 0.7 V, 238 mA on each rail, which
 enters through its 19 M7 straps of the rail, 12.5 mA a strap. A row of
 blocks draws 4.5 A/mm2 on each rail. The check sets 0.401 ohm a square on
@@ -567,9 +575,10 @@ grid of these layers does: the runs at the middle row take 5 mV of the
 7 mV before any current has spread from a bump. Narrower straps gain
 little: below 0.5 um they may stand 0.04 um apart, but their via arrays
 shrink with them (42 V7 and 16 V8 cuts at 0.48 um), and the estimate stays
-near 1.4%. The check reads 1.19% on VDD and 1.68% on VSS on this grid (run
-q7), and 0.68% and 0.97% with a feed point on every M9 strap in rows every
-26.352 um (run q8), which no bump array gives.
+near 1.4%. At release 1.0's figures the check read 1.19% on VDD and 1.68%
+on VSS on this grid (run q7), and 0.68% and 0.97% with a feed point on
+every M9 strap in rows every 26.352 um (run q8), which no bump array
+gives.
 
 The grid is regular over the whole chip. 90 M8 pitches make the row pitch
 of 263.52 um (a block and its strip) and 64 M9 pitches the block's width,

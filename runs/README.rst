@@ -286,6 +286,127 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r15_release.rst
+   * - m1
+     - 065451b's build (r7), memory views without power groups
+     - sign-off power and drop on r7
+     - as r7
+     - not run
+     - 
+     - 
+     - 
+     - 
+     - 198.7 x 248.4
+     - r16_memory_power.rst
+   * - h1
+     - 2ac2069 (gated memory wrappers)
+     - routed, sign-off slack
+     - not read
+     - +32.3 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - h2
+     - h1 with memory clock branches, lead 45 ps
+     - routed, sign-off slack
+     - not read
+     - +13.5 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - h3
+     - h2 with lead 40 ps
+     - routed, sign-off slack
+     - not read
+     - +48.9 (sign-off)
+     - 0
+     - -1.9 (sign-off)
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - h4
+     - h3, a memory without a branch takes the nearest
+     - routed, sign-off slack
+     - not read
+     - +56.6 (sign-off)
+     - 0
+     - -0.8 (sign-off)
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - h5
+     - h4, the reset path keeps its buffers
+     - routed, sign-off slack
+     - not read
+     - +45.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - r8
+     - 65be9df (every unit gated), release 1.0's flow
+     - routed, GDS, sign-off slack, clocks, electrical, sdc, power, placement
+     - 108,557 final (12,202 hold buffers)
+     - +38.2 (+38.7 sign-off)
+     - 0
+     - +11.5 (+11.5 sign-off)
+     - 2,121
+     - 0
+     - 198.7 x 248.4
+     - r18_clock_gating.rst
+   * - r9
+     - r8 with the memory clock branches of h5
+     - routed, project checks (skew 77.2 ps)
+     - 10,056 hold buffers
+     - +12.5
+     - 
+     - +10.5
+     - not read
+     - 0
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - r11
+     - r9 with lead 35 ps and lag 15 ps
+     - routed, project checks (skew 65.5 ps)
+     - 10,771 hold buffers
+     - +10.0
+     - 
+     - +10.5
+     - not read
+     - 0
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - r12
+     - r9 with lead 35 ps, first hookup kept where no branch fits
+     - routed, project checks (skew 64.7 ps)
+     - 10,669 hold buffers
+     - not read
+     - 
+     - not read
+     - not read
+     - not read
+     - 198.7 x 248.4
+     - r17_memory_clocks.rst
+   * - r8b
+     - 5a50a4e (r8's flow again)
+     - routed, GDS, project checks, recorded sign-off figures
+     - as r8
+     - +38.2 (sign-off: see record)
+     - 0
+     - +11.5
+     - 2,121
+     - 0
+     - 198.7 x 248.4
+     - r18_clock_gating.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
@@ -397,7 +518,28 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r15_release.rst
-
+   * - m2
+     - 065451b's build (q9), block at run m1's 102.07 mW
+     - sign-off power and drop on q9 (0.73% / 1.03%)
+     - 3 buffers, 2 blocks
+     - not run
+     - 
+     - 
+     - 
+     - 
+     - die 404.4 x 263.5
+     - r16_memory_power.rst
+   * - q10
+     - pair with the views of r8b, clock pin transitions of q9
+     - pair routed, GDS, recorded sign-off figures, drop 0.50% / 0.70%
+     - 3 buffers, 2 blocks
+     - +19.7 (sign-off, views)
+     - 0
+     - +14.8 at FF (sign-off, views)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r18_clock_gating.rst
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
 the sign-off figures in brackets come from its slack check. Overflow is the

@@ -143,6 +143,41 @@ cell area fell by 794 um2. Setup and hold at sign-off changed by no more
 than 2.1 ps, and the command's ``clocks``, ``electrical`` and ``sdc`` checks
 pass on r8.
 
+The pair
+--------
+
+The block's views were written again from r8b, with the clock pin
+transitions of pair layout q9 (99, 92 and 89 ps at SS, TT and FF in place
+of run r4's 98, 91 and 84), and the pair was laid out again on them (run
+q10). Its power and drop checks took each block at r8's 69.92 mW, given as
+``[power.macro_mw]`` in a copy of the pair's configuration for that run,
+since the pair takes a block's power from a passing run of the block on the
+same GDS, which did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - q9, release 1.0
+     - m2, memories at 3 and 2 mW
+     - q10, release 1.1
+   * - pair power
+     - 333.05 mW
+     - 204.17 mW
+     - 139.88 mW
+   * - drop in the chip grid, VDD / VSS (limit 1%)
+     - 1.186% / 1.677%
+     - 0.727% / 1.028%
+     - 0.498% / 0.704%
+   * - setup at SS / hold at FF, sign-off on the views
+     - +20.1 / +12.7 ps
+     - not run
+     - +19.7 / +14.8 ps
+
+The drop now meets the chip grid's 1% on both rails, and the pending row
+``qe_pair:ir`` is removed. The worst points stay at the blocks' middle row,
+where the check draws each block's current.
+
 Failing and open items
 ----------------------
 
