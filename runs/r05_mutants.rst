@@ -309,3 +309,32 @@ The check's note "the runs took 42 s in all; over 40 s makes gatesim and
 mutants slow" is gone after the change. ``make sim`` with three threads takes
 19.5 s before and 20.7 s after; the four-state simulator did not spend its
 time there.
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 changed the RTL that the draws sample. The
+bench sign-off on commit 65be9df caught 29 of 30 mutants in the full draw
+(one more proved equivalent, one set aside) and 18 of 20 in the control draw
+(one set aside), with lines at 99.78% and branches at 99.59%. Three survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 4 (full)
+     - ``u_merge.rst`` stuck at 0 in the reset of ``w_mode``
+     - release 1.0's mutant 2: ``make formal`` proves that it changes nothing
+       on the ports after reset
+   * - 98 (control)
+     - ``written[h][k][e] == step`` stuck at 1 in the divider's skip
+     - release 1.0's mutant 99, argued: it changes only time
+   * - 109 (control)
+     - ``phase == PH_NEWTON && newton_done`` inverted in the logic of the
+       configuration's ``next_any``
+     - the top-level bench does not count half-free reports; the
+       configuration unit bench does and fails on this mutant, applied by
+       hand to a copy of the RTL: "linearization pass: 14 reports for 12
+       chunks", 30 errors
