@@ -304,7 +304,8 @@ only the requirements and the plan.
      - The payload loads on the valid that it is loaded with, the incoming
        valid or a local result.
      - ``chain``, ``stall`` and ``workload`` (results filling slots after
-       idle spells), and the chain unit bench.
+       idle spells), and the chain unit bench. Pass; the unit bench and the
+       workload failed on each wrong spine enable tried by hand.
    * - G2
      - medium
      - With gates as tree sinks, either the gated registers arrive a gate
@@ -313,8 +314,10 @@ only the requirements and the plan.
      - The window and skew are measured at register and memory clock pins
        only; gates are timed by their enable setup checks; each memory's
        clock is fed from an ungated part of the tree.
-     - The project's clock tree check on the routed layout in both modes,
-       and the sign-off timing checks.
+     - The project's clock tree check on the routed layout in both modes:
+       skew 56.8 ps over all sinks on layout r8, pass; memory branches that
+       came early failed it (layouts r9, r11, r12) and were dropped. The
+       sign-off ``clocks`` and ``slack`` checks pass on r8.
    * - G3
      - medium
      - "The cycle after an access", read at the wrapper's port, gives a read
@@ -323,7 +326,7 @@ only the requirements and the plan.
      - The enable is ``ce`` delayed through two registers, stated in the
        plan.
      - Every bench run reads the memories; the divider, merge, config and
-       remainder unit benches read them alone and in bursts.
+       remainder unit benches read them alone and in bursts. Pass.
    * - G4
      - medium
      - Release 1.0's drop and grid figures (166.7 mW, 238 mA per rail) count
@@ -333,9 +336,9 @@ only the requirements and the plan.
      - Memory views without power groups; ``make power-groups`` fails when
        a memory draws power of its own; drop checks of both levels run
        again.
-     - The block's power and drop checks and the pair's drop check on
-       release 1.0's layout with the memories so counted, and again on
-       release 1.1.
+     - Runs m1 and m2 on release 1.0's layout (102.07 mW, pair drop 0.73%
+       and 1.03%) and q10 on release 1.1 (pair drop 0.50% and 0.70%);
+       ``make power-groups`` failed on release 1.0's run as it must.
    * - G5
      - low
      - "One or two levels of logic" for an enable contradicts an enable that
@@ -343,7 +346,7 @@ only the requirements and the plan.
        three or four levels.
      - Enables are the load conditions as they stand; the gates' enable
        setup is timed at SS.
-     - The sign-off setup check at SS.
+     - The sign-off setup check at SS: +38.7 ps on layout r8, pass.
    * - G6
      - low
      - The equivalence check compares the gated RTL only with its own
