@@ -233,15 +233,15 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
 
    * - figure
      - value
-   * - block power (workload at TT)
-     - 166.5 mW
+   * - block power (workload at TT), release 1.1
+     - 69.9 mW (release 1.0: 102.1 mW with the memories so counted)
    * - block current at 0.7 V
-     - 238 mA on each rail, about 3.3 W/mm2 over the outline
+     - 100 mA on each rail, about 1.4 W/mm2 over the outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
        block's M7
-     - 0.52% on VDD and on VSS, against 1%
+     - measured in the release run, against 1% (release 1.0: 0.47% and 0.49% with the memories so counted, run m1)
    * - drop in the chip grid, over the pair with both blocks at their power
-     - 1.19% on VDD and 1.68% on VSS, against 1%; not met
+     - 0.50% on VDD and 0.70% on VSS, against 1% (run q10)
 
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
 each rail over its full height. It needs from the chip a grid on M8 and M9
