@@ -239,7 +239,7 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
      - 100 mA on each rail, about 1.4 W/mm2 over the outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
        block's M7
-     - measured in the release run, against 1% (release 1.0: 0.47% and 0.49% with the memories so counted, run m1)
+     - 0.518% on VDD and 0.52% on VSS, against 1% (release run of 1.1)
    * - drop in the chip grid, over the pair with both blocks at their power
      - 0.50% on VDD and 0.70% on VSS, against 1% (run q10)
 
