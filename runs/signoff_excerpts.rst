@@ -1,11 +1,84 @@
 Sign-off excerpts
 =================
 
-Lines of the sign-off command's output. The release run comes first: one
-``make signoff`` on a fresh clone of commit 065451b, block layout r7 and
-pair q9 (run record "Release run"). The runs before it follow, the block on
+Lines of the sign-off command's output. Release 1.1's run comes first,
+then release 1.0's: one ``make signoff`` on a fresh clone of commit
+065451b, block layout r7 and pair q9 (run record "Release run"). The runs before it follow, the block on
 layout r5 and the pair q5 on r5's views. Notes that repeat are left out,
 and the longest lines are cut.
+
+Release 1.1 run, glasgow_qe
+---------------------------
+
+One ``make signoff THREADS=8`` on a fresh clone of commit e6e72e4, layout
+r8c (run record "Release 1.1 run"). The line of one scan input stands for
+all eight.
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  structure    6 of 6 items passed, 57 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 76 s
+   PASS  lvs          7 of 7 items passed, 351 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    4 of 4 items passed, 488 s
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  equiv        6 of 6 items passed, 602 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  rtl          6 of 6 items passed, 708 s
+   PASS  macros       11 of 11 items passed, 1924 s
+   PASS  bench        14 of 14 items passed, 2083 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     7 of 7 items passed, 2096 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+           note: 1 of 1016 points left out, in qe_config: the phase resets to CLEAR and is loaded only with the eight phase codes, so the other eight values of ...
+           note: 1 of 1016 points left out, in qe_remainder: stage_program is loaded only from slot_program, which resets to 0 and takes only the five program c...
+           note: 2 of 1016 points left out, in qe_remainder: a weight operand's index is the pair index a(a-1)/2 + b of s_k and a lower member of its mask, with...
+           note: 2 of 1016 points left out, in qe_lane: the other slot still holds at a compare only if the output register has stayed full since that slot's co...
+   PASS  electrical   13 of 13 items passed, 2225 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2231 s
+   PASS  corners      11 of 11 items passed, 2235 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  slack        36 of 36 items passed, 2238 s
+           note: paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  routing      6 of 6 items passed, 3475 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  power        3 of 3 items passed, 4177 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  exceptions   3 of 3 items passed, 4329 s
+   PASS  clocks       10 of 10 items passed, 4331 s
+   PASS  constrained  19 of 19 items passed, 4331 s
+   PASS  sdc          20 of 20 items passed, 4332 s
+   PASS  ir           2 of 2 items passed, 5141 s
+           note: static, with ideal supplies: VDD at the 1615 points of power.sources; VSS at the 1615 points of power.sources
+   PASS  gatesim      22 of 22 items passed, 5215 s
+   PASS  drc          3 of 3 items passed, 5733 s
+           note: the deck ran on 110 of the die's 546 windows; --seed draws others
+           note: 88194 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 6078 s
+           note: all: set aside by rule, without proof, and redrawn: 8. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 4 (all): rtl/qe_merge.sv:88: u_merge.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_merge.w_mode
+           note: control: set aside by rule, without proof, and redrawn: 95. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 98 (control): rtl/qe_divider.sv:322: 'written[h][k][e] == step' stuck at 1, in the logic of u_divider.skip
+           note: survivor 109 (control): rtl/qe_config.sv:485: 'phase == PH_NEWTON && newton_done' inverted, in the logic of u_config.next_any
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=81073 die_area_um2=51094 core_area_um2=49362 cell_area_um2=19900 wire_length_um=1. ...
+   SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release run, glasgow_qe
 -----------------------
