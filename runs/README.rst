@@ -407,6 +407,17 @@ are no sign-off figures.
      - 0
      - 198.7 x 248.4
      - r18_clock_gating.rst
+   * - r8c
+     - e6e72e4, fresh clone, release run of 1.1
+     - routed, GDS, views, whole sign-off, project checks
+     - as r8
+     - +38.2 (+38.7 sign-off)
+     - 0
+     - +11.5 (+11.5 sign-off)
+     - 2,121
+     - 0
+     - 198.7 x 248.4
+     - r19_release_1_1.rst
    * - q1
      - 96dfb4d, pair with trial views of the block after a trial clock tree
      - pair routed, GDS
@@ -540,6 +551,17 @@ are no sign-off figures.
      - 0
      - die 404.4 x 263.5
      - r18_clock_gating.rst
+   * - q11
+     - e6e72e4, fresh clone, release run of 1.1, pair with the views of r8c
+     - pair routed, GDS, whole sign-off (lvs wells fail), flat timing
+     - 3 buffers, 2 blocks
+     - +19.7 (sign-off, views; +61.3 flat between the instances)
+     - 0
+     - +14.8 at FF (sign-off, views; +107.0 flat between the instances)
+     - 0
+     - 0
+     - die 404.4 x 263.5
+     - r19_release_1_1.rst
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
 the sign-off figures in brackets come from its slack check. Overflow is the
