@@ -465,7 +465,7 @@ def layout_section(build, root, views, reports, problems):
     placement = {name: figure["value"] for name, figure in check_entry(reports[DESIGN], DESIGN, "placement")["figures"].items()}
 
     def line(pattern):
-        return " ".join(one(rf"^((?:pass|FAIL): {pattern}.*)$", text, floorplan_log).split())
+        return " ".join(one(rf"^((?:pass|FAIL|open): {pattern}.*)$", text, floorplan_log).split())
 
     lines += heading("Area and cells", "-")
     lines += [f"Die {placement['die_width_um']:g} x {placement['die_height_um']:g} um, core "
@@ -579,7 +579,7 @@ def scan_section(build, views, floorplan_text, problems):
               "every chain at once with scan_en high.", ""]
     lines += table(["chain", "flops", "polarity", "shift simulation"], rows)
     lines += [f"SCAN {verdict[0]}", ""]
-    lines += [" ".join(one(rf"^((?:pass|FAIL): {pattern}.*)$", floorplan_text, "floorplan.log").split())
+    lines += [" ".join(one(rf"^((?:pass|FAIL|open): {pattern}.*)$", floorplan_text, "floorplan.log").split())
               for pattern in ("eight chains", r"\d+ of \d+ scan flops")]
     lines.append("")
     return lines
