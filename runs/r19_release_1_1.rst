@@ -3,7 +3,8 @@ Release 1.1 run
 
 The release run of 1.1 is one ``make signoff THREADS=8`` on a fresh clone
 of commit e6e72e4, with the locked limits beside the clone and nothing
-built before. It started at 01:08 UTC on 2026-12-27; the block's sign-off ended at 02:55.
+built before. It started at 01:08 UTC on 2026-12-27 and ended at 03:42, 2 h 34 min. ``make
+handoff LAYOUT_RUN=r8c`` followed on the same build.
 It rebuilt the block from its RTL through synthesis, layout and the
 hand-off views (layout r8c), the pair's layout and GDS (pair run q11), and
 ran the sign-off command on both levels at four jobs, with the project's
@@ -20,6 +21,7 @@ Verdicts
 ::
 
    SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qe_pair (not signed off): 25 passed; failed: lvs; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults
 
 The block's figures, from the command's report:
 
@@ -65,17 +67,17 @@ netlist, and ``PAIR FLAT PASS``.
 The pair
 --------
 
-At this commit the pair's sign-off was still running (its ``drc``,
-``mutants``, ``levels``, ``goals`` and ``record`` checks). Every check that
-had ended passed, except the three ``tool:`` items (``parasitics``,
-``electrical``, ``sdc``) and one new failure:
+The pair's sign-off failed on one item that no pending row listed at the
+release commit; its three ``tool:`` items stayed open, and every other
+check passed, ``ir``, ``levels`` and ``record`` among them:
 
 .. code-block:: text
 
    FAIL  lvs          6 of 7 items passed, 583 s
            fail wells: 4 n-wells reach no tap (fill every row): 376.839,243.81 um, 174.663,243.81 um, 101.088,117.99 um, 303.264,117.99 um
    PASS  ir           2 of 2 items passed, 639 s
-   PASS  power        3 of 3 items passed, 382 s
+   PASS  drc          3 of 3 items passed, 2810 s
+   PASS  record       15 of 15 items passed, 0 s
 
 The four pieces lie two in each instance at the same block coordinates
 (101.088, 107.19 and 174.663, 233.01 um), in rows of flops, decaps and
@@ -83,8 +85,18 @@ fillers. The block's own ``lvs`` passed its wells on the same GDS, and the
 n-well shapes around those points are the same in the block's GDS and in
 the pair's merged GDS (read with KLayout over a window of 8 x 2 um). The
 cause is not found; the item is listed as ``qe_pair:lvs:wells`` in
-``signoff/pending``. Release 1.0's pair (q9) passed this check on its
-layout.
+``signoff/pending`` after the run; the pair's sign-off was not run again
+with that row. Release 1.0's pair (q9) passed this check on its layout.
+
+Hand-off
+--------
+
+``make handoff LAYOUT_RUN=r8c`` failed first: its reader of the floorplan
+check expected ``pass`` or ``FAIL`` on the utilization line, which the
+pending row now leaves ``open``. With the reader fixed (commit ee8c090,
+copied into the clone) it gave ``HANDOFF PASS: 10 views and 6 reports``,
+and its manifest names the commit ``e6e72e4-dirty``, one file changed, which
+is that script.
 
 Not run or not checked
 ----------------------
@@ -92,3 +104,4 @@ Not run or not checked
 - The test command did not run on this commit; it passed on a fresh clone
   of commit afec8a7 (26 min 4 s), whose design and flow files equal the
   release's.
+- The pair's sign-off with the ``qe_pair:lvs:wells`` row listed.

@@ -80,6 +80,83 @@ all eight.
    figures: bench_cycles_per_coefficient=204 bench_lanes=2 synth_cells=81073 die_area_um2=51094 core_area_um2=49362 cell_area_um2=19900 wire_length_um=1. ...
    SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release 1.1 run, qe_pair
+------------------------
+
+The pair of the same run (pair q11), with the block's views of r8c.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 20 s
+           note: cells inside glasgow_qe are not counted
+   PASS  structure    6 of 6 items passed, 20 s
+   OPEN  parasitics   0 of 3 items passed, 20 s
+           fail SS: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_heade...
+           fail TT: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_heade...
+           fail FF: 1668 of 1674 loaded nets have no or partial parasitics (unrouted or open?): cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_heade...
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  slack        36 of 36 items passed, 20 s
+           note: timed by the project's Liberty views as given, not flat: glasgow_qe
+   OPEN  electrical   12 of 13 items passed, 20 s
+           fail port_buffers: 1112 ports meet logic with no buffer or pad between: cmd_in_credit, cmd_in_header[0], cmd_in_header[10], cmd_in_header[11], cmd_in...
+           note: neither Liberty nor the SDC limits fanout
+   PASS  corners      11 of 11 items passed, 21 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  equiv        3 of 3 items passed, 21 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  design       14 of 14 items passed, 22 s
+   PASS  routing      6 of 6 items passed, 89 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  rtl          3 of 3 items passed, 178 s
+   PASS  clocks       2 of 2 items passed, 317 s
+   PASS  exceptions   3 of 3 items passed, 324 s
+   PASS  constrained  19 of 19 items passed, 340 s
+   PASS  crossings    4 of 4 items passed, 342 s
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  power        3 of 3 items passed, 382 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each glasgow_qe counts with the 69.92 mW of its own run
+   OPEN  sdc          16 of 20 items passed, 384 s
+           fail input_delay/func: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 553 more: [0.2747, 0.6051] ns against the mean clock arrival at SS ...
+           fail output_delay/func: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 553 more: [-0.3047, -0.1051] ns against the mean clock arrival at SS...
+           fail input_delay/shift: cmd_in_header[0], cmd_in_header[10], cmd_in_header[11] and 545 more: [0.2747, 0.6051] ns against the mean clock arrival at SS...
+           fail output_delay/shift: cmd_in_credit, cmd_out_header[0], cmd_out_header[10] and 545 more: [-0.3047, -0.1051] ns against the mean clock arrival at S...
+   PASS  coverage     3 of 3 items passed, 416 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  macros       7 of 7 items passed, 462 s
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+           note: fakeram7_64x256 is not placed at this level, so its views were not compared
+   PASS  bench        11 of 11 items passed, 550 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      16 of 16 items passed, 572 s
+   FAIL  lvs          6 of 7 items passed, 583 s
+           fail wells: 4 n-wells reach no tap (fill every row): 376.839,243.81 um, 174.663,243.81 um, 101.088,117.99 um, 303.264,117.99 um
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: glasgow_qe
+   PASS  ir           2 of 2 items passed, 639 s
+           note: static, with ideal supplies: VDD at the 1000 points of power.sources; VSS at the 1000 points of power.sources
+   PASS  mutants      2 of 2 items passed, 2365 s
+           note: all: set aside by rule, without proof, and redrawn: 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 1 (all): rtl/qe_divider.sv:184: u_east.u_divider.next_window_limit[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 17)
+           note: survivor 16 (all): rtl/qe_merge.sv:628: '(status_valid == 2'b00) && own_request' stuck at 1 in '(status_valid == 2'b00) && own_request && w_mod...
+           note: survivor 22 (all): rtl/qe_divider.sv:427: 'written[h][k][e] != STEPS' stuck at 0, in the logic of u_east.u_divider.all_written
+           note: survivor 31 (all): rtl/qe_lane.sv:80: u_east.u_pool.g_lane[1].u_lane.restart stuck at 0 as the condition of 'if (restart) begin', in the logic ...
+           note: survivor 93 (control): rtl/qe_lane.sv:768: '!holding[1]' stuck at 0, in the logic of u_west.u_pool.g_lane[0].u_lane.drain_begin
+   PASS  drc          3 of 3 items passed, 2810 s
+           note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+           note: 262173 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_cycles=1.9417e+05 synth_cells=3 die_area_um2=1.0655e+05 core_area_um2=4257.8 cell_area_um2=0.69984 wire_length_um=642.35 power_mw=139.88 perio...
+   SIGNOFF FAIL qe_pair (not signed off): 25 passed; failed: lvs; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults
+
 Release run, glasgow_qe
 -----------------------
 
