@@ -59,12 +59,12 @@ figure = "quotient_lane_cycles_per_coefficient"   # 408 / LANES cycles per coeff
 value = "bench_cycles_per_coefficient * bench_lanes"
 max = 408
 
-# OUTLINE
+# OUTLINE (release 2.0)
 [[goal]]
-figure = "die_area_um2"                           # 202.176 x 252.72 um, 62% utilization of the frozen netlist
-max = 51094
+figure = "die_area_um2"                           # 198.72 x 248.40 um: 62% starting utilization of the gated netlist at 1.25 aspect
+max = 49400
 
-# POWER AND AREA (release 1.2)
+# POWER AND AREA (releases 1.2 and 2.0)
 [[goal]]
 figure = "power_mw"                               # workload at TT, each memory at 3 or 2 mW; release 1.1's 69.9 mW and 2 mW for the rebuilt tree
 max = 72
