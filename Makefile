@@ -107,7 +107,7 @@ $(STAMPS)/grt: $(BUILD)/cts.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(ROUTE_MEND_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)
@@ -156,7 +156,7 @@ $(BUILD)/routed.def: $(STAMPS)/route
 	TRIM_STEP=apply SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DATABASE=$(FLOW_RESULTS)/5_4_balance.odb \
 		OUT=$(FLOW_RESULTS)/5_route.odb LAYOUT_SDC=$(FLOW_SDC) SPEF=$(BUILD)/reports/hold_trim.spef \
 		TRIM_TABLES='$(BUILD)/reports/hold_trim_fast.txt $(BUILD)/reports/hold_trim_slow.txt' \
-		HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+		HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' ROUTE_MEND_TCL=$(ROUTE_MEND_TCL) \
 		$(PNR_SCRIPT) flow/hold_trim.tcl > $(BUILD)/reports/hold_trim.log 2>&1 \
 		|| { tail -20 $(BUILD)/reports/hold_trim.log; exit 1; }
 	@grep -E '^Hold trim:' $(BUILD)/reports/hold_trim.log

@@ -33,6 +33,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {!$measuring} {
+    source $::env(ROUTE_MEND_TCL)
+}
 
 proc extract {spef} {
     global measuring
@@ -199,7 +202,7 @@ proc route_again {net_names} {
     }
     global_route -end_incremental
     detailed_route -verbose 0
-    set left [finish_route]
+    set left [route_mend]
     if {$left > 0} {
         error "Hold trim: $left routing violations left"
     }
@@ -219,10 +222,10 @@ extract $::env(SPEF)
 
 # A removal also changes the load and slew of the stage before it, which
 # left a few ends short of the margin (layout r8d: 41 ends, the worst at
-# -10.2 ps). Those get hold buffers again on the extracted wires.
-# Ends that were short of the margin before the trim are left as they were,
-# unless they miss hold.
-set floor [expr {max(0.0, min($::env(HOLD_TRIM_MARGIN), $before_slack))}]
+# -10.2 ps). Those get hold buffers again on the extracted wires, and so do
+# ends that were short before the trim: left at their slack after the clock
+# balance, they held sign-off's hold at FF to 3.8 ps (layout r13).
+set floor $::env(HOLD_TRIM_MARGIN)
 set repaired 0
 if {[worst min] < $floor} {
     set before [dict create]

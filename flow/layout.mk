@@ -47,7 +47,7 @@ export CLOCK_CAP = 370
 # HOLD TRIM
 # Hold slack in ps that a chain of hold buffers keeps after the trim on the
 # routed layout, and what is kept in hand for the change in load and slew.
-export HOLD_TRIM_MARGIN = 10
+export HOLD_TRIM_MARGIN = 11
 export HOLD_TRIM_GUARD = 2
 
 # ROUTING
