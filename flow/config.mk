@@ -20,8 +20,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # an aspect of 1.25, and is frozen here. Its width is a whole number of
 # 1.728 um, the least common multiple of the site and of the M1, M3, M5 and
 # M7 pitches, so that abutted copies keep every vertical track and site.
-export DIE_AREA = 0 0 202.176 252.72
-export CORE_AREA = 1.728 2.16 200.448 250.56
+export DIE_AREA = 0 0 198.72 248.4
+export CORE_AREA = 1.728 2.16 196.992 246.24
 export CHAIN_BAND_HEIGHT = 35
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 

@@ -24,14 +24,14 @@ export TAP_DISTANCE = 25
 # M8 and M9 model the chip grid, fed at the bumps of the integration notes;
 # the design plan derives the sizes. Straps under 1 um keep the technology
 # LEF's 0.5 um spacing, wider ones need 1 um. The M8 pitch divides the row
-# pitch of 263.52 um 90 times, and one VSS and VDD pair straddles the
-# blocks' middle row (137.16 um), where the drop check draws each block's
+# pitch of 259.2 um 90 times, and one VSS and VDD pair straddles the
+# blocks' middle row (135.0 um), where the drop check draws each block's
 # current. M9 has 64 pairs to a block's width.
-export GRID_STRAP_WIDTH = 0.96
-export GRID_M8_PITCH = 2.928
+export GRID_STRAP_WIDTH = 0.936
+export GRID_M8_PITCH = 2.88
 export GRID_M8_SPACING = 0.504
-export GRID_M8_OFFSET = 13.452
-export GRID_M9_PITCH = 3.159
+export GRID_M8_OFFSET = 12.852
+export GRID_M9_PITCH = 3.105
 export GRID_M9_SPACING = 0.619
 export GRID_M9_OFFSET = 0.79
 export STRIP_STRAP_WIDTH = 0.12
