@@ -393,15 +393,109 @@ time, and they are never committed.
 Floorplan
 ---------
 
-The outline is 1.25 times as tall as wide, sized from the first synthesis at
-62% utilization of cells and macros over the core. A chain band runs east to
-west through the middle of the die and holds both spines, the port registers,
-the ingress buffers and the decode. The coefficient macros stand in two
-columns at the west, the lanes and the divider in the centre, the state
-macros in one column east of the lanes with pins facing west, and the merge
-and quotient macros at the east edge. The floorplan script derives the
-outline and the macro places from the synthesized area and asserts that the
-macro stacks fit.
+The outline is 1.25 times as tall as wide and holds the synthesized netlist
+at 62% utilization of cells and macros over the core. Its width is a whole
+number of 1.728 um, the least common multiple of the site and of the M1,
+M3, M5 and M7 pitches, so that abutted copies keep every vertical track and
+site. The core keeps 1.728 um at the sides and 2.16 um (eight rows) at the
+top and bottom.
+
+Release 2.0 sizes the outline from the gated netlist of release 1.2, which
+synthesizes to 29,568 um2: 14,917 um2 of cells and 14,651 um2 of macros
+(14,951 um2 of cells once the flops are scan flops). For a width of n x
+1.728 um the core is (1.728 n - 3.456) by (2.16 n - 4.32) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - outline
+     - core
+     - utilization
+   * - 114
+     - 196.992 x 246.24 um
+     - 193.536 x 241.92 um, 46,820 um2
+     - 63.2%
+   * - 115
+     - 198.72 x 248.40 um
+     - 195.264 x 244.08 um, 47,660 um2
+     - 62.0%
+   * - 117 (releases 1.0 to 1.2)
+     - 202.176 x 252.72 um
+     - 198.72 x 248.40 um, 49,362 um2
+     - 59.9%
+
+We take n = 115. The height is a whole number of rows (920 of 0.27 um).
+Releases 1.0 to 1.2 kept the outline that release 1.0's ungated netlist
+(30,217 um2) filled at 61.9%, so that they could replace each other in a
+chip.
+
+A chain band 35 um tall runs east to west through the middle of the core
+(106.7 to 141.7 um) and holds both spines, the port registers, the ingress
+buffers and the decode. The macros stand in four columns, each with half its
+macros below the band, flush with the core's bottom edge, and half above it,
+flush with the top edge, every macro with a 2 um halo:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros
+     - pins
+     - width with halos
+     - stack on each side
+   * - coefficient, west
+     - 4 x 256x64 (16.72 x 42.0 um)
+     - east
+     - 20.72 um
+     - 92.0 um
+   * - coefficient, east
+     - 4 x 256x64
+     - east
+     - 20.72 um
+     - 92.0 um
+   * - state
+     - 4 x 64x256 (33.25 x 46.8 um)
+     - west
+     - 37.25 um
+     - 101.6 um
+   * - quotient ring
+     - 4 x 256x64
+     - west
+     - 20.72 um
+     - 92.0 um
+
+Each side of the band leaves (244.08 - 35) / 2 = 104.54 um, so the state
+stacks fit with 2.9 um to spare and only because they sit tight to the
+core's edges. Snapped to rows and to the M4 tracks of their clock pins,
+they leave 42.1 um between them, and the band keeps its full height across
+the state column. The floorplan script finds each column's macros by name,
+measures its stacks against this room and stops if one does not fit.
+
+From west to east the columns take 20.72 + 10 + 20.72 um (the 10 um channel
+between the coefficient columns carries the west column's pins and their
+hold buffers), then 75.9 um of core for the lanes and the divider, the
+state column, 13.9 um for the merge logic (its synthesized area at the
+placement density of 0.68, at least 10 um), and the quotient ring against
+the east edge. Release 1.2's outline gave the centre 79.3 um. The final
+cells of release 1.2 (19,454 um2) fill 71.5% of this core after the macros,
+against 69.1% in the old one, and the central region and the band carry
+most of the routing: each layout is judged at placement and global routing
+on its overflow and on the congestion map over the central region and the
+band before it is routed in detail.
+
+The pins span 80 um of the west and east edges centred on the band, 334
+twin pairs on M4 and 222 on M6, out of 1,667 and 1,094 free tracks. Every
+east pin takes its west twin's layer and track, the eight scan chains run
+west to east, and clk, rst and scan_en stand on the south edge within 5 um
+of the southwest corner. These follow from the core's centre line and
+corner, so the pin script places them unchanged in the new outline.
+
+The power grid, the taps and end caps, and the keep-outs over the channels
+are drawn by the same scripts from the core and the macros' places. The
+chip grid's M8 straps cross the block's M7 straps at new places on the new
+row pitch (see Chip grid), so the drop check's supply sources are written
+again from the routed layout.
 
 Clock tree
 ----------
@@ -463,12 +557,16 @@ comes after the latest register gets an SLVT buffer of its own.
 Hold repair runs on the tree's estimate and again on the global routes,
 with a margin of 15 ps, on clock arrivals that routing and the balance then
 move. Once balanced, each chain of hold buffers therefore loses buffers from
-its end while its hold slack stays at 10 ps or more, with 2 ps in hand for
+its end while its hold slack stays at 11 ps or more, with 2 ps in hand for
 the change in load and slew, at SS and at FF, each corner timed in a
-session of its own with the 5% derates of the constraints. The changed nets
-are routed again, and an end that falls below 0 ps, or below both 10 ps and
-the worst hold slack before the trim, gets hold buffers again from the
-allowed cells.
+session of its own on extracted wires with the constraints' 5% derates and
+8 ps of hold uncertainty, as sign-off times them. The changed nets are
+routed again, and every end below 11 ps at either corner then gets hold
+buffers from the allowed cells, whether the trim or the balance took its
+slack. Release 1.2 repaired only ends below both 10 ps and the worst slack
+before the trim, which left 5.3 ps after the balance and 3.8 ps at
+sign-off. Sign-off reads hold about 2 ps tighter than the trim, so the
+11 ps margin aims at 8 ps or more at FF at sign-off.
 
 Scan
 ----
@@ -504,10 +602,11 @@ chip grid. Two additions follow from the drop check:
   M5 pair just inside its end. Such a row's last cells were up to 3.8 um of
   M1 and M2 rail from the next strap, and clock buffers there dropped 9 mV.
 
-The chip grid's M8 straps run east to west, 0.96 um wide, in VSS and VDD
-pairs 0.504 um apart with a pitch of 2.928 um for each rail: VSS 2.652 um
-and VDD 4.116 um above the block's south edge, and every 2.928 um above.
-This is the pair's grid seen from a block above its 10.8 um tap strip. The
+The chip grid's M8 straps run east to west, 0.936 um wide, in VSS and VDD
+pairs 0.504 um apart with a pitch of 2.88 um for each rail: VSS 2.052 um
+and VDD 3.492 um above the block's south edge, and every 2.88 um above.
+This is the pair's grid seen from a block above its 10.8 um tap strip.
+Releases 1.0 to 1.2 had 0.96 um straps on a 2.928 um pitch. The
 block drew about 3.3 W/mm2 (167 mW, release 1.0 with the memories counted twice). With a 40 um pitch its drop between
 the straps reached 1.86% (layout r4); layout r5 drops 0.89% with a 20 um
 pitch and 0.53% with this grid. The block's static drop is analysed with
@@ -538,7 +637,7 @@ is 7.0 mV.
 
 The check models a hardened block as one supply node, joined to each of its
 pin shapes at a single point in the shape's middle. The block's M7 straps
-span its height, so that point lies on the block's middle row, 126.36 um
+span its height, so that point lies on the block's middle row, 124.2 um (126.36 um in releases 1.0 to 1.2)
 above its south edge, and the check draws the block's whole current from
 its straps at that row. We
 estimate two loads: the check's, with the current on the middle row, and
@@ -620,18 +719,30 @@ every M9 strap in rows every 26.352 um (run q8), which no bump array
 gives.
 
 The grid is regular over the whole chip. 90 M8 pitches make the row pitch
-of 263.52 um (a block and its strip) and 64 M9 pitches the block's width,
-so every block of every row meets the grid at the same offsets. One M8 pair
-straddles the block's middle row because the drop check draws the block's
-current there. In a chip of four rows a pair stands at each row's middle
-only because the M8 pitch divides the row pitch; with another pitch the rows
-would sit at different offsets to the grid.
+(a block and its strip) and 64 M9 pitches the block's width, so every block
+of every row meets the grid at the same offsets. One M8 pair straddles the
+block's middle row because the drop check draws the block's current there.
+In a chip of four rows a pair stands at each row's middle only because the
+M8 pitch divides the row pitch; with another pitch the rows would sit at
+different offsets to the grid.
+
+Release 2.0's row pitch is 259.2 um (248.40 um of block and 10.8 um of
+strip), so the M8 pitch is 2.88 um. A pair of 0.96 um straps 0.504 um apart
+would leave 0.456 um to the next pair, under the 0.5 um that the rules ask,
+so the straps are 0.936 um wide and stand 0.504 um apart on both sides. The
+VSS and VDD straps of one pair lie 0.252 um below and above the block's
+middle row (124.2 um, 135.0 um above the strip's south edge). M9 keeps
+0.619 um between the straps of a pair on a pitch of 3.105 um (198.72 / 64),
+with the same 0.936 um straps. Releases 1.0 to 1.2 had a row pitch of
+263.52 um, an M8 pitch of 2.928 um, an M9 pitch of 3.159 um and 0.96 um
+straps. The thinner straps and the smaller block change the drop by little
+against the margin above, and the pair's drop check on the new grid decides.
 
 The bumps are an assumption that the chip must meet: for each rail a bump
-every 50.544 um across (four to a block) and 52.704 um up (five to a row),
-in rows through each block row's middle line, VDD and VSS alternating every
-25.272 um along a row, with 16 um pads that land on every M9 strap of their
-rail beneath.
+every 49.68 um across (four to a block) and 51.84 um up (five to a row), in
+rows through each block row's middle line, VDD and VSS alternating every
+24.84 um along a row, with 16 um pads that land on every M9 strap of their
+rail beneath. Releases 1.0 to 1.2 put them every 50.544 by 52.704 um.
 
 Sizes
 -----
