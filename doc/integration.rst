@@ -5,8 +5,15 @@ Integration notes
 instances that abut, each row on two west-to-east stream chains. These notes
 give what the chip must provide for a row and what it receives with the
 block. The ports and the packet protocol are specified in the interface
-specification, and the design plan gives the inside. Figures come from the
-release run named in the README, unless a row names another run.
+specification, and the design plan gives the inside. These notes describe
+release 2.0. Its figures that depend on the layout (clock arrivals, pin
+coordinates, drop, timing) will come from the release 2.0 run, which has not
+been made, so they read "not yet run", with release 1.2's beside them where
+a chip team can use them as a guide.
+
+A row of eight blocks is 8 x 198.72 = 1,589.76 um long. Each row stands on
+a tap strip of 10.8 um, so the rows repeat every 248.40 + 10.8 = 259.2 um,
+and the array of four rows of eight is 1,589.76 x 1,036.8 um.
 
 The row
 -------
@@ -17,8 +24,10 @@ The row
    * - item
      - rule
    * - outline
-     - 202.176 x 252.72 um. The width is a whole number of 1.728 um, the
-       least common multiple of the site and of the M1, M3, M5 and M7
+     - 198.72 x 248.40 um, 1.25 times as tall as wide, with the core
+       1.728 um inside the west and east edges and 2.16 um inside the south
+       and north edges (195.264 x 244.08 um). The width is 115 x 1.728 um,
+       the least common multiple of the site and of the M1, M3, M5 and M7
        pitches, so every copy keeps its neighbors' vertical tracks and
        sites.
    * - abutment
@@ -27,8 +36,9 @@ The row
        k+1.
    * - chain and scan pins
      - 556 on each of the west and east edges, 334 on M4 and 222 on M6, in
-       a band of about 80 um centred on the die's height. Every east pin has
-       the index, layer and track of its west twin.
+       a band of about 80 um centred on the die's height (124.2 um). Every
+       east pin has the index, layer and track of its west twin. The pins'
+       coordinates come from the release 2.0 run (not yet run).
    * - ``clk``, ``rst``, ``scan_en``
      - On M5 at the south edge, within 5 um of the southwest corner, where
        the row's tap strip runs.
@@ -39,8 +49,8 @@ The row
      - The block uses M1 to M7 and blocks them over its whole outline. M8
        and M9 belong to the chip grid.
    * - row pitch
-     - 263.52 um in the pair's model: the block and a tap strip of 10.8 um
-       under it.
+     - 259.2 um: the block and a tap strip of 10.8 um under it, as the pair
+       models them.
 
 The row's west end needs a row source and its east end a terminator:
 
@@ -74,56 +84,63 @@ pins, with equal wires on M2 to M4.
 
    * - corner
      - pin transition (ps)
-     - mean arrival, early / midpoint / late (ps)
+     - mean arrival, early / midpoint / late (ps), release 2.0
+     - the same, release 1.2
    * - SS
      - 99
+     - from the release 2.0 run: not yet run
      - 306.1 / 331.4 / 356.7
    * - TT
      - 92
+     - from the release 2.0 run: not yet run
      - 234.9 / 253.8 / 272.7
    * - FF
      - 89
+     - from the release 2.0 run: not yet run
      - 193.3 / 208.7 / 224.0
 
 The pin transitions are those that the pair's tap gave the ``clk`` pins
-after routing (pair layout q9), and the models and the mean arrivals of
-release 1.2 are measured with them. On the pair of release 1.2's run, laid
-out with those models, the pins read 95.6 to 100.7 ps at SS, 88.3 to
-93.3 ps at TT and 86.1 to 91.1 ps at FF, early to late, whose means lie
-within 1.2 ps of the figures above. The arrivals are the means of the early
-and late clock arrival at the block's registers, as the timer takes them in
+after routing (pair layout q9), and the views and their mean arrivals are
+measured with them. On the pair of release 1.2's run, laid out with those
+models, the pins read 95.6 to 100.7 ps at SS, 88.3 to 93.3 ps at TT and
+86.1 to 91.1 ps at FF, early to late, whose means lie within 1.2 ps of the
+figures above. In release 2.0's pair each tap wire is 1.728 um shorter,
+half the change in the block's width, and what its pins read comes from the
+release 2.0 run (not yet run). The arrivals are the means of the early and
+late clock arrival at the block's registers, as the timer takes them in
 hold and setup checks, and their midpoint; ``glasgow_qe_arrival.tcl`` hands
-them off. At SS the early and late means lie about 7.6% either side of the
-midpoint, not the 5% of the derates, because early and late clock paths
-also differ in transition and pin load.
+them off. At SS the early and late means of release 1.2 lie about 7.6%
+either side of the midpoint, not the 5% of the derates, because early and
+late clock paths also differ in transition and pin load.
 
-On release 1.2's layout (r13b) the project's clock tree check reads, at SS
-on nominal delays with an ideal edge at ``clk``:
+The project's clock tree check reads, at SS on nominal delays with an ideal
+edge at ``clk``:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
-     - count
-     - insertion delay (ps)
      - target (ps)
-   * - port registers
-     - 1,109
-     - 323.2 to 343.0
+     - release 2.0 (ps)
+     - release 1.2, layout r13b (ps)
+   * - port registers (1,109 in release 1.2)
      - 300 to 380
-   * - memory clock pins
-     - 16
+     - not yet run
+     - 323.2 to 343.0
+   * - memory clock pins (16)
+     - at most 380
+     - not yet run
      - 309.7 to 347.3
+   * - other registers (33,699 in release 1.2)
      - at most 380
-   * - other registers
-     - 33,699
+     - not yet run
      - 322.0 to 349.7
-     - at most 380
 
-The skew is 40.0 ps over all 34,824 sinks and 19.8 ps over the port
-registers, against 60 ps. The tree is balanced once routed by threshold
-voltage swaps of its buffers, so its leaves mix LVT, RVT and SLVT cells;
-the trunk and the clock gates are LVT (design plan, Clock tree).
+In release 1.2 the skew is 40.0 ps over all 34,824 sinks and 19.8 ps over
+the port registers, against 60 ps, and release 2.0's skew comes from its
+run (not yet run). The tree is balanced once routed by threshold voltage
+swaps of its buffers, so its leaves mix LVT, RVT and SLVT cells; the trunk
+and the clock gates are LVT (design plan, Clock tree).
 
 The block's port budgets count from its own mean clock arrival. A chip's
 constraints for the row must count from the same point, that is the tap's
@@ -134,7 +151,7 @@ do. The Liberty models include the insertion in every arc.
 The block's own constraints let the upstream neighbor launch as early as
 30 ps before the mean clock arrival, and the block passes hold against that
 alone. Between two instances the real margins are those of flat timing of
-the pair, whose tap gives both ``clk`` pins the same arrival (release run):
+the pair, whose tap gives both ``clk`` pins the same arrival:
 
 .. list-table::
    :header-rows: 1
@@ -142,18 +159,25 @@ the pair, whose tap gives both ``clk`` pins the same arrival (release run):
    * - paths between the instances
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
-   * - chain and credit links (548)
+   * - all 556, release 2.0
+     - from the release 2.0 run: not yet run
+     - from the release 2.0 run: not yet run
+   * - all 556, release 1.2 (pair q14)
+     - 81.0
+     - 90.5
+   * - chain and credit links (548), release 1.0 (pair q9)
      - 28.8
      - 108.4
-   * - scan links (8), in the functional mode
+   * - scan links (8) in the functional mode, release 1.0 (pair q9)
      - 20.9
      - 136.1
 
 A downstream instance clocked later than its upstream neighbor loses hold
 slack on these paths, and one clocked earlier loses setup slack. The tap
 must therefore keep every instance's ``clk`` within 20 ps before and 100 ps
-after its upstream neighbor's at every corner; we aim the row's tap at the
-pair's equal wires, within 10 ps.
+after its upstream neighbor's at every corner, a rule that release 1.0's
+smaller margins set and that release 2.0's flat timing must confirm. We aim
+the row's tap at the pair's equal wires, within 10 ps.
 
 Reset
 -----
@@ -169,8 +193,10 @@ Reset
      - 4 cycles at the pin.
    * - budget
      - 345 ps of input delay from the mean clock arrival, counted at the
-       row's tap. The pair's tap buffer and its wire take 77 ps of it at SS,
-       and the block's layout keeps 80 ps more on the reset path for them.
+       row's tap. The pair's tap buffer and its wire took 77 ps of it at SS
+       in release 1.0's pair (q3), and the block's layout keeps 80 ps more
+       on the reset path for them. Release 2.0's figure comes from its run
+       (not yet run).
    * - timing at the pins
      - With ``rst`` first high in cycle A and first low again in cycle U,
        outputs are quiet from cycle A+3 to U+2, a packet or credit on the
@@ -204,8 +230,8 @@ Scan
      - rule
    * - chains
      - Eight, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the
-       east edge, of 4,348 or 4,349 flops; the chains of a row join by
-       abutment. Every link inverts, since the scan flop has only an
+       east edge, of 4,351 flops each in release 1.2; the chains of a row
+       join by abutment. Every link inverts, since the scan flop has only an
        inverted output.
    * - shift
      - ``clk`` at 10 ns with ``scan_en`` high. Each side of an abutted scan
@@ -233,39 +259,49 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
    :header-rows: 1
 
    * - figure
-     - value
-   * - block power (workload at TT), release 1.1
-     - 69.9 mW (release 1.0: 102.1 mW with the memories so counted)
+     - release 2.0
+     - release 1.2
+   * - block power (workload at TT)
+     - not yet run
+     - 69.82 mW (release 1.0: 102.1 mW with the memories so counted)
    * - block current at 0.7 V
-     - 100 mA on each rail, about 1.4 W/mm2 over the outline
+     - not yet run
+     - 100 mA on each rail, about 1.4 W/mm2 over release 1.x's outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
-       block's M7
-     - 0.518% on VDD and 0.52% on VSS, against 1% (release run of 1.1)
-   * - drop in the chip grid, over the pair with both blocks at their power
-     - 0.50% on VDD and 0.70% on VSS, against 1% (run q10)
+       block's M7, against 1%
+     - from the release 2.0 run: not yet run
+     - 0.532% on VDD and 0.521% on VSS
+   * - drop in the chip grid, over the pair with both blocks at their
+       power, against 1%
+     - from the release 2.0 run: not yet run
+     - 0.497% on VDD and 0.703% on VSS (pair q14)
 
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
 each rail over its full height. It needs from the chip a grid on M8 and M9
 and a bump array; the pair models both, and the design plan derives them
-(Power grid):
+(Power grid). The grid below is release 2.0's, on its row pitch of 259.2 um:
 
-- M8 east to west, straps of 0.96 um in VSS and VDD pairs 0.504 um apart,
-  every 2.928 um for each rail: VSS 2.652 um and VDD 4.116 um above each
-  block's south edge and every 2.928 um above, so that a pair straddles the
-  block's middle row (VSS 125.628 um, VDD 127.092 um). The pitch divides the
-  row pitch of 263.52 um (block and strip) 90 times, so every row of the
-  chip meets the grid alike.
-- M9 south to north, straps of 0.96 um alternating VSS and VDD, every
-  3.159 um for each rail (64 to the block's width): VSS 0.79 um and VDD
-  2.369 um east of each block's west edge. M9 also joins the strip's M2
-  rails.
-- Full via arrays at every crossing of a rail: 12 x 7 V7 cuts on each M7
-  strap, 8 x 9 V8 cuts at a 0.114 um pitch.
-- For each rail a bump every 50.544 um across and 52.704 um up, in rows
-  through each block row's middle line (137.16 um in the pair), VDD and
-  VSS alternating every 25.272 um along a row (VDD 12.636 um east of a
-  block's west edge), each with a 16 um pad that lands on every M9 strap of
-  its rail beneath.
+- M8 east to west, straps of 0.936 um in VSS and VDD pairs 0.504 um apart,
+  every 2.88 um for each rail: VSS 2.052 um and VDD 3.492 um above each
+  block's south edge (12.852 um and 14.292 um above the strip's south edge)
+  and every 2.88 um above. One pair straddles the block's middle row at
+  124.2 um (VSS 123.012 um, VDD 124.452 um), which is 135.0 um above the
+  strip's south edge. The pitch divides the row pitch of 259.2 um (block
+  and strip) 90 times, so every row of the chip meets the grid alike.
+- M9 south to north, straps of 0.936 um alternating VSS and VDD, 0.619 um
+  apart, every 3.105 um for each rail (64 to the block's width of
+  198.72 um): VSS 0.79 um and VDD 2.345 um east of each block's west edge.
+  M9 also joins the strip's M2 rails.
+- Full via arrays at every crossing of a rail, V8 at a 0.114 um pitch. On
+  release 1.x's grid these were 12 x 7 V7 cuts on each M7 strap and 8 x 9
+  V8 cuts; release 2.0's counts on its narrower straps come from the
+  release 2.0 run (not yet run).
+- For each rail a bump every 49.68 um across (four to a block) and
+  51.84 um up (five to a row), in rows through each block row's middle
+  line (135.0 um above the strip's south edge in the pair), VDD and VSS
+  alternating every 24.84 um along a row (VDD 12.42 um east of a block's
+  west edge), each with a 16 um pad that lands on every M9 strap of its
+  rail beneath.
 
 In the strip, M5 straps of 0.12 um on a 5.4 um pitch tie the rails of each
 supply together, so that a tap buffer draws over all the strip's rails
@@ -274,21 +310,26 @@ check, each pad fed at five points along every strap of its rail under it.
 The block's own drop check takes its supply where the M8 straps cross its
 M7 straps.
 
-Straps of 0.96 um keep the technology LEF's 0.5 um spacing, where straps of
-1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
+Straps of 0.936 um keep the technology LEF's 0.5 um spacing, where straps
+of 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
 chip has no track there; a row's clock, reset and scan enable must reach
 its tap strip from the row's end, below M8.
 
-The chip grid's share is 1% per rail. With both blocks at release 1.1's
-69.92 mW the drop check reads 0.50% on VDD and 0.70% on VSS on this grid
-(run q10). The check draws each block's whole current from its straps at
-the middle row, so the worst points stay there; spread over the block's
-area as the cells draw it, the same current would drop less. Release 1.0's
-figures on this grid (1.19% and 1.68%, run q7) counted each memory at 7 or
-6 mW and each block at 166.7 mW; with the memories at their stated power
-they read 0.73% and 1.03% (run m2). The M8 pair at the middle row stands
-alike for both rails, and VSS reads more only where the check places its
-nodes (run record "Chip grid of the pair").
+The chip grid's share is 1% per rail, and release 2.0's drop on its grid
+comes from the release 2.0 run (not yet run). Release 1.x's grid had
+0.96 um straps, M8 every 2.928 um and M9 every 3.159 um for each rail, on
+a row pitch of 263.52 um, with a bump every 50.544 um across and 52.704 um
+up. With both blocks at release 1.2's 69.82 mW the drop check read 0.497%
+on VDD and 0.703% on VSS on that grid (pair q14), and 0.50% and 0.70% at
+release 1.1's 69.92 mW (run q10). The check draws each block's whole
+current from its straps at the middle row, so the worst points stay there;
+spread over the block's area as the cells draw it, the same current would
+drop less. Release 1.0's figures on that grid (1.19% and 1.68%, run q7)
+counted each memory at 7 or 6 mW and each block at 166.7 mW; with the
+memories at their stated power they read 0.73% and 1.03% (run m2). The M8
+pair at the middle row stands alike for both rails, and VSS reads more
+only where the check places its nodes (run record "Chip grid of the
+pair").
 
 Hand-off package
 ----------------
@@ -315,10 +356,11 @@ routed database of the layout flow:
 - ``glasgow_qe.lef``: the abstract. The chain and scan pins are on M4 and M6
   as placed, ``clk``, ``rst`` and ``scan_en`` on M5 at the south edge, and
   the supplies are the M7 straps. M1 to M7 are blocked over the whole
-  outline, so the chip routes over the block on M8 and M9 only. Later
-  releases keep release 1.0's outline, pins and obstructions exactly:
-  ``make checks`` compares every abstract with the table of the 1.0
-  abstract in ``signoff/`` and fails on any row that differs.
+  outline, so the chip routes over the block on M8 and M9 only. Releases
+  1.1 and 1.2 kept release 1.0's outline, pins and obstructions exactly,
+  and ``make checks`` compared their abstracts row by row with the table of
+  1.0's abstract in ``signoff/``. Release 2.0's abstract is new (Moving a
+  chip from release 1.x to 2.0).
 - ``glasgow_qe_ss.lib``, ``glasgow_qe_tt.lib`` and ``glasgow_qe_ff.lib``:
   timing models of the functional mode at the kit's slow, typical and fast
   corners.
@@ -405,10 +447,12 @@ derate reaches the setup and hold arcs only.
 What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pair, which stands for the chip's row, is not signed off; each open
-item is a ``tool:`` row of ``signoff/pending``. Its drop met the chip
-grid's 1% from release 1.1 on, once the memories counted at their stated
-power and the block's power fell (0.50% on VDD, 0.70% on VSS, run q10).
+The pair, which stands for the chip's row, was not signed off in release
+1.2, and release 2.0's verdict comes from its run (not yet run). Each open
+item of 1.2 is a ``tool:`` row of ``signoff/pending``. Its drop met the
+chip grid's 1% from release 1.1 on, once the memories counted at their
+stated power and the block's power fell (0.497% on VDD and 0.703% on VSS
+in release 1.2, pair q14).
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +470,12 @@ power and the block's power fell (0.50% on VDD, 0.70% on VSS, run q10).
    * - buffers at the pair's ports
      - The ports are the blocks' pins, buffered inside each block.
      - the block's own electrical check
+   * - n-wells of the pair
+     - The command's LVS fails the n-well piece of each instance that holds
+       the block's only ``BUFx12_ASAP7_75t_L``, the master of the pair's
+       tap buffers, though the piece holds its taps.
+     - ``make pair-wells``: every n-well piece of the pair's GDS holds a
+       tap
 
 The pair
 --------
@@ -443,17 +493,18 @@ from a row source and a terminator.
    :width: 480
    :alt: routed qe_pair with the chip grid's M8 and M9 straps
 
-The picture shows the pair of run q7 with its supply straps, which cover
-both blocks too densely to tell apart at this scale, and the tap strip
-along the south edge.
+The picture shows the pair of run q7 (release 1.0's outline) with its
+supply straps, which cover both blocks too densely to tell apart at this
+scale, and the tap strip along the south edge.
 
 A tap strip of 10.8 um runs under both blocks. It holds one buffer each for
 ``clk``, ``rst`` and ``scan_en`` (``BUFx12_ASAP7_75t_L``, behind the
 ``qe_tap_buffer`` wrapper). Since every block has its south pins near its
 southwest corner, the buffer stands halfway between a pin and its twin,
-about 101 um from each, which is the only place from which both wires can
-be equal; the pair's own ``clk``, ``rst`` and ``scan_en`` pins are on the
-south edge below their buffers. The buffer adds its delay to both
+half the block's width from each (99.36 um in release 2.0, 101.088 um in
+release 1.x), which is the only place from which both wires can be equal;
+the pair's own ``clk``, ``rst`` and ``scan_en`` pins are on the south edge
+below their buffers. The buffer adds its delay to both
 instances alike and no cycle, so the reset timing of the interface
 specification holds at the pair's pins.
 
@@ -479,11 +530,12 @@ therefore builds the block before the pair, and the targets stop with a
 message naming the missing view when it cannot be made. Trial views stand in
 with ``BLOCK_VIEWS=folder``.
 
-The block must be a whole number of M5 pitches (0.048 um) wide. Abutment
-moves the east block's ``clk``, ``rst`` and ``scan_en`` pins, which lie on
-M5, by the block's width, and only then do they stay on the pair's M5
-tracks, where the router can reach them; the layout stops with the width
-and the pitch otherwise. The same holds for every block of a row.
+The block must be a whole number of M5 pitches (0.048 um) wide, as
+release 2.0's 198.72 um is (4,140 pitches). Abutment moves the east
+block's ``clk``, ``rst`` and ``scan_en`` pins, which lie on M5, by the
+block's width, and only then do they stay on the pair's M5 tracks, where
+the router can reach them; the layout stops with the width and the pitch
+otherwise. The same holds for every block of a row.
 
 The pair's GDS is streamed from its routed DEF with the platform's KLayout
 layer map. Every placed cell is replaced by its layout: the kit's cells from
@@ -498,3 +550,66 @@ their whole outline. The parasitics check therefore finds no parasitics on
 those 1,668 nets, and the port buffer check finds the outer ports joined to
 the blocks' pins with no buffer of the pair's between; each block buffers
 its own ports inside.
+
+Moving a chip from release 1.x to 2.0
+-------------------------------------
+
+Releases 1.1 and 1.2 drop into a chip laid out on release 1.0's abstract.
+Release 2.0 does not: its outline is 198.72 x 248.40 um in place of
+202.176 x 252.72 um, and a chip laid out on release 1.x's abstract must
+change the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.x
+     - release 2.0
+   * - block pitch along a row
+     - 202.176 um
+     - 198.72 um
+   * - row pitch, block and tap strip
+     - 263.52 um
+     - 259.2 um
+   * - place of the instance in column k and row j, from the array's
+       southwest corner
+     - x = 202.176 k um, y = 263.52 j + 10.8 um
+     - x = 198.72 k um, y = 259.2 j + 10.8 um; every instance but the
+       first moves
+   * - tap strip
+     - 10.8 um high, as long as the row (1,617.408 um for eight)
+     - 10.8 um high, as long as the row (1,589.76 um for eight)
+   * - clock tap between two ``clk`` pins
+     - 101.088 um from each pin
+     - 99.36 um from each pin
+   * - M8 straps
+     - 0.96 um, every 2.928 um for each rail, first VSS strap 2.652 um
+       above the block's south edge
+     - 0.936 um, every 2.88 um for each rail, first VSS strap 2.052 um
+       above the block's south edge
+   * - M9 straps
+     - 0.96 um, every 3.159 um for each rail, first VSS strap 0.79 um east
+       of the block's west edge
+     - 0.936 um, every 3.105 um for each rail, first VSS strap 0.79 um east
+       of the block's west edge
+   * - bumps for each rail
+     - every 50.544 um across and 52.704 um up, VDD and VSS alternating
+       every 25.272 um
+     - every 49.68 um across and 51.84 um up, VDD and VSS alternating
+       every 24.84 um
+   * - power sources of the drop checks
+     - where the M8 straps of 1.x's grid cross the block's M7 straps, and
+       the bumps of 1.x's array
+     - the same rules on release 2.0's grid and bump array
+   * - views
+     - release 1.x's LEF, GDS and Liberty models
+     - release 2.0's LEF, GDS and Liberty models, from its release run
+
+The pins keep their names, order, layers and the twin rule: every east pin
+stays on its west twin's layer and track, ``clk``, ``rst`` and ``scan_en``
+stay on M5 at the south edge near the southwest corner, and the chain and
+scan pins stay in a band centred on the die's height. Their positions follow
+from the new edge lengths, so a chip must take them from release 2.0's
+abstract, not from 1.x's. The views' figures (pin coordinates, clock
+arrivals, timing arcs, drop) come from the release 2.0 run, which has not
+been made.
