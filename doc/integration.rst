@@ -288,9 +288,9 @@ and a bump array; the pair models both, and the design plan derives them
   124.2 um (VSS 123.012 um, VDD 124.452 um), which is 135.0 um above the
   strip's south edge. The pitch divides the row pitch of 259.2 um (block
   and strip) 90 times, so every row of the chip meets the grid alike.
-- M9 south to north, straps of 0.936 um alternating VSS and VDD, 0.619 um
+- M9 south to north, straps of 0.936 um alternating VSS and VDD, 0.616 um
   apart, every 3.105 um for each rail (64 to the block's width of
-  198.72 um): VSS 0.79 um and VDD 2.345 um east of each block's west edge.
+  198.72 um): VSS 0.79 um and VDD 2.342 um east of each block's west edge.
   M9 also joins the strip's M2 rails.
 - Full via arrays at every crossing of a rail, V8 at a 0.114 um pitch. On
   release 1.x's grid these were 12 x 7 V7 cuts on each M7 strap and 8 x 9

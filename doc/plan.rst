@@ -732,7 +732,7 @@ would leave 0.456 um to the next pair, under the 0.5 um that the rules ask,
 so the straps are 0.936 um wide and stand 0.504 um apart on both sides. The
 VSS and VDD straps of one pair lie 0.252 um below and above the block's
 middle row (124.2 um, 135.0 um above the strip's south edge). M9 keeps
-0.619 um between the straps of a pair on a pitch of 3.105 um (198.72 / 64),
+0.616 um between the straps of a pair on a pitch of 3.105 um (198.72 / 64),
 with the same 0.936 um straps. Releases 1.0 to 1.2 had a row pitch of
 263.52 um, an M8 pitch of 2.928 um, an M9 pitch of 3.159 um and 0.96 um
 straps. The thinner straps and the smaller block change the drop by little
