@@ -107,7 +107,7 @@ $(STAMPS)/grt: $(BUILD)/cts.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(ROUTE_MEND_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(ROUTE_MEND_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(CLOCK_SKEW) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)
@@ -119,6 +119,7 @@ trim_measure = TRIM_STEP=measure LIBS='$(2)' DONT_USE_CELLS='$(DONT_USE_CELLS)' 
 	$(PNR_SCRIPT) flow/hold_trim.tcl > $(BUILD)/reports/hold_trim_$(1).log 2>&1
 CLOCK_PORT_WINDOW := $(shell sed -n 's/^export CLOCK_PORT_WINDOW = //p' flow/layout.mk)
 CLOCK_CAP := $(shell sed -n 's/^export CLOCK_CAP = //p' flow/layout.mk)
+CLOCK_SKEW := $(shell sed -n 's/^export CLOCK_SKEW = //p' flow/layout.mk)
 HOLD_TRIM_MARGIN := $(shell sed -n 's/^export HOLD_TRIM_MARGIN = //p' flow/layout.mk)
 HOLD_TRIM_GUARD := $(shell sed -n 's/^export HOLD_TRIM_GUARD = //p' flow/layout.mk)
 
@@ -147,7 +148,7 @@ $(BUILD)/routed.def: $(STAMPS)/route
 	@mkdir -p $(BUILD)/reports
 	DATABASE=$(FLOW_RESULTS)/5_3_fillcell.odb OUT=$(FLOW_RESULTS)/5_4_balance.odb SPEF=$(BUILD)/reports/clock_balance.spef \
 		SLOW_LIBS='$(SLOW_LIBS)' FUNC_SDC=$(SYNTH_SDC) CLOCK_BALANCE_SWAPS=$(CLOCK_BALANCE_SWAPS) \
-		CLOCK_PORT_WINDOW='$(CLOCK_PORT_WINDOW)' CLOCK_CAP=$(CLOCK_CAP) \
+		CLOCK_PORT_WINDOW='$(CLOCK_PORT_WINDOW)' CLOCK_CAP=$(CLOCK_CAP) CLOCK_SKEW=$(CLOCK_SKEW) \
 		$(PNR_SCRIPT) flow/clock_eco.tcl > $(BUILD)/reports/clock_balance.log 2>&1 \
 		|| { tail -20 $(BUILD)/reports/clock_balance.log; exit 1; }
 	@grep -E '^Clock balance: (before|after|memories)' $(BUILD)/reports/clock_balance.log

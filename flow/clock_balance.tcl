@@ -8,9 +8,10 @@
 # the spread, so that leaves tied at an end go one at a time. The memories
 # are left out of the spread, and the cells above them keep their flavor,
 # since a memory's lead over the registers that drive its inputs holds their
-# hold time. A memory's own buffer may only get faster. No swap may take a
-# port register out of its window or any register over the cap. The trunk
-# and the clock gates keep their cells. The design, its constraints and
+# hold time. A memory's own buffer gets faster when the memory comes after
+# the latest register, and slower when it comes more than the skew aim
+# before it. No swap may take a port register out of its window or any
+# register over the cap. The trunk and the clock gates keep their cells. The design, its constraints and
 # parasitics must be loaded.
 namespace eval clock_balance {
     variable flavors {R L SL}
@@ -149,9 +150,10 @@ namespace eval clock_balance {
         return 0
     }
 
-    # Limit of swaps, the port registers' cells, and the port window and
-    # the cap on all registers in ps.
-    proc run {limit port_registers port_window cap} {
+    # Limit of swaps, the port registers' cells, the port window, the cap on
+    # all registers, and how far a memory may come before the latest
+    # register, in ps.
+    proc run {limit port_registers port_window cap skew} {
         variable port_pins {}
         variable window [list {*}$port_window $cap]
         variable drivers {}
@@ -255,6 +257,24 @@ namespace eval clock_balance {
                 set old [$inst getMaster]
                 $inst swapMaster $master
                 if {[arrival $pin] < $low} {
+                    $inst swapMaster $old
+                    break
+                }
+                lappend swaps [list $name [$old getName] [$master getName]]
+            }
+        }
+
+        # A memory that comes more than the skew aim before the latest
+        # register gets a slower buffer of its own, while it stays before the
+        # latest register.
+        dict for {name pin} $memories {
+            set inst [$block findInst $name]
+            while {$high - [arrival $pin] > $skew} {
+                set master [flavor_step $inst -1]
+                if {$master eq ""} break
+                set old [$inst getMaster]
+                $inst swapMaster $master
+                if {[arrival $pin] > $high} {
                     $inst swapMaster $old
                     break
                 }

@@ -36,5 +36,5 @@ foreach port [get_ports {cmd_* res_* scan_in* scan_out* rst}] {
 }
 
 source [file join [file dirname [info script]] clock_balance.tcl]
-clock_balance::run $::env(CLOCK_BALANCE_SWAPS) $port_registers $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_CAP)
+clock_balance::run $::env(CLOCK_BALANCE_SWAPS) $port_registers $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_CAP) $::env(CLOCK_SKEW)
 write_db $::env(OUT)

@@ -43,8 +43,7 @@ if {[llength $parents] == 0} {
 
 # Each further level of MEMORY_CLOCK_LEVELS moves the search one buffer up
 # the tree, short of the trunk.
-set leaf_parents $parents
-for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+proc level_up {parents} {
     set upper {}
     foreach net [lsort -unique [lmap parent $parents { lindex $parent 2 }]] {
         foreach iterm [$net getITerms] {
@@ -54,19 +53,38 @@ for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
             dict set upper [[[$driver findITerm A] getNet] getName] [[$driver findITerm A] getNet]
         }
     }
-    set parents {}
+    set found {}
     dict for {name net} $upper {
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 set box [[$iterm getInst] getBBox]
-                lappend parents [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+                lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
             }
         }
     }
+    return $found
+}
+
+proc nearest_net {parents x y} {
+    set best ""
+    foreach parent $parents {
+        lassign $parent parent_x parent_y net
+        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    return $best
+}
+
+set leaf_parents $parents
+for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+    set parents [level_up $parents]
     if {[llength $parents] == 0} {
         error "Clock finish: the tree has no level $level above its leaves"
     }
 }
+set higher_parents [level_up $parents]
 
 set k 0
 foreach name $::memory_clock_pins {
@@ -133,6 +151,45 @@ foreach name $::memory_clock_pins {
     incr moved
 }
 puts "Clock finish: $moved memories back beside their leaves"
+
+# A memory that the estimate puts later than MEMORY_CLOCK_LATEST goes one
+# level further up, unless that brings it before MEMORY_CLOCK_EARLIEST. The
+# late memories took most of the memory inputs' hold buffers: in layout s1
+# the four memories routed at 335.6 to 342.6 ps took 644 of 1,686, the four
+# at 308.4 to 317.3 ps took 189.
+proc memory_arrival {name} {
+    estimate_parasitics -placement
+    return [expr {[get_property [get_pins [string map {\\ {}} $name]/clk] arrival_max_rise] / 1.05}]
+}
+set raised 0
+foreach name $::memory_clock_pins {
+    set arrival [memory_arrival $name]
+    if {$arrival <= $::env(MEMORY_CLOCK_LATEST) || [llength $higher_parents] == 0} {
+        puts [format "Clock finish: %s at %.1f ps" $name $arrival]
+        continue
+    }
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    set best [nearest_net $higher_parents [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer_input ""
+    foreach iterm [[[[$block findInst $name] findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer_input [[$iterm getInst] findITerm A]
+        }
+    }
+    set old_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect [lindex $best 1]
+    set raised_arrival [memory_arrival $name]
+    if {$raised_arrival < $::env(MEMORY_CLOCK_EARLIEST)} {
+        $buffer_input disconnect
+        $buffer_input connect $old_net
+        puts [format "Clock finish: %s at %.1f ps stays, %.1f ps one level up" $name $arrival $raised_arrival]
+        continue
+    }
+    puts [format "Clock finish: %s at %.1f ps goes one level up, on %s, to %.1f ps" $name $arrival [[lindex $best 1] getName] $raised_arrival]
+    incr raised
+}
+puts "Clock finish: $raised memories one level further up"
 detailed_placement
 
 foreach cell [get_cells clock_trunk_*] {

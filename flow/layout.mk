@@ -21,7 +21,12 @@ export MEMORY_CLOCK_CELL = BUFx4f_ASAP7_75t_L
 # up the memories came at 290.8 to 346.5 ps after routing, against 336.7 to
 # 353.4 ps one level up (layouts t12 and t11).
 export MEMORY_CLOCK_LEVELS = 2
-export MEMORY_CLOCK_EARLIEST = 310
+# The estimate reads the memories 17 to 23 ps later than extraction after
+# routing (layout s1), so no memory goes where the estimate puts it before
+# 322 ps, about 303 ps routed. One later than 325 ps goes one level further
+# up, where its inputs need fewer hold buffers.
+export MEMORY_CLOCK_EARLIEST = 322
+export MEMORY_CLOCK_LATEST = 325
 export CLOCK_FLOOR_CELL = BUFx4f_ASAP7_75t_L
 export CLOCK_FLOOR_MARGIN = 28
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -43,6 +48,8 @@ export CLOCK_BALANCE_SWAPS = 400
 # and the cap on every other register, 5 ps and 10 ps inside the targets.
 export CLOCK_PORT_WINDOW = 305 375
 export CLOCK_CAP = 370
+# Skew in ps that a memory may stand before the latest register.
+export CLOCK_SKEW = 48
 
 # HOLD TRIM
 # Hold slack in ps that a chain of hold buffers keeps after the trim on the
