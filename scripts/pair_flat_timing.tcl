@@ -37,6 +37,10 @@ proc needs_parasitics {name} {
     set net ""
     if {[get_pins -quiet $name] ne ""} {
         set net [get_nets -quiet -of_objects [get_pins $name]]
+        # An output left open, such as an adder's unused carry, drives nothing.
+        if {$net in {"" NULL}} {
+            return 0
+        }
     } elseif {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
     }
