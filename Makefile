@@ -121,6 +121,13 @@ CLOCK_PORT_WINDOW := $(shell sed -n 's/^export CLOCK_PORT_WINDOW = //p' flow/lay
 CLOCK_CAP := $(shell sed -n 's/^export CLOCK_CAP = //p' flow/layout.mk)
 HOLD_TRIM_MARGIN := $(shell sed -n 's/^export HOLD_TRIM_MARGIN = //p' flow/layout.mk)
 HOLD_TRIM_GUARD := $(shell sed -n 's/^export HOLD_TRIM_GUARD = //p' flow/layout.mk)
+HOLD_TRIM_TABLES := $(BUILD)/reports/hold_trim_fast.txt $(BUILD)/reports/hold_trim_slow.txt
+# Removals from both corners' tables, the reroute and the repair after it.
+# Database, tables, result, parasitics, log
+trim_apply = TRIM_STEP=apply SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DATABASE=$(1) \
+	OUT=$(3) LAYOUT_SDC=$(FLOW_SDC) SPEF=$(4) TRIM_TABLES='$(2)' \
+	HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' ROUTE_MEND_TCL=$(ROUTE_MEND_TCL) \
+	$(PNR_SCRIPT) flow/hold_trim.tcl > $(5) 2>&1
 
 .PHONY: cts grt route final
 cts: $(BUILD)/cts.def
@@ -153,11 +160,7 @@ $(BUILD)/routed.def: $(STAMPS)/route
 	@grep -E '^Clock balance: (before|after|memories)' $(BUILD)/reports/clock_balance.log
 	@$(call trim_measure,slow,$(SLOW_LIBS)) & slow=$$!; $(call trim_measure,fast,$(FAST_LIBS)); fast=$$?; \
 		wait $$slow && [ $$fast = 0 ] || { for log in $(BUILD)/reports/hold_trim_*.log; do tail -n 5 $$log; done; exit 1; }
-	TRIM_STEP=apply SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DATABASE=$(FLOW_RESULTS)/5_4_balance.odb \
-		OUT=$(FLOW_RESULTS)/5_route.odb LAYOUT_SDC=$(FLOW_SDC) SPEF=$(BUILD)/reports/hold_trim.spef \
-		TRIM_TABLES='$(BUILD)/reports/hold_trim_fast.txt $(BUILD)/reports/hold_trim_slow.txt' \
-		HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' ROUTE_MEND_TCL=$(ROUTE_MEND_TCL) \
-		$(PNR_SCRIPT) flow/hold_trim.tcl > $(BUILD)/reports/hold_trim.log 2>&1 \
+	$(call trim_apply,$(FLOW_RESULTS)/5_4_balance.odb,$(HOLD_TRIM_TABLES),$(FLOW_RESULTS)/5_route.odb,$(BUILD)/reports/hold_trim.spef,$(BUILD)/reports/hold_trim.log) \
 		|| { tail -20 $(BUILD)/reports/hold_trim.log; exit 1; }
 	@grep -E '^Hold trim:' $(BUILD)/reports/hold_trim.log
 	@$(call report_layout,5_route.odb,route,extraction)
