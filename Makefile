@@ -705,6 +705,59 @@ route-check: $(BUILD)/final/$(DESIGN).gds
 pair-route-check: $(PAIR_FINAL)/qe_pair.def
 	python3 scripts/check_route.py --name $(PAIR) --route-log $(PAIR_BUILD)/reports/layout.log
 
+# HOLD TRIM GUARDS
+# The trim's apply step runs on the balanced layout and tables of a routed
+# build three times: as they are, with a routing obstruction over a pin that
+# it routes again, and with tables that let five chains lose every buffer.
+# The first must pass. The second must stop on the routing violations left,
+# and the third must put hold buffers back and end at or above the margin.
+# TRIM_GUARD_BUILD=folder takes the inputs from another build.
+TRIM_GUARD_BUILD ?= $(BUILD)
+TRIM_GUARDS := $(BUILD)/trim_guards
+TRIM_GUARD_DB := $(TRIM_GUARD_BUILD)/flow/results/asap7/$(DESIGN)/base/5_4_balance.odb
+TRIM_GUARD_TABLES := $(TRIM_GUARD_BUILD)/reports/hold_trim_fast.txt $(TRIM_GUARD_BUILD)/reports/hold_trim_slow.txt
+SHORT_END_TABLES := $(TRIM_GUARDS)/short_end_fast.txt $(TRIM_GUARDS)/short_end_slow.txt
+
+# Name, database, tables
+trim_guard_run = $(call trim_apply,$(2),$(3),$(TRIM_GUARDS)/$(1).odb,$(TRIM_GUARDS)/$(1).spef,$(TRIM_GUARDS)/$(1).log); \
+	$(1)=$$?; echo "$(1): exit $$$(1)"; grep -E 'Hold trim:' $(TRIM_GUARDS)/$(1).log
+
+.PHONY: trim-guards
+trim-guards:
+	@for file in $(TRIM_GUARD_DB) $(TRIM_GUARD_TABLES); do \
+		[ -f $$file ] || { echo "trim-guards: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(TRIM_GUARDS)
+	@mkdir -p $(TRIM_GUARDS)
+	@DATABASE=$(TRIM_GUARD_DB) TRIM_TABLES='$(TRIM_GUARD_TABLES)' OUT=$(TRIM_GUARDS)/bad_route_input.odb \
+		$(PNR_SCRIPT) tests/trim/bad_route.tcl > $(TRIM_GUARDS)/bad_route_input.log 2>&1 \
+		|| { tail -5 $(TRIM_GUARDS)/bad_route_input.log; exit 1; }
+	@TRIM_TABLES='$(TRIM_GUARD_TABLES)' OUT_TABLES='$(SHORT_END_TABLES)' \
+		$(PNR_SCRIPT) tests/trim/short_end.tcl > $(TRIM_GUARDS)/short_end_input.log 2>&1 \
+		|| { tail -5 $(TRIM_GUARDS)/short_end_input.log; exit 1; }
+	@grep -hE '^(Bad route|Short end):' $(TRIM_GUARDS)/bad_route_input.log $(TRIM_GUARDS)/short_end_input.log
+	@status=0; \
+	$(call trim_guard_run,unchanged,$(TRIM_GUARD_DB),$(TRIM_GUARD_TABLES)); \
+	$(call trim_guard_run,bad_route,$(TRIM_GUARDS)/bad_route_input.odb,$(TRIM_GUARD_TABLES)); \
+	$(call trim_guard_run,short_end,$(TRIM_GUARD_DB),$(SHORT_END_TABLES)); \
+	if [ $$unchanged -ne 0 ]; then \
+		echo "trim-guards: FAIL: the trim stops on the unchanged input"; status=1; \
+	fi; \
+	if [ $$bad_route -ne 0 ] && grep -qE 'Hold trim: [1-9][0-9]* routing violations left$$' $(TRIM_GUARDS)/bad_route.log; then \
+		echo "trim-guards: routing guard fired"; \
+	else \
+		echo "trim-guards: FAIL: no stop on routing violations left"; status=1; \
+	fi; \
+	result=$$(sed -nE 's/^Hold trim: [0-9]+ buffers removed, ([0-9]+) put back by repair; worst hold slack ([-0-9.]+) ps.*/\1 \2/p' \
+		$(TRIM_GUARDS)/short_end.log); \
+	if [ $$short_end -eq 0 ] && [ -n "$$result" ] && \
+		echo $$result | awk '{ exit !($$1 > 0 && $$2 >= $(HOLD_TRIM_MARGIN)) }'; then \
+		echo "trim-guards: repair guard fired"; \
+	else \
+		echo "trim-guards: FAIL: no hold buffers put back, or hold slack left under $(HOLD_TRIM_MARGIN) ps"; status=1; \
+	fi; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The early sign-off reads only the placed design and times it in sessions of
 # one thread each, so it runs on threads of its own beside the clock tree,
