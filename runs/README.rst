@@ -785,6 +785,51 @@ are no sign-off figures.
      - die 404.4 x 263.5
      - r22_release_1_2.rst
 
+   * - g1
+     - 001a327, r13c's balanced layout and trim tables as they are
+     - hold trim with 48 buffers put back
+     - not read
+     - +13.3 (trim)
+     - not read
+     - +11.1 (trim)
+     - not read
+     - 0
+     - 198.7 x 248.4
+     - r23_trim_guards.rst
+   * - g2
+     - 001a327, g1 with a routing obstruction over a rerouted pin
+     - hold trim, stopped on 3 routing violations
+     - not read
+     - 
+     - 
+     - 
+     - not read
+     - 3
+     - 198.7 x 248.4
+     - r23_trim_guards.rst
+   * - g3
+     - 001a327, g1 with five chains' slack raised in the tables
+     - hold trim with 46 buffers put back
+     - not read
+     - +13.3 (trim)
+     - not read
+     - +11.3 (trim)
+     - not read
+     - 0
+     - 198.7 x 248.4
+     - r23_trim_guards.rst
+   * - g4
+     - 001a327, g2 with the marker count always 0
+     - hold trim, layout written with 3 routing violations
+     - not read
+     - +13.3 (trim)
+     - not read
+     - +11.1 (trim)
+     - not read
+     - 3
+     - 198.7 x 248.4
+     - r23_trim_guards.rst
+
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
 the sign-off figures in brackets come from its slack check. Overflow is the
