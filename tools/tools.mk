@@ -22,8 +22,9 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_FLOW = $(call pnr_flow,flow/config.mk)
 PNR_LAYOUT_FLOW = $(call pnr_flow,flow/layout.mk)
 PNR_SCRIPT = $(LAYPNR) -no_splash -no_init -threads $(THREADS) -exit
-# Mending of markers after an incremental detailed route, for flow/hold_trim.tcl
-ROUTE_MEND_TCL := tools/route_mend.tcl
+# The hold trim's marker repair after its incremental route and its repair of
+# the ends that miss the margin, for flow/hold_trim.tcl
+TRIM_HOOKS_TCL := tools/trim_hooks.tcl
 
 # SIMULATION
 SIMULATE = $(POPPY) sim
