@@ -107,7 +107,7 @@ $(STAMPS)/grt: $(BUILD)/cts.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(ROUTE_MEND_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(CLOCK_SKEW) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(TRIM_HOOKS_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(CLOCK_SKEW) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)
@@ -127,7 +127,7 @@ HOLD_TRIM_TABLES := $(BUILD)/reports/hold_trim_fast.txt $(BUILD)/reports/hold_tr
 # Database, tables, result, parasitics, log
 trim_apply = TRIM_STEP=apply SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DATABASE=$(1) \
 	OUT=$(3) LAYOUT_SDC=$(FLOW_SDC) SPEF=$(4) TRIM_TABLES='$(2)' \
-	HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' ROUTE_MEND_TCL=$(ROUTE_MEND_TCL) \
+	HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' TRIM_HOOKS_TCL=$(TRIM_HOOKS_TCL) \
 	$(PNR_SCRIPT) flow/hold_trim.tcl > $(5) 2>&1
 
 .PHONY: cts grt route final
@@ -749,13 +749,14 @@ trim-guards:
 	else \
 		echo "trim-guards: FAIL: no stop on routing violations left"; status=1; \
 	fi; \
+	short=$$(sed -nE 's/^Hold trim: after the removals, worst hold slack ([-0-9.]+) ps$$/\1/p' $(TRIM_GUARDS)/short_end.log); \
 	result=$$(sed -nE 's/^Hold trim: [0-9]+ buffers removed, ([0-9]+) put back by repair; worst hold slack ([-0-9.]+) ps.*/\1 \2/p' \
 		$(TRIM_GUARDS)/short_end.log); \
-	if [ $$short_end -eq 0 ] && [ -n "$$result" ] && \
-		echo $$result | awk '{ exit !($$1 > 0 && $$2 >= $(HOLD_TRIM_MARGIN)) }'; then \
-		echo "trim-guards: repair guard fired"; \
+	if [ $$short_end -eq 0 ] && [ -n "$$short" ] && [ -n "$$result" ] && \
+		echo $$short $$result | awk '{ exit !($$1 < 0 && $$2 > 0 && $$3 >= $(HOLD_TRIM_MARGIN)) }'; then \
+		echo "trim-guards: repair guard fired, ends at $$short ps after the removals"; \
 	else \
-		echo "trim-guards: FAIL: no hold buffers put back, or hold slack left under $(HOLD_TRIM_MARGIN) ps"; status=1; \
+		echo "trim-guards: FAIL: no end short after the removals, no hold buffers put back, or hold slack left under $(HOLD_TRIM_MARGIN) ps"; status=1; \
 	fi; \
 	exit $$status
 

@@ -34,7 +34,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {!$measuring} {
-    source $::env(ROUTE_MEND_TCL)
+    source $::env(TRIM_HOOKS_TCL)
 }
 
 proc extract {spef} {
@@ -227,14 +227,16 @@ extract $::env(SPEF)
 # balance, they held sign-off's hold at FF to 3.8 ps (layout r13).
 set floor $::env(HOLD_TRIM_MARGIN)
 set repaired 0
-if {[worst min] < $floor} {
+set removed_slack [worst min]
+puts [format "Hold trim: after the removals, worst hold slack %.1f ps" $removed_slack]
+if {$removed_slack < $floor} {
     set before [dict create]
     set locked {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $floor -hold_missed_only
+    repair_hold_ends $floor
     # Only the new buffers may move, since every other cell is routed.
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

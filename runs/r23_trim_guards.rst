@@ -61,7 +61,7 @@ resized two cells:
 
 The check itself was seen to fail once. We ran the target again with the
 marker repair hook replaced by a stand-in outside the repository that
-reports no marker (``ROUTE_MEND_TCL``). The trim then wrote the
+reports no marker (``TRIM_HOOKS_TCL``). The trim then wrote the
 obstructed layout with the same three markers, ended on a clean line and
 exited 0, and the target failed in 3 min 14 s:
 
