@@ -433,3 +433,96 @@ reader took FF delays as about half of SS delays where the plan gives none.
      - The trim routes only the data nets that it changed, and the clock
        tree check runs on the final extraction.
      - The clock tree check on the final layout.
+
+Findings on the outline of release 2.0
+--------------------------------------
+
+Release 2.0 puts release 1.2's netlist in an outline of 198.72 x 248.40 um
+at 62% utilization, draws the chip grid on the new row pitch of 259.2 um,
+and repairs every end below 11 ps after the hold trim (plan, Floorplan,
+Chip grid and Balance after routing). Those sections were read by one
+reader who had only the requirements and the plan and worked the macro and
+pin fit, the routing demand, the insertion delay, the drop and the seam
+through them. The reader found no fault of high severity. The cases that
+passed include the stacks beside the band (2.94 um to spare), the spacing
+of the M8 and M9 pairs on their new pitches (0.504 and 0.614 um against
+0.5 um), the tiling of 90 M8 and 64 M9 pitches, the seam on whole sites
+and tracks, and the drop estimate of the plan on the new grid (4.7 to
+6.0 mV against 7.0 mV at release 1.1's current).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The columns, channels and centre add up to 199.21 um against a
+       core of 195.264 um; the 75.9 um centre exists only if the outer
+       columns stand flush with the core's edges with their halos outside
+       it, and would be 71.95 um otherwise.
+     - The plan now says that the west coefficient column and the ring
+       stand flush with the core's west and east edges and that their halo
+       blockages are clipped to the core, as the macro script draws them.
+     - The macro places in the floorplan log and the floorplan check
+       (keep-outs, orientation) on every layout.
+   * - F2
+     - medium
+     - A memory held at 310 ps on the estimate comes about 17 ps earlier
+       after routing, 293 ps, against registers allowed up to 370 ps: 77 ps
+       of skew over registers and memories.
+     - No memory goes where the estimate puts it before 322 ps (about
+       303 ps routed), a memory after 325 ps goes one level further up,
+       and the routed balance slows a memory's own buffer when it comes
+       more than 48 ps before the latest register. The skew is measured
+       over registers and memories together.
+     - The clock tree check in both modes (layout s2: memories 303.7 to
+       330.3 ps, registers 328.2 to 347.7 ps, 44.0 ps).
+   * - F3
+     - low
+     - A port register that the estimate puts below 307 ps ends below
+       305 ps after routing, since the floor buffer adds 18 ps and
+       extraction reads about 20 ps earlier.
+     - No change to the rule; the routed balance rejects every swap that
+       takes a port register out of 305 to 375 ps, and the check measures
+       the window after routing.
+     - The clock tree check (layout s2: port registers 328.8 to 346.3 ps).
+   * - F4
+     - low
+     - The trim keeps 11 ps with 2 ps in hand, and sign-off reads about
+       2 ps tighter, so an end repaired after the trim but not timed again
+       could sign off at 7 ps.
+     - The buffers that the repair adds are routed and extracted again
+       inside the trim, and its last line times hold on that extraction
+       at both corners; the plan says so.
+     - The sign-off hold check at FF in both modes on the release layout.
+   * - F5
+     - low
+     - An end whose hold and setup slack add to less than 11 ps cannot be
+       repaired to 11 ps without a setup miss.
+     - The repair keeps setup slack, and the trim prints the worst setup
+       slack after it.
+     - The sign-off setup check at SS on the release layout.
+   * - F6
+     - low
+     - The 80 um pin band is wider than the 60 to 64 um between the edge
+       columns' stacks, so about 55 pins at each end of each edge face a
+       macro, and clk, rst and scan_en face the southwest macro.
+     - None: the arrangement is release 1.x's, whose port paths met their
+       budgets and routed without violations, and the abstract keeps the
+       twin rule.
+     - The router's violation count, the sign-off port budgets and the
+       twin check on the release layout.
+   * - F7
+     - low
+     - The pins keep their place against the core's centre line, which
+       moved by 2.16 um against the M6 straps, so some M6 pins could land
+       on a strap.
+     - None needed: the pin script takes only tracks that the grid leaves
+       free (334 of 1,667 on M4 and 222 of 1,094 on M6 in the new
+       outline) and stops if too few are free.
+     - The pin script's track count and the router's violation count.

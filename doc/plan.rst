@@ -472,12 +472,15 @@ they leave 42.1 um between them, and the band keeps its full height across
 the state column. The floorplan script finds each column's macros by name,
 measures its stacks against this room and stops if one does not fit.
 
-From west to east the columns take 20.72 + 10 + 20.72 um (the 10 um channel
+The west coefficient column and the ring stand flush with the core's west
+and east edges, and the halo blockages are clipped to the core, so their
+outer halos take no core width. From west to east the columns take
+16.72 + 2 + 10 + 20.72 um (the 10 um channel
 between the coefficient columns carries the west column's pins and their
 hold buffers), then 75.9 um of core for the lanes and the divider, the
-state column, 13.9 um for the merge logic (its synthesized area at the
-placement density of 0.68, at least 10 um), and the quotient ring against
-the east edge. Release 1.2's outline gave the centre 79.3 um. The final
+state column (37.25 um), 13.9 um for the merge logic (its synthesized area
+at the placement density of 0.68, at least 10 um), and the quotient ring
+(18.72 um) against the east edge. Release 1.2's outline gave the centre 79.3 um. The final
 cells of release 1.2 (19,454 um2) fill 71.5% of this core after the macros,
 against 69.1% in the old one, and the central region and the band carry
 most of the routing: each layout is judged at placement and global routing
@@ -514,9 +517,13 @@ paths see no long wire. The memories leave the clock net for the tree and
 each then gets a buffer of its own, fed two levels above the nearest
 register leaf and never behind a clock gate. One level above the leaves a
 memory came as late as the registers that drive its inputs, and those
-inputs took 4,638 hold buffers (layout r8). A memory that the estimate puts
-before 310 ps goes back one level, since routing brings the memories about
-17 ps earlier still. After the tree the SDC is read again with the port
+inputs took 4,638 hold buffers (layout r8). The estimate reads the memories
+17 to 23 ps later than extraction after routing does, so a memory that the
+estimate puts before 322 ps goes back one level, and one that it puts after
+325 ps goes one level further up unless that brings it before 322 ps. In
+layout s1, with only the first rule at 310 ps, the four memories routed at
+335.6 to 342.6 ps took 644 of the 1,686 hold buffers on memory inputs.
+After the tree the SDC is read again with the port
 budgets at the mean clock arrival, and timing is repaired at SS and FF
 together.
 
@@ -552,7 +559,9 @@ swap may take a port register out of 305 to 375 ps or any register over
 370 ps. The trunk and the clock gates keep their cells. The memories are
 kept out of the spread, and the cells above a memory keep their flavor,
 since a later memory clock would cost its inputs hold time. A memory that
-comes after the latest register gets an SLVT buffer of its own.
+comes after the latest register gets a faster buffer of its own, and one
+that comes more than 48 ps before the latest register a slower one, so that
+the skew over registers and memories stays within the 50 ps aim.
 
 Hold repair runs on the tree's estimate and again on the global routes,
 with a margin of 15 ps, on clock arrivals that routing and the balance then
