@@ -401,9 +401,10 @@ site. The core keeps 1.728 um at the sides and 2.16 um (eight rows) at the
 top and bottom.
 
 Release 2.0 sizes the outline from the gated netlist of release 1.2, which
-synthesizes to 29,568 um2: 14,917 um2 of cells and 14,651 um2 of macros
-(14,951 um2 of cells once the flops are scan flops). For a width of n x
-1.728 um the core is (1.728 n - 3.456) by (2.16 n - 4.32) um:
+synthesizes to 29,602 um2: 14,951 um2 of cells and 14,651 um2 of macros.
+The scan flops that replace its flops after the floorplan add 2,526 um2.
+For a width of n x 1.728 um the core is (1.728 n - 3.456) by
+(2.16 n - 4.32) um:
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +420,11 @@ synthesizes to 29,568 um2: 14,917 um2 of cells and 14,651 um2 of macros
    * - 115
      - 198.72 x 248.40 um
      - 195.264 x 244.08 um, 47,660 um2
-     - 62.0%
+     - 62.1%
    * - 117 (releases 1.0 to 1.2)
      - 202.176 x 252.72 um
      - 198.72 x 248.40 um, 49,362 um2
-     - 59.9%
+     - 60.0%
 
 We take n = 115. The height is a whole number of rows (920 of 0.27 um).
 Releases 1.0 to 1.2 kept the outline that release 1.0's ungated netlist
