@@ -154,7 +154,7 @@ puts "Clock finish: $moved memories back beside their leaves"
 
 # A memory that the estimate puts later than MEMORY_CLOCK_LATEST goes one
 # level further up, unless that brings it before MEMORY_CLOCK_EARLIEST. The
-# late memories took most of the memory inputs' hold buffers: in layout s1
+# late memories took most of the memory inputs' hold buffers: in layout u1
 # the four memories routed at 335.6 to 342.6 ps took 644 of 1,686, the four
 # at 308.4 to 317.3 ps took 189.
 proc memory_arrival {name} {

@@ -7,9 +7,11 @@
 # through it stays above HOLD_TRIM_MARGIN, with HOLD_TRIM_GUARD in hand for
 # the change in load and slew, at both corners. On extracted wires the
 # project's hold slack came within a few ps of the sign-off command's (record
-# r21), so the margin that repair keeps for routing is not needed here. The
-# nets that change are routed again, and an end that falls below both the
-# margin and its worst slack before the trim gets hold buffers again.
+# r21), so the margin that repair keeps for routing is not needed here.
+# Chains behind an input port keep HOLD_TRIM_PORT_MARGIN instead, since the
+# abutted pair times those inputs tighter than the block does. The nets that
+# change are routed again, and every end below HOLD_TRIM_MARGIN then gets
+# hold buffers again.
 # The slack and the delays are measured at each corner in a session of its
 # own (TRIM_STEP measure, with that corner's libraries alone), and the
 # removals are made in a session with both (TRIM_STEP apply).
@@ -129,6 +131,25 @@ if {$measuring} {
 # The slack through a chain's last buffer covers every path through it; each
 # removal takes that buffer's delay off every one of them, at each corner.
 set margin [expr {$::env(HOLD_TRIM_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
+set port_margin [expr {$::env(HOLD_TRIM_PORT_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
+
+# A chain behind an input port starts on the port's net or behind the port's
+# own buffer.
+proc behind_input_port {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^BUF} [[$driver getMaster] getName]] && [llength [[[$driver findITerm A] getNet] getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set port_chains 0
 set tables {}
 foreach table $::env(TRIM_TABLES) {
     set in [open $table]
@@ -145,12 +166,17 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     set chain [lindex $chains $k]
     set spares {}
     set delays {}
+    set chain_margin $margin
+    if {[behind_input_port [dict get $buffers [lindex $chain 0]]]} {
+        set chain_margin $port_margin
+        incr port_chains
+    }
     foreach lines $tables {
         set fields [lindex $lines $k]
         if {[llength $fields] != [llength $chain] + 1} {
             error "Hold trim: chain $k has [llength $chain] buffers, its line [llength $fields] fields"
         }
-        lappend spares [expr {[lindex $fields 0] - $margin}]
+        lappend spares [expr {[lindex $fields 0] - $chain_margin}]
         lappend delays [lrange $fields 1 end]
     }
     for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
@@ -167,8 +193,8 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
         lappend removals [lindex $chain $position]
     }
 }
-puts [format "Hold trim: %d hold buffers in %d chains, %d to remove; worst hold slack %.1f ps" \
-    [dict size $buffers] [llength $chains] [llength $removals] $before_slack]
+puts [format "Hold trim: %d hold buffers in %d chains, %d behind input ports, %d to remove; worst hold slack %.1f ps" \
+    [dict size $buffers] [llength $chains] $port_chains [llength $removals] $before_slack]
 if {[llength $removals] == 0} {
     write_db $::env(OUT)
     exit

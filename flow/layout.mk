@@ -22,7 +22,7 @@ export MEMORY_CLOCK_CELL = BUFx4f_ASAP7_75t_L
 # 353.4 ps one level up (layouts t12 and t11).
 export MEMORY_CLOCK_LEVELS = 2
 # The estimate reads the memories 17 to 23 ps later than extraction after
-# routing (layout s1), so no memory goes where the estimate puts it before
+# routing (layout u1), so no memory goes where the estimate puts it before
 # 322 ps, about 303 ps routed. One later than 325 ps goes one level further
 # up, where its inputs need fewer hold buffers.
 export MEMORY_CLOCK_EARLIEST = 322
@@ -55,6 +55,9 @@ export CLOCK_SKEW = 48
 # Hold slack in ps that a chain of hold buffers keeps after the trim on the
 # routed layout, and what is kept in hand for the change in load and slew.
 export HOLD_TRIM_MARGIN = 11
+# Chains behind an input port keep more: pair layout q16 timed the west
+# instance's outer inputs at 4.9 ps of hold at FF, flat.
+export HOLD_TRIM_PORT_MARGIN = 14
 export HOLD_TRIM_GUARD = 2
 
 # ROUTING
