@@ -107,7 +107,7 @@ $(STAMPS)/grt: $(BUILD)/cts.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(BUILD)/global_route.guide FORCE
-	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(TRIM_HOOKS_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(CLOCK_SKEW) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_GUARD))
+	$(call stamp,$< $(LAYOUT_CONFIG) flow/port_registers.tcl flow/report_layout.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/hold_trim.tcl $(TRIM_HOOKS_TCL) $(FLOW_SDC),$(DONT_USE_CELLS) $(CLOCK_BALANCE_SWAPS) $(CLOCK_PORT_WINDOW) $(CLOCK_CAP) $(CLOCK_SKEW) $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_PORT_MARGIN) $(HOLD_TRIM_GUARD))
 
 $(STAMPS)/final: $(BUILD)/routed.def FORCE
 	$(call stamp,$< $(LAYOUT_CONFIG),)
@@ -121,13 +121,14 @@ CLOCK_PORT_WINDOW := $(shell sed -n 's/^export CLOCK_PORT_WINDOW = //p' flow/lay
 CLOCK_CAP := $(shell sed -n 's/^export CLOCK_CAP = //p' flow/layout.mk)
 CLOCK_SKEW := $(shell sed -n 's/^export CLOCK_SKEW = //p' flow/layout.mk)
 HOLD_TRIM_MARGIN := $(shell sed -n 's/^export HOLD_TRIM_MARGIN = //p' flow/layout.mk)
+HOLD_TRIM_PORT_MARGIN := $(shell sed -n 's/^export HOLD_TRIM_PORT_MARGIN = //p' flow/layout.mk)
 HOLD_TRIM_GUARD := $(shell sed -n 's/^export HOLD_TRIM_GUARD = //p' flow/layout.mk)
 HOLD_TRIM_TABLES := $(BUILD)/reports/hold_trim_fast.txt $(BUILD)/reports/hold_trim_slow.txt
 # Removals from both corners' tables, the reroute and the repair after it.
 # Database, tables, result, parasitics, log
 trim_apply = TRIM_STEP=apply SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DATABASE=$(1) \
 	OUT=$(3) LAYOUT_SDC=$(FLOW_SDC) SPEF=$(4) TRIM_TABLES='$(2)' \
-	HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' TRIM_HOOKS_TCL=$(TRIM_HOOKS_TCL) \
+	HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_PORT_MARGIN=$(HOLD_TRIM_PORT_MARGIN) HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) DONT_USE_CELLS='$(DONT_USE_CELLS)' TRIM_HOOKS_TCL=$(TRIM_HOOKS_TCL) \
 	$(PNR_SCRIPT) flow/hold_trim.tcl > $(5) 2>&1
 
 .PHONY: cts grt route final
@@ -199,12 +200,13 @@ view_libs = $(foreach vt,LVT RVT SLVT,\
 
 # Clock pin transition in ps at each corner, as the pair's clock tap gives it
 # after routing: the mean of both instances' early and late transitions on
-# pair layout q9 (release 1.0), read on the block's model as make pair-flat
-# prints them (SS 96.3 to 101.5, TT 89.1 to 94.1, FF 86.9 to 91.8). The
-# handed-off mean clock arrival is measured at it.
-CLOCK_PIN_TRANSITION_ss := 99
-CLOCK_PIN_TRANSITION_tt := 92
-CLOCK_PIN_TRANSITION_ff := 89
+# pair layout q16 (release 2.0's outline), read on the block's model as make
+# pair-flat prints them (SS 93.0 to 98.1, TT 85.8 to 90.7, FF 83.6 to 88.5).
+# The handed-off mean clock arrival is measured at it. Releases 1.0 to 1.2
+# used 99, 92 and 89 ps from pair layout q9.
+CLOCK_PIN_TRANSITION_ss := 96
+CLOCK_PIN_TRANSITION_tt := 88
+CLOCK_PIN_TRANSITION_ff := 86
 
 # Corner, library corner
 view_model = echo "views: $(1) model"; CORNER=$(1) CORNER_LIBS='$(call view_libs,$(2))' DATABASE=$(VIEWS_DB) \
@@ -335,20 +337,22 @@ check-floorplan: $(BUILD)/placed.def
 # The floorplan and scan checks again, and the clock tree in each mode, on the
 # final DEF with the flow's extracted parasitics, a count of the hold buffers
 # by the endpoint that each one serves, and the abstract against release
-# 1.0's. An empty CHECK_SPEF times on placement estimates, and the output
+# 2.0's. An empty CHECK_SPEF times on placement estimates, and the output
 # marks every figure so. Every check runs before the verdict, and each log
 # stays in the checks folder.
 CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECKS := $(BUILD)/checks
 
-# ABSTRACT AGAINST RELEASE 1.0
-# Release 1.1 must drop into a chip that placed the 1.0 abstract, so its
-# outline, pins and obstructions must equal the committed table row for row.
-# CHECK_LEF=file compares another abstract; by default the views are made
-# current first.
+# ABSTRACT AGAINST RELEASE 2.0
+# Later releases must drop into a chip that placed release 2.0's abstract, so
+# the outline, pins and obstructions must equal the committed table row for
+# row. Release 1.0's table stays for the commits of releases 1.0 to 1.2,
+# whose abstract it is. CHECK_LEF=file compares another abstract, and
+# ABSTRACT_TABLE=file another table; by default the views are made current
+# first.
 CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
-ABSTRACT_TABLE := signoff/$(DESIGN)_1.0_abstract.tsv
+ABSTRACT_TABLE ?= signoff/$(DESIGN)_2.0_abstract.tsv
 CHECK_LEF_SOURCE := $(if $(filter $(VIEWS)/$(DESIGN).lef,$(CHECK_LEF)),$(VIEWS)/logs/check.log)
 check_abstract = python3 scripts/abstract_pins.py $(CHECK_LEF) --against $(ABSTRACT_TABLE)
 CHECK_INPUTS = $(CHECK_DEF) $(CHECK_SPEF) $(FLOW_RESULTS)/6_final.odb $(BUILD)/synth/synth.v $(CHECK_LEF) $(ABSTRACT_TABLE) \

@@ -480,7 +480,7 @@ and tracks, and the drop estimate of the plan on the new grid (4.7 to
        and the routed balance slows a memory's own buffer when it comes
        more than 48 ps before the latest register. The skew is measured
        over registers and memories together.
-     - The clock tree check in both modes (layout s2: memories 303.7 to
+     - The clock tree check in both modes (layout u2: memories 303.7 to
        330.3 ps, registers 328.2 to 347.7 ps, 44.0 ps).
    * - F3
      - low
@@ -490,7 +490,7 @@ and tracks, and the drop estimate of the plan on the new grid (4.7 to
      - No change to the rule; the routed balance rejects every swap that
        takes a port register out of 305 to 375 ps, and the check measures
        the window after routing.
-     - The clock tree check (layout s2: port registers 328.8 to 346.3 ps).
+     - The clock tree check (layout u2: port registers 328.8 to 346.3 ps).
    * - F4
      - low
      - The trim keeps 11 ps with 2 ps in hand, and sign-off reads about

@@ -522,7 +522,7 @@ inputs took 4,638 hold buffers (layout r8). The estimate reads the memories
 17 to 23 ps later than extraction after routing does, so a memory that the
 estimate puts before 322 ps goes back one level, and one that it puts after
 325 ps goes one level further up unless that brings it before 322 ps. In
-layout s1, with only the first rule at 310 ps, the four memories routed at
+layout u1, with only the first rule at 310 ps, the four memories routed at
 335.6 to 342.6 ps took 644 of the 1,686 hold buffers on memory inputs.
 After the tree the SDC is read again with the port
 budgets at the mean clock arrival, and timing is repaired at SS and FF
