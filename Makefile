@@ -396,6 +396,17 @@ clock-levels: $(CHECK_DEF)
 		|| { tail -n 20 $(BUILD)/reports/clock_levels.log; exit 1; }
 	@sed -n '/^class /,$$p' $(BUILD)/reports/clock_levels.log
 
+# GLOBAL-ROUTE CONGESTION BY AREA
+# The global router's report of overflowed edges, totalled over the central
+# region of the lanes and the divider, the chain band and the state column's
+# west channel of release 2.0's floorplan, and drawn as a map of 8 um tiles.
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+
+.PHONY: congestion-map
+congestion-map: $(BUILD)/global_route.guide
+	@python3 scripts/congestion_map.py $(BUILD)/flow/reports/asap7/$(DESIGN)/base/congestion.rpt --die $(DIE_SIZE) --tile 8 \
+		--region centre 51.1 2.2 127.0 246.2 --region band 1.7 106.7 197.0 141.7 --region state_west 117.0 2.2 129.0 246.2
+
 # MEMORY CLOCKS
 # Clock arrival at each memory against the registers that drive its inputs,
 # hold and setup at its pins, the clock tree's cells and the cell area, at SS
