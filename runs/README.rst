@@ -829,6 +829,72 @@ are no sign-off figures.
      - 3
      - 198.7 x 248.4
      - r23_trim_guards.rst
+   * - u1
+     - 821a9f9 (named s1 in commit messages), release 2.0's outline, hold trim repairing every end below 11 ps
+     - routed, GDS, views, project checks; pair q15
+     - not read
+     - +32.6
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 195.3 x 244.1
+     - r24_release_2_0.rst
+   * - q15
+     - tree before 3491345, pair with the views of u1 on the chip grid of the new pitch
+     - pair routed; flat timing stopped on 29 open adder outputs
+     - 3 buffers, 2 blocks
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r24_release_2_0.rst
+   * - u2
+     - tree before 8d47aeb (named s2 in commit messages), memories raised one level when late
+     - routed, GDS, views, project checks, sign-off slack and electrical; pair q16
+     - not read
+     - +14.0 (+17.2 sign-off)
+     - 0
+     - +10.6 (+9.8 sign-off)
+     - 2,332 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r24_release_2_0.rst
+   * - q16
+     - 084ebbb, pair with the views of u2
+     - pair routed, flat timing
+     - 3 buffers, 2 blocks
+     - +51.2 (make pair-flat on the views, outer inputs; +69.5 between the instances)
+     - 0
+     - +5.6 at FF (make pair-flat on the views, outer inputs; +4.9 flat)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r24_release_2_0.rst
+   * - u3
+     - e492c58, chains behind input ports trimmed to 14 ps
+     - routed, GDS, views, project checks, sign-off slack, electrical and the recorded checks; pair q17
+     - not read
+     - +14.2 (+17.2 sign-off)
+     - 0
+     - +10.6 (+9.8 sign-off)
+     - 2,332 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r24_release_2_0.rst
+   * - q17
+     - e492c58, pair with the views of u3 at the new clock pin transitions
+     - pair routed, flat timing
+     - 3 buffers, 2 blocks
+     - +51.7 (make pair-flat on the views, outer inputs; +69.2 between the instances)
+     - 0
+     - +5.9 at FF (make pair-flat on the views, outer inputs; +6.0 flat)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r24_release_2_0.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

@@ -1,29 +1,29 @@
 name,figure,value
 glasgow_qe,bench_cycles_per_coefficient,204
 glasgow_qe,bench_lanes,2
-glasgow_qe,cell_area_um2,19453.5
-glasgow_qe,core_area_um2,49362
-glasgow_qe,die_area_um2,51093.9
+glasgow_qe,cell_area_um2,19345.3
+glasgow_qe,core_area_um2,47660
+glasgow_qe,die_area_um2,49362
 glasgow_qe,excepted_endpoints,0
 glasgow_qe,exceptions,1
-glasgow_qe,hold_slack_ns,0.011541
+glasgow_qe,hold_slack_ns,0.009787
 glasgow_qe,period_ns,0.69
-glasgow_qe,power_mw,69.9211
+glasgow_qe,power_mw,70.0002
 glasgow_qe,quotient_lane_cycles_per_coefficient,408
-glasgow_qe,setup_slack_ns,0.038677
+glasgow_qe,setup_slack_ns,0.01724
 glasgow_qe,synth_cells,81073
 glasgow_qe,timed_endpoints,179016
-glasgow_qe,wire_length_um,1.2359e+06
+glasgow_qe,wire_length_um,1.19652e+06
 qe_pair,bench_cycles,194166
 qe_pair,cell_area_um2,0.69984
-qe_pair,core_area_um2,4257.83
-qe_pair,die_area_um2,106555
+qe_pair,core_area_um2,4185.04
+qe_pair,die_area_um2,103016
 qe_pair,excepted_endpoints,0
 qe_pair,exceptions,1
-qe_pair,hold_slack_ns,0.014839
+qe_pair,hold_slack_ns,0.005556
 qe_pair,period_ns,0.69
 qe_pair,power_mw,139.878
-qe_pair,setup_slack_ns,0.019662
+qe_pair,setup_slack_ns,0.022321
 qe_pair,synth_cells,3
 qe_pair,timed_endpoints,3340
-qe_pair,wire_length_um,642.348
+qe_pair,wire_length_um,631.332
