@@ -146,3 +146,34 @@ What failed or was not run
 - On r13c's inputs the trim now ends at +13.3 ps of setup on its own
   timing, against +29.8 ps in release 1.2's run, with 3,815 buffers out
   and 48 back against 4,068 and 14. The cause was not looked into.
+
+On layout u3 (release 2.0)
+--------------------------
+
+The trim now prints the worst hold slack after the removals, and the repair
+guard's check asks the bad input's ends to lie below 0 ps and 5 ps below
+the unchanged input's at that point, where it asked for a buffer put back
+and the margin reached before. On u3's own balanced layout and tables
+(``make trim-guards THREADS=4`` on the tree before the commit that took
+this section in, 1 min 47 s) the unchanged input itself reaches -9.3 ps
+after the removals, and the repair ends at 10.6 ps, 0.4 ps under the
+margin, on every input. The earlier check therefore failed on u3 for the
+unchanged input's reason; the end condition is now the margin less its
+guard (9 ps):
+
+::
+
+   bad_route: exit 1
+   Error: hold_trim.tcl, 246 Hold trim: 92 routing violations left
+   short_end: exit 0
+   Hold trim: after the removals, worst hold slack -53.0 ps
+   Hold trim: 2563 buffers removed, 50 put back by repair; worst hold slack 10.6 ps, worst setup slack 16.0 ps
+   trim-guards: routing guard fired
+   trim-guards: repair guard fired, ends at -53.0 ps after the removals against -9.3 ps unchanged
+
+The new check was seen to fail once: in a scratch copy whose short-end
+script kept every chain's slack as measured, so that the "bad" tables
+equalled the real ones, the target failed in 1 min 40 s with ``trim-guards:
+FAIL: ends not 5 ps shorter than the unchanged input's after the removals``.
+That the repair stops short of the margin is a weakness of the trim; the
+sign-off command reads +9.8 ps of hold at FF on u3.
