@@ -573,10 +573,16 @@ session of its own on extracted wires with the constraints' 5% derates and
 8 ps of hold uncertainty, as sign-off times them. The changed nets are
 routed again, and every end below 11 ps at either corner then gets hold
 buffers from the allowed cells, whether the trim or the balance took its
-slack. Release 1.2 repaired only ends below both 10 ps and the worst slack
+slack. Chains behind an input port keep 14 ps, because the abutted pair
+times those inputs about 6 ps tighter than the block (pair q16: 4.9 ps
+flat on the west instance's outer inputs with 11 ps kept). The balance
+moves clock arrivals only; the hold that it costs is timed in the trim's
+sessions right after it. Release 1.2 repaired only ends below both 10 ps and the worst slack
 before the trim, which left 5.3 ps after the balance and 3.8 ps at
 sign-off. Sign-off reads hold about 2 ps tighter than the trim, so the
-11 ps margin aims at 8 ps or more at FF at sign-off.
+11 ps margin aims at 8 ps or more at FF at sign-off. The repair itself can
+stop a little short: on layout u3 it ended at 10.6 ps on the trim's timing
+and sign-off read +9.8 ps.
 
 Scan
 ----
