@@ -499,14 +499,14 @@ and tracks, and the drop estimate of the plan on the new grid (4.7 to
      - The buffers that the repair adds are routed and extracted again
        inside the trim, and its last line times hold on that extraction
        at both corners; the plan says so.
-     - The sign-off hold check at FF in both modes on the release layout.
+     - The sign-off hold check at FF in both modes (layout u3b: +9.8 ps).
    * - F5
      - low
      - An end whose hold and setup slack add to less than 11 ps cannot be
        repaired to 11 ps without a setup miss.
      - The repair keeps setup slack, and the trim prints the worst setup
        slack after it.
-     - The sign-off setup check at SS on the release layout.
+     - The sign-off setup check at SS (layout u3b: +17.2 ps).
    * - F6
      - low
      - The 80 um pin band is wider than the 60 to 64 um between the edge
@@ -515,8 +515,8 @@ and tracks, and the drop estimate of the plan on the new grid (4.7 to
      - None: the arrangement is release 1.x's, whose port paths met their
        budgets and routed without violations, and the abstract keeps the
        twin rule.
-     - The router's violation count, the sign-off port budgets and the
-       twin check on the release layout.
+     - The router's violation count (0), the sign-off slack and the twin
+       check on layout u3b.
    * - F7
      - low
      - The pins keep their place against the core's centre line, which

@@ -7,9 +7,9 @@ give what the chip must provide for a row and what it receives with the
 block. The ports and the packet protocol are specified in the interface
 specification, and the design plan gives the inside. These notes describe
 release 2.0. Its figures that depend on the layout (clock arrivals, pin
-coordinates, drop, timing) will come from the release 2.0 run, which has not
-been made, so they read "not yet run", with release 1.2's beside them where
-a chip team can use them as a guide.
+coordinates, drop, timing) come from the release 2.0 run, one ``make
+signoff THREADS=8`` on a fresh clone of commit 803f393 (layout u3b, pair
+q18), with release 1.2's beside them.
 
 A row of eight blocks is 8 x 198.72 = 1,589.76 um long. Each row stands on
 a tap strip of 10.8 um, so the rows repeat every 248.40 + 10.8 = 259.2 um,
@@ -38,7 +38,9 @@ The row
      - 556 on each of the west and east edges, 334 on M4 and 222 on M6, in
        a band of about 80 um centred on the die's height (124.2 um). Every
        east pin has the index, layer and track of its west twin. The pins'
-       coordinates come from the release 2.0 run (not yet run).
+       coordinates stand in the committed abstract table
+       ``signoff/glasgow_qe_2.0_abstract.tsv``, written from the release
+       layout, which ``make checks`` compares with every build.
    * - ``clk``, ``rst``, ``scan_en``
      - On M5 at the south edge, within 5 um of the southwest corner, where
        the row's tap strip runs.
@@ -87,26 +89,27 @@ pins, with equal wires on M2 to M4.
      - mean arrival, early / midpoint / late (ps), release 2.0
      - the same, release 1.2
    * - SS
-     - 99
-     - from the release 2.0 run: not yet run
+     - 96 (release 1.2: 99)
+     - 310.2 / 335.4 / 360.7
      - 306.1 / 331.4 / 356.7
    * - TT
-     - 92
-     - from the release 2.0 run: not yet run
+     - 88 (92)
+     - 236.3 / 255.0 / 273.7
      - 234.9 / 253.8 / 272.7
    * - FF
-     - 89
-     - from the release 2.0 run: not yet run
+     - 86 (89)
+     - 193.6 / 208.5 / 223.4
      - 193.3 / 208.7 / 224.0
 
-The pin transitions are those that the pair's tap gave the ``clk`` pins
-after routing (pair layout q9), and the views and their mean arrivals are
-measured with them. On the pair of release 1.2's run, laid out with those
-models, the pins read 95.6 to 100.7 ps at SS, 88.3 to 93.3 ps at TT and
-86.1 to 91.1 ps at FF, early to late, whose means lie within 1.2 ps of the
-figures above. In release 2.0's pair each tap wire is 1.728 um shorter,
-half the change in the block's width, and what its pins read comes from the
-release 2.0 run (not yet run). The arrivals are the means of the early and
+The pin transitions are those that the pair's tap gives the ``clk`` pins
+after routing, and the views and their mean arrivals are measured with
+them. Release 2.0's pair has shorter tap wires, and laid out with views at
+release 1.x's 99, 92 and 89 ps (pair q16) its pins read means of 95.6, 88.3
+and 86.1 ps, so the views were written again at 96, 88 and 86 ps. The pair
+laid out with those (q17, and q18 in the release run) reads 93.0 to 98.1 ps
+at SS, 85.8 to 90.7 ps at TT and 83.6 to 88.5 ps at FF, early to late, whose
+means lie within 0.4 ps of the figures above. Release 1.2's views used
+99, 92 and 89 ps from pair layout q9. The arrivals are the means of the early and
 late clock arrival at the block's registers, as the timer takes them in
 hold and setup checks, and their midpoint; ``glasgow_qe_arrival.tcl`` hands
 them off. At SS the early and late means of release 1.2 lie about 7.6%
@@ -121,24 +124,25 @@ edge at ``clk``:
 
    * - sinks
      - target (ps)
-     - release 2.0 (ps)
+     - release 2.0, layout u3b (ps)
      - release 1.2, layout r13b (ps)
-   * - port registers (1,109 in release 1.2)
+   * - port registers (1,110; 1,109 in release 1.2)
      - 300 to 380
-     - not yet run
+     - 328.8 to 346.3
      - 323.2 to 343.0
    * - memory clock pins (16)
      - at most 380
-     - not yet run
+     - 303.7 to 330.4
      - 309.7 to 347.3
-   * - other registers (33,699 in release 1.2)
+   * - other registers (33,698; 33,699 in release 1.2)
      - at most 380
-     - not yet run
+     - 328.2 to 348.0
      - 322.0 to 349.7
 
-In release 1.2 the skew is 40.0 ps over all 34,824 sinks and 19.8 ps over
-the port registers, against 60 ps, and release 2.0's skew comes from its
-run (not yet run). The tree is balanced once routed by threshold voltage
+In release 2.0 the skew is 44.3 ps over all 34,824 sinks and 17.5 ps over
+the port registers, against 60 ps (release 1.2: 40.0 and 19.8 ps). The
+memories now come before the registers, so that their inputs need fewer
+hold buffers. The tree is balanced once routed by threshold voltage
 swaps of its buffers, so its leaves mix LVT, RVT and SLVT cells; the trunk
 and the clock gates are LVT (design plan, Clock tree).
 
@@ -159,9 +163,9 @@ the pair, whose tap gives both ``clk`` pins the same arrival:
    * - paths between the instances
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
-   * - all 556, release 2.0
-     - from the release 2.0 run: not yet run
-     - from the release 2.0 run: not yet run
+   * - all 556, release 2.0 (pair q18)
+     - 68.3
+     - 92.9
    * - all 556, release 1.2 (pair q14)
      - 81.0
      - 90.5
@@ -176,7 +180,8 @@ A downstream instance clocked later than its upstream neighbor loses hold
 slack on these paths, and one clocked earlier loses setup slack. The tap
 must therefore keep every instance's ``clk`` within 20 ps before and 100 ps
 after its upstream neighbor's at every corner, a rule that release 1.0's
-smaller margins set and that release 2.0's flat timing must confirm. We aim
+smaller margins set and that release 2.0's flat timing keeps (68.3 and
+92.9 ps between the instances, pair q18). We aim
 the row's tap at the pair's equal wires, within 10 ps.
 
 Reset
@@ -195,8 +200,9 @@ Reset
      - 345 ps of input delay from the mean clock arrival, counted at the
        row's tap. The pair's tap buffer and its wire took 77 ps of it at SS
        in release 1.0's pair (q3), and the block's layout keeps 80 ps more
-       on the reset path for them. Release 2.0's figure comes from its run
-       (not yet run).
+       on the reset path for them. Release 2.0's run did not measure the
+       tap's share alone; flat, the tap's paths to both ``rst`` pins keep
+       23.7 ps of setup slack at SS (pair q18).
    * - timing at the pins
      - With ``rst`` first high in cycle A and first low again in cycle U,
        outputs are quiet from cycle A+3 to U+2, a packet or credit on the
@@ -262,18 +268,18 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
      - release 2.0
      - release 1.2
    * - block power (workload at TT)
-     - not yet run
+     - 70.00 mW
      - 69.82 mW (release 1.0: 102.1 mW with the memories so counted)
    * - block current at 0.7 V
-     - not yet run
+     - 100 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
      - 100 mA on each rail, about 1.4 W/mm2 over release 1.x's outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
        block's M7, against 1%
-     - from the release 2.0 run: not yet run
+     - 0.477% on VDD and 0.455% on VSS
      - 0.532% on VDD and 0.521% on VSS
    * - drop in the chip grid, over the pair with both blocks at their
        power, against 1%
-     - from the release 2.0 run: not yet run
+     - 0.44% on VDD and 0.76% on VSS (pair q18)
      - 0.497% on VDD and 0.703% on VSS (pair q14)
 
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
@@ -294,8 +300,8 @@ and a bump array; the pair models both, and the design plan derives them
   M9 also joins the strip's M2 rails.
 - Full via arrays at every crossing of a rail, V8 at a 0.114 um pitch. On
   release 1.x's grid these were 12 x 7 V7 cuts on each M7 strap and 8 x 9
-  V8 cuts; release 2.0's counts on its narrower straps come from the
-  release 2.0 run (not yet run).
+  V8 cuts; release 2.0's counts on its narrower straps were not counted,
+  and the pair's GDS passed the sign-off command's DRC in the release run.
 - For each rail a bump every 49.68 um across (four to a block) and
   51.84 um up (five to a row), in rows through each block row's middle
   line (135.0 um above the strip's south edge in the pair), VDD and VSS
@@ -315,8 +321,9 @@ of 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
 chip has no track there; a row's clock, reset and scan enable must reach
 its tap strip from the row's end, below M8.
 
-The chip grid's share is 1% per rail, and release 2.0's drop on its grid
-comes from the release 2.0 run (not yet run). Release 1.x's grid had
+The chip grid's share is 1% per rail. With both blocks at release 2.0's
+70.00 mW the drop check read 0.44% on VDD and 0.76% on VSS on release
+2.0's grid (pair q18). Release 1.x's grid had
 0.96 um straps, M8 every 2.928 um and M9 every 3.159 um for each rail, on
 a row pitch of 263.52 um, with a bump every 50.544 um across and 52.704 um
 up. With both blocks at release 1.2's 69.82 mW the drop check read 0.497%
@@ -448,11 +455,11 @@ What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pair, which stands for the chip's row, was not signed off in release
-1.2, and release 2.0's verdict comes from its run (not yet run). Each open
-item of 1.2 is a ``tool:`` row of ``signoff/pending``. Its drop met the
+1.2 or in release 2.0 (``SIGNOFF OPEN qe_pair: 25 passed``, pair q18).
+Each open item is a ``tool:`` row of ``signoff/pending``. Its drop met the
 chip grid's 1% from release 1.1 on, once the memories counted at their
-stated power and the block's power fell (0.497% on VDD and 0.703% on VSS
-in release 1.2, pair q14).
+stated power and the block's power fell (0.44% on VDD and 0.76% on VSS in
+release 2.0, pair q18; 0.497% and 0.703% in release 1.2, pair q14).
 
 .. list-table::
    :header-rows: 1

@@ -10,46 +10,121 @@ build. The newest release comes first.
 Release 2.0
 -----------
 
-Release 2.0 is in progress and has no release run yet. It keeps release
-1.1's RTL, function, clock and pin order, and changes the following:
+Release 2.0 keeps release 1.2's RTL, function, clock and pin order, and
+changes the following (design plan, Floorplan, Clock tree and Chip grid;
+run records "Release 2.0: the outline at 62%" and "Hold trim guards"):
 
 - The outline is 198.72 x 248.40 um (core 195.264 x 244.08 um) in place of
   202.176 x 252.72 um. It is sized at the specification's 62% starting
   utilization of the gated netlist, with a width of 115 x 1.728 um and an
   aspect of 1.25, and its die area of 49,362 um2 keeps to the locked goal of
-  at most 49,400 um2.
+  at most 49,400 um2. The pending row ``utilization`` is closed.
 - The pair's chip grid stands on the new row pitch of 259.2 um (the block
   and its 10.8 um tap strip): M8 straps of 0.936 um every 2.88 um for each
   rail, M9 straps of 0.936 um every 3.105 um, and a bump for each rail every
   49.68 um across and 51.84 um up (integration notes, Power).
-- After the hold trim on the routed layout, every end below the trim's
-  margin of 11 ps at SS or FF gets hold buffers again, the ends that were
-  already short before the trim among them. Release 1.2 left those at
-  their slack after the clock balance, which held sign-off hold at FF to
-  +3.8 ps. We aim at +8 ps of hold at FF at sign-off in the block and
-  +5 ps on every boundary path of the pair.
-- The abstract, views and pair are new. A chip laid out on release 1.x's
-  abstract must move its instances, tap strip and grid (integration notes,
-  Moving a chip from release 1.x to 2.0).
+- A memory that the clock tree's estimate puts after 325 ps hangs one level
+  further up unless that brings it before 322 ps, and the routed balance
+  slows a memory's own buffer when it comes more than 48 ps before the
+  latest register. The memory inputs take 1,092 hold buffers in place of
+  1,707, which meets the aim of 1,500.
+- After the hold trim on the routed layout, every end below 11 ps at SS or
+  FF gets hold buffers again, the ends that were already short before the
+  trim among them, and chains behind an input port keep 14 ps. Release 1.2
+  left the short ends at their slack after the clock balance, which held
+  sign-off hold at FF to +3.8 ps. The trim's two guards were each seen to
+  fire on a bad input (``make trim-guards``).
+- The abstract, views and pair are new, and ``make checks`` compares the
+  abstract with release 2.0's committed table. A chip laid out on release
+  1.x's abstract must move its instances, tap strip and grid (integration
+  notes, Moving a chip from release 1.x to 2.0).
+- The views are written at the clock pin transitions that the pair's new,
+  shorter tap wires give: 96, 88 and 86 ps at SS, TT and FF in place of 99,
+  92 and 89 ps.
 - The README is short, and the release histories moved here.
+
+The figures below come from the release run, one ``make signoff
+THREADS=8`` on a fresh clone of commit 803f393 in 2 h 4 min (layout u3b,
+the same layout as u3; pair run q18; run record "Release 2.0: the outline
+at 62%"), and ``make handoff LAYOUT_RUN=u3b`` on the same build, which
+passed with commit 803f393 and a clean tree in its manifest.
+
+- The block ``glasgow_qe`` is signed off: ``SIGNOFF PASS glasgow_qe: 29
+  passed``. The project's checks passed: the clock tree check, the hold
+  buffer count, the abstract against release 2.0's table, ``SCAN PASS``,
+  ``RESET PASS``, ``PAIR FLAT PASS`` and ``WELLS PASS`` (2,342 n-well
+  pieces, each with a tap).
+- The pair is not signed off: ``SIGNOFF OPEN qe_pair: 25 passed; open:
+  lvs, parasitics, electrical, sdc``, the four ``tool:`` rows of
+  ``signoff/pending``, each tried again and failing as its row describes.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.0
-   * - verdicts of the block and the pair
-     - not yet run
-   * - power, cell area, setup at SS and hold at FF
-     - not yet run
-   * - skew, insertion delays and hold buffers
-     - not yet run
-   * - utilization as synthesized and with the final cells
-     - not yet run
-   * - drop in the block and in the chip grid
-     - not yet run
-   * - the pair's model and flat timing
-     - not yet run
+     - release 1.2
+   * - power at TT, cell area
+     - 70.00 mW, 19,345 um2
+     - 69.82 mW, 19,454 um2
+   * - setup at SS, hold at FF (sign-off, both modes)
+     - +17.2 ps, +9.8 ps
+     - +47.8 ps, +3.8 ps
+   * - insertion at SS: port registers, other registers, memories
+     - 328.8 to 346.3, 328.2 to 348.0, 303.7 to 330.4 ps
+     - 323.2 to 343.0, 322.0 to 349.7, 309.7 to 347.3 ps
+   * - skew over all sinks
+     - 44.3 ps
+     - 40.0 ps
+   * - hold buffers, on memory inputs
+     - 5,721, 1,092
+     - 6,726, 1,707
+   * - utilization as synthesized, and with the final cells
+     - 62.1%, 71.3%
+     - 59.9%, 69.1%
+   * - SLVT share of cells
+     - 3.4%
+     - 2.6%
+   * - drop in the block, VDD and VSS
+     - 0.477%, 0.455%
+     - 0.532%, 0.521%
+   * - drop in the chip grid, VDD and VSS
+     - 0.44%, 0.76%
+     - 0.497%, 0.703%
+   * - pair with the views: setup at SS, hold at FF
+     - +22.3 ps, +5.6 ps
+     - +30.2 ps, +1.9 ps
+   * - pair flat: hold at FF between the instances, on the outer inputs
+     - +92.9 ps, +6.0 ps
+     - +90.5 ps, +1.85 ps
+   * - models against flat timing, largest difference
+     - 5.2 ps
+     - 4.9 ps
+
+Weaknesses that stand in release 2.0:
+
+- Setup at SS fell from +47.8 to +17.2 ps. The clock balance times
+  insertion only, and it slowed the launching leaf of the worst path
+  (``u_merge.pair_sum`` to ``u_merge.sum_word``) as the early end of the
+  spread; the trim times setup after it, and sign-off passes with that
+  margin.
+- The pair's outer inputs keep +5.6 ps of hold at FF with the views and
+  +6.0 ps flat, just over the aim of +5 ps, with 14 ps kept behind the
+  input ports in the block.
+- The hold trim's repair can stop short of its margin: on u3 it ended at
+  10.6 ps against 11 ps on the trim's timing. The routing guard has fired
+  only at its first call, after the removals, and counts markers, so a pin
+  left open without a marker would pass it.
+- The global router's overflow concentrates where the chain band passes the
+  state column's west edge (119% of what detailed routing can fill at the
+  tightest spot, 3.0% of the die over 100%), as in release 1.2 (117%,
+  2.2%). Detailed routing ended clean.
+- The pair's chip grid is a model: its bumps, straps and pitches are an
+  assumption that the chip must meet, and its drop check draws each block's
+  current on the block's middle row.
+- The weaknesses of release 1.2 below stand where this release does not
+  name them, except the thin hold margins, which it addresses.
+
 
 Release 1.2
 -----------
@@ -415,6 +490,10 @@ the read-only lock beside the clone, and passed every time:
        recorded cell area
      - 26 min 25 s
      - a release run
+   * - 2.0
+     - 803f393, the release commit of the release run
+     - 19 min 59 s
+     - the release run
 
 .. list-table::
    :header-rows: 1
