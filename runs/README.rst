@@ -895,6 +895,28 @@ are no sign-off figures.
      - 0
      - die 397.4 x 259.2
      - r24_release_2_0.rst
+   * - u3b
+     - 803f393, fresh clone, release run of 2.0
+     - routed, GDS, views, whole sign-off (SIGNOFF PASS), project checks, hand-off
+     - 101,482 placed
+     - +14.2 (+17.2 sign-off)
+     - 0
+     - +10.6 (+9.8 sign-off)
+     - 2,332 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r24_release_2_0.rst
+   * - q18
+     - 803f393, fresh clone, release run of 2.0, pair with the views of u3b
+     - pair routed, GDS, whole sign-off (SIGNOFF OPEN, four pending items), flat timing
+     - 3 buffers, 2 blocks
+     - +22.3 (sign-off, views; +68.3 flat between the instances)
+     - 0
+     - +5.6 at FF (sign-off, views; +92.9 flat between the instances, +6.0 on the outer inputs)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r24_release_2_0.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

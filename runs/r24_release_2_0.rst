@@ -8,8 +8,10 @@ floorplan section derives it. Everything else in the floorplan is found by
 query from the core and the macros, so the macro, pin, grid, tap and scan
 scripts ran unchanged. Three layouts led to the release: u1 on the new
 outline alone, u2 with new memory clock rules, and u3 with a larger hold
-margin behind the input ports. The release run rebuilt u3 from a fresh
-clone (RELEASE_RUN_NOTE).
+margin behind the input ports. The release run, one ``make signoff THREADS=8`` on a fresh clone of
+commit 803f393 with the locked limits beside it (2 h 4 min), rebuilt u3 as
+u3b, the same layout to the last figure of the flow's reports (331 clock
+swaps, 2,538 hold buffers out and 28 back), and its pair as q18.
 
 Outline and routing
 -------------------
@@ -17,9 +19,11 @@ Outline and routing
 The four macro columns fit with 2.9 um to spare beside the band in the
 state column, and the central region shrank from 79.3 to 75.9 um. We
 judged the layout at placement and global routing before detailed routing.
-Placement timing on ideal clocks read -24.3 ps against -18.6 ps in r13, and
-the global router's congestion count was 2,332 tracks against 2,216, with
-no edge short of tracks. ``make congestion-map`` totals the router's
+Placement timing on ideal clocks read -24.3 ps against -18.6 ps in r13,
+the tree's estimate after repair put the clock pins at 340.5 to 393.5 ps
+against 339.3 to 390.1 ps (derated, about 20 ps later than extraction after
+routing), and the global router's congestion count was 2,332 tracks
+against 2,216, with no edge short of tracks. ``make congestion-map`` totals the router's
 overflow report by area:
 
 .. list-table::
@@ -83,7 +87,8 @@ Side by side
 
 Figures of u3 come from the flow's reports, ``make checks``, the sign-off
 command's slack, power, drop, placement and routing checks run on its
-build (``--record``), and ``make power-groups`` on that run; r13's from
+build (``--record``), and ``make power-groups`` on that run, and the
+release run's sign-off read the same figures on u3b; r13's come from
 release 1.2's release run.
 
 .. list-table::
@@ -151,7 +156,54 @@ were 95.6, 88.3 and 86.1 ps at SS, TT and FF, 3 to 4 ps below release
 written again at 96, 88 and 86 ps; the pair laid out with them (q17) reads
 the same means, within 0.4 ps.
 
-PAIR_FIGURES
+Verdicts of the release run
+---------------------------
+
+::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... die_area_um2=49362 core_area_um2=47660 cell_area_um2=19345 wire_length_um=1.1965e+06 power_mw=70 period_ns=0.69 setup_slack_ns=0.01724 hold_slack_ns=0.009787 ...
+   SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  lvs          6 of 7 items passed, 516 s
+           fail wells: 2 n-wells reach no tap (fill every row): 379.35,161.19 um, 180.63,161.19 um [open: tool: ...]
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN qe_pair (not signed off): 25 passed; open: lvs, parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults
+
+The failing n-well pieces are again those that hold the block's only
+``BUFx12_ASAP7_75t_L`` (``rebuffer8302`` at 192.672, 150.39 um in the
+block), the master of the pair's tap buffers, one in each instance, and
+``make pair-wells`` passed on the same GDS (2,342 pieces, each with a tap).
+The other three open items read as their ``tool:`` rows describe, so the
+rows stay. ``make handoff LAYOUT_RUN=u3b`` passed, with commit 803f393 and
+a clean tree in its manifest.
+
+On the pair, the drop check read 0.44% on VDD and 0.76% on VSS with both
+blocks at 70.00 mW (release 1.2: 0.497% and 0.703%), and the pair's own
+sign-off read +22.3 ps of setup at SS and +5.6 ps of hold at FF with the
+views. ``make pair-flat``, on the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup at SS, views / flat (ps)
+     - hold at FF, views / flat (ps)
+   * - between the instances (556)
+     - 69.2 / 68.3
+     - 92.9 / 92.9
+   * - outer inputs (556)
+     - 51.7 / 54.1
+     - 5.9 / 6.0
+   * - outer outputs (556)
+     - 157.0 / 155.7
+     - 40.5 / 40.2
+   * - tap to ``rst`` (2)
+     - 21.8 / 23.7
+     - 56.4 / 56.6
+
+The largest difference between the views and flat timing was 5.2 ps, on an
+outer input at SS, against the limit of 10 ps.
 
 What failed or was not run
 --------------------------
@@ -164,4 +216,7 @@ What failed or was not run
   straps of a pair now stand 0.616 um apart.
 - The congestion map is drawn in text from the router's overflow report;
   no picture of the global routes was made.
-- RELEASE_NOT_RUN
+- The pair's record run before the release (``--record`` without the
+  block's report) read the block's timing model for power and gave the
+  pair 0.03 mW; its recorded power was left at 139.9 mW, and the release
+  run's 140.0 mW lies within 2% of it.
