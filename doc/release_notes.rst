@@ -494,6 +494,11 @@ the read-only lock beside the clone, and passed every time:
      - 803f393, the release commit of the release run
      - 19 min 59 s
      - the release run
+   * - 2.0
+     - 5b76ff0, which adds documents, the pending row's text and the
+       trim guard check's comparison with the unchanged input
+     - 19 min 8 s
+     - nothing
 
 .. list-table::
    :header-rows: 1
