@@ -176,13 +176,15 @@ the pair, whose tap gives both ``clk`` pins the same arrival:
      - 20.9
      - 136.1
 
-A downstream instance clocked later than its upstream neighbor loses hold
-slack on these paths, and one clocked earlier loses setup slack. The tap
-must therefore keep every instance's ``clk`` within 20 ps before and 100 ps
-after its upstream neighbor's at every corner, a rule that release 1.0's
-smaller margins set and that release 2.0's flat timing keeps (68.3 and
-92.9 ps between the instances, pair q18). We aim
-the row's tap at the pair's equal wires, within 10 ps.
+The chain links run west to east and the two credit returns east to west.
+A downstream instance clocked later than its upstream neighbor therefore
+loses hold slack on the chain links and setup slack on the credit returns,
+and one clocked earlier loses the opposite. The table gives the worst slack
+over all paths and not by direction, so the tap must keep every instance's
+``clk`` within 20 ps before and 60 ps after its upstream neighbor's at every
+corner, which release 2.0's 68.3 ps of setup and 92.9 ps of hold slack
+cover in both directions. We aim the row's tap at the pair's equal wires,
+within 10 ps.
 
 Reset
 -----

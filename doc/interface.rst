@@ -146,7 +146,7 @@ is enumerated. Other packets are forwarded unchanged, except as noted.
      - action
    * - 0
      - ``LINK_INIT``
-     - 0
+     - 0, address 0
      - 0
      - taken by the next west port register and never forwarded; sent on both
        chains (see Link initialization)
@@ -226,7 +226,7 @@ Result packets
      - payload
    * - 0
      - ``LINK_INIT``
-     - 0
+     - 0, address 0
      - 0
    * - 12
      - ``HCOEF``
@@ -288,11 +288,12 @@ The row source drives a batch as follows.
    group, then one h chunk of that range, each against a ``HALF_FREE``
    report. The instance emits W as it completes, then ``BATCH_DONE``.
 
-The next batch may start after ``BATCH_DONE``. After ``BATCH_DONE``, and after
-reset, the instance clears its state memory (64 cycles; after reset also the
-quotient ring, 256 cycles). Every own packet that arrives before the previous
-batch has ended and the clear is done waits at the head of the ingress
-buffer, and stalls the chain behind it meanwhile.
+After ``BATCH_DONE``, and after reset, the instance clears its state memory
+(64 cycles; after reset also the quotient ring, 256 cycles). Every own packet
+that arrives before the previous batch has ended and the clear is done waits
+until then. After a reset the row source sends no own packet that reaches the
+west pins before cycle U+258, and it sends the next ``BATCH`` no earlier than
+64 cycles after ``BATCH_DONE`` reaches the row's east end.
 
 Chunks
 ~~~~~~
@@ -306,13 +307,14 @@ Range r covers positions N-1-64r down to N-64-64r. In a quotient or
 linearization chunk, entry e = 4s + k holds the coefficient at position
 N-1-64r-s of polynomial 4g+k (s = 0 to 63, k = 0 to 3). Entries of missing
 polynomials in a short group are ignored. In an h chunk, entry s holds h at
-position N-1-64r-s.
+position N-1-64r-s. The ``COEF`` packets of a chunk may come in any order of
+entries.
 
 The ``POWER`` packets of a quotient chunk carry gamma^(4g) to gamma^(4g+3) for
 its group. Each half has its own set of powers, so powers for one half never
 disturb a chunk in the other. A ``CHUNK_HEAD`` that arrives with no half free
-waits at the head of the ingress buffer and stalls the chain behind it; the row
-source avoids this by sending a chunk only against a report.
+waits until a half is free, and the row source avoids this by sending a chunk
+only against a report.
 
 A half is reported free only after the last multiply that reads its
 coefficients or its powers has been issued and every stage result of its
@@ -367,7 +369,8 @@ Status reports
 --------------
 
 A ``STATUS`` packet has the instance number as its address and the code as
-its index.
+its index. Payload bits outside a report's field are zero. A result carries
+the number that the instance held when it formed the packet.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +417,10 @@ The head of the buffer is either taken (an own packet), or launched east, and
 it is launched only with a credit for the east neighbor. A launched packet
 passes two spine registers and the east port register, so a packet that is
 launched as soon as it arrives leaves on the east pins 4 cycles after it
-arrived on the west pins. Own packets go into a command queue of two entries,
-so one waiting own packet does not stop forwarding until that queue is full.
+arrived on the west pins. A credit pulse on the east pins in cycle c can
+launch a packet in cycle c+4, which is on the east pins in cycle c+7. An own
+packet that cannot take effect yet waits in the command queue. When the queue
+holds two, the next own packet waits at the head and stalls the chain.
 
 On the result chain, the east end asks the west end for a slot when it has a
 packet to send. The west end reserves a credit, launches an empty slot into
@@ -424,10 +429,10 @@ launched only in a cycle in which no forwarded packet can be launched, so that
 forwarded packets keep their 4-cycle latency.
 
 Forwarding takes exactly 4 cycles whenever the packet finds a credit and no
-own packet waiting ahead of it. An own packet waits at the head only when the
-row source breaks a rule of the Batch section (a chunk without a report, an
-early ``LPOWER``, a ``BATCH`` during a batch or its clear); the command queue
-of two entries absorbs the rest.
+own packet waiting at the head ahead of it. Own packets fill the command queue
+only when the row source breaks a rule of the Batch section (a chunk without a
+report, an early ``LPOWER``, a ``BATCH`` during a batch, an own packet during a
+clear).
 
 The east terminator of a row announces 8 credits after it receives
 ``LINK_INIT`` and returns one credit for every packet it receives, like an
@@ -478,7 +483,8 @@ normally. The minimum length is 4 cycles at the pin.
 In reset the instance drives no valid and no credit, takes no packet and no
 credit pulse, and drops all that it holds: ingress buffers, spines, the
 command queue, coefficient halves, the batch and its results. Its number is
-cleared.
+cleared. Points, weights, masks and z are undefined after a reset and are
+written again before ``SETUP_GO``.
 
 Reset of one instance alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,14 +515,14 @@ Collisions and order
   what the batch computes; the row source sends them only before
   ``SETUP_GO``. ``BATCH`` itself waits until the previous batch has ended.
 - ``BATCH`` clears every evaluation to zero. Points, weights, masks and z
-  keep their values until they are written again.
+  keep their values until they are written again or the instance is reset.
 - An ``EVAL`` at a point outside the polynomial's mask is stored and never
   read. The mask of a polynomial at or above P keeps whatever value it had,
   also bits at or above NT, and is never used. Mask bits at or above NT, h-chunk entries of 64 or more, and entries of
   a chunk sent twice are not allowed. ``SETUP_GO`` before all
   evaluations of a mask have arrived takes the missing ones as zero.
 - ``LPOWER`` packets of the next group that arrive before ``LPOWER_FREE`` wait
-  at the head of the ingress buffer until the current group's powers are used.
+  until the current group's powers are used.
 - A ``COEF`` before any ``CHUNK_HEAD``, or after a chunk's last entry, is
   discarded.
 - When forwarded packets and a local result wait for the same slot, they
