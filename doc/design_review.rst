@@ -239,8 +239,9 @@ position 0, and the issue rules of the stage engines.
      - ``BATCH`` entered a 256-cycle clear in which own packets waited, so
        packets for other instances waited behind the next own packet; a local
        result slot delayed a forwarded result packet to 5 cycles.
-     - Clearing happens after reset and after each batch; forwarded packets
-       take precedence over local slots.
+     - Clearing happens after reset and after each batch; a forwarded packet
+       that finds a credit launches ahead of a local slot, and the two take
+       turns when both wait for a credit.
      - ``chain`` (latency of forwarded packets on both chains), and the chain
        unit bench. Pass.
    * - R23

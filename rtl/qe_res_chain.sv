@@ -139,6 +139,8 @@ module qe_res_chain
   logic         slot_launch;
   logic         slot_wanted;
   logic         credit_free;
+  logic         slot_turn;
+  logic         slot_won;
   logic [COUNT_BITS-1:0] credits;
 
   always_comb begin
@@ -151,10 +153,13 @@ module qe_res_chain
   end
 
   assign head_valid  = west_packet || !buffer_empty;
-  // Slots take only cycles in which no forwarded packet can launch, so that
-  // forwarded packets keep their fixed latency.
-  assign slot_launch = slot_wanted && credit_free && !head_valid;
-  assign head_launch = head_valid && credit_free;
+
+  // A slot takes a cycle in which no forwarded packet can launch. When both
+  // wait for a credit, they take turns: slot_turn gives the next credit to
+  // the slot unless the slot took the last one that a forwarded packet also
+  // waited for. A forwarded packet that finds a credit still launches at once.
+  assign slot_launch = slot_wanted && credit_free && (!head_valid || slot_turn);
+  assign head_launch = head_valid && credit_free && !slot_turn;
   assign unload      = head_launch && !buffer_empty;
   assign store       = west_packet && !(buffer_empty && head_launch);
 
@@ -245,9 +250,13 @@ module qe_res_chain
     if (rst) begin
       ask_spine   <= 1'b0;
       slot_wanted <= 1'b0;
+      slot_turn   <= 1'b0;
+      slot_won    <= 1'b0;
     end else begin
       ask_spine   <= slot_ask;
       slot_wanted <= (slot_wanted && !slot_launch) || ask_spine;
+      slot_turn   <= (slot_turn && !slot_launch) || (slot_wanted && head_valid && !credit_free && !slot_won);
+      slot_won    <= (slot_won && !head_launch) || (slot_launch && head_valid);
     end
   end
 

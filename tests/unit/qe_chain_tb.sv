@@ -71,6 +71,7 @@ module qe_chain_tb;
   logic [3:0] res_occupancy   [NODES];
   logic       res_contest     [NODES];
   logic       res_slot_launch [NODES];
+  logic       res_slot_turn   [NODES];
   logic       res_head_launch [NODES];
 
   for (genvar k = 0; k < NODES; k++) begin : g_node
@@ -118,6 +119,7 @@ module qe_chain_tb;
     assign res_occupancy[k]   = u_res.occupancy;
     assign res_contest[k]     = u_res.slot_wanted && u_res.head_valid && (u_res.credits != 4'd0);
     assign res_slot_launch[k] = u_res.slot_launch;
+    assign res_slot_turn[k]   = u_res.slot_turn;
     assign res_head_launch[k] = u_res.head_launch;
   end
 
@@ -325,15 +327,23 @@ module qe_chain_tb;
     end
   end
 
-  // FORWARDED PACKETS FIRST
+  // SLOT AND FORWARDED PACKET TURNS
+  // A forwarded packet that finds a credit launches first, unless the slot
+  // waited for a credit together with a forwarded packet before.
   int  contests [NODES];
+  int  slot_turns [NODES];
 
   always @(posedge clk) begin
     for (int k = 0; k < NODES; k++) begin
       if (!unit_rst[k+1] && res_contest[k]) begin
         contests[k]++;
-        if (res_slot_launch[k] || !res_head_launch[k])
+        if (res_slot_turn[k]) begin
+          slot_turns[k]++;
+          if (!res_slot_launch[k] || res_head_launch[k])
+            fail($sformatf("node %0d: a forwarded packet took the slot's turn", k));
+        end else if (res_slot_launch[k] || !res_head_launch[k]) begin
           fail($sformatf("node %0d: a slot launched ahead of a forwarded packet", k));
+        end
       end
     end
   end
@@ -928,8 +938,53 @@ module qe_chain_tb;
     if (delivered[RES][0] - forwarded_before != 200)
       fail("local slots: forwarded packets missing");
     check_credits("local slots", 1);
-    $display("local slots: 90 local packets and 200 forwarded packets delivered, %0d contested launches went to forwarded packets, local packet on the east pins at most %0d cycles after it was taken",
+    $display("local slots: 90 local packets and 200 forwarded packets delivered, %0d contested launches, local packet on the east pins at most %0d cycles after it was taken",
              contests[0] + contests[1] + contests[2] - contests_before, local_delay_max);
+  endtask
+
+  // The terminator frees one result entry every 16 cycles while the source
+  // keeps every ingress buffer of the row occupied, so the last node's slot
+  // and its forwarded packets always wait for the same scarce credit.
+  task automatic test_slot_turns();
+    localparam int LOCALS = 8;
+    int forwarded_total;
+    int forwarded_before;
+    int turns_before;
+    int local_before;
+    int forwarded;
+    int releases;
+    forwarded_total  = delivered[RES][0];
+    turns_before     = slot_turns[0] + slot_turns[1] + slot_turns[2];
+    local_before     = delivered[RES][NODES];
+    local_rate <= 100;
+    sink_withhold[RES] <= 1'b1;
+    for (int n = 0; n < 200; n++)
+      push(0, '0, 1, header_of(PKT_HCOEF, 4'd7, 8'(n)));
+    forwarded_before = delivered[RES][0];
+    for (int n = 0; n < LOCALS; n++)
+      push_local(NODES - 1, header_of(PKT_HCOEF, 4'(NODES - 1), 8'(n)));
+    releases = 0;
+    while (delivered[RES][NODES] - local_before < LOCALS && releases < 150) begin
+      sink_release[RES] <= 1;
+      @(negedge clk);
+      sink_release[RES] <= 0;
+      wait_cycles(15);
+      releases++;
+    end
+    forwarded = delivered[RES][0] - forwarded_before;
+    if (delivered[RES][NODES] - local_before != LOCALS)
+      fail($sformatf("slot turns: %0d of %0d local packets left while %0d forwarded packets did",
+                     delivered[RES][NODES] - local_before, LOCALS, forwarded));
+    else if (forwarded < LOCALS - 2 || forwarded > LOCALS + 2)
+      fail($sformatf("slot turns: %0d forwarded packets passed while %0d local packets left, not in turns", forwarded, LOCALS));
+    sink_withhold[RES] <= 1'b0;
+    wait_quiet("slot turns");
+    check_drained("slot turns");
+    if (delivered[RES][0] - forwarded_total != 200)
+      fail("slot turns: forwarded packets missing");
+    check_credits("slot turns", 1);
+    $display("slot turns: %0d local packets left against %0d forwarded packets in %0d scarce credits, %0d turns taken by slots",
+             LOCALS, forwarded, releases, slot_turns[0] + slot_turns[1] + slot_turns[2] - turns_before);
   endtask
 
   task automatic test_random_mix(input int count);
@@ -988,6 +1043,7 @@ module qe_chain_tb;
     push_command(header_of(PKT_ENUM, 4'd0, 8'd0));
     wait_quiet("enumeration");
     test_local_slots();
+    test_slot_turns();
     test_random_mix(2000);
 
     if (errors == 0 && sink_errors[CMD] == 0 && sink_errors[RES] == 0) begin
