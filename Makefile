@@ -532,6 +532,13 @@ sim:
 		echo "$$run: $$last"; \
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+	@$(SIMULATE) $(RTL_FILES) tb/models/*.sv $(BENCH_FILES) --top glasgow_qe_tb --seed 1 \
+		--threads $(THREADS) --cache $(BUILD)/sim/cache +test=workload +period_ns=0.69 \
+		+cases=tests/cases/one_group > $(BUILD)/sim/workload_one_group.log 2>&1; \
+		status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/sim/workload_one_group.log | tail -1); \
+		echo "workload, one group: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+	@python3 scripts/quotient_rate.py $(BUILD)/sim/workload_one_group.log
 
 # SIGN-OFF OF THE BENCH AND ITS MUTANTS
 bench: memory-views

@@ -310,6 +310,11 @@ def workload(rng):
     return [make_batch(rng, 8, 2, masks=[0b11] * 8)]
 
 
+def one_group_workload(rng):
+    # One group of two-point sets, so consecutive chunks hold the same group.
+    return [make_batch(rng, 4, 2, blocks=2, masks=[0b11] * 4)]
+
+
 def shapes(rng):
     return [make_batch(rng, 5, 4, masks=[0b0001, 0b1111, 0b0110, 0b1011, 0b0100], shuffle_setup=True,
                        z_slot="first")]
@@ -390,6 +395,7 @@ CASES = {
     "barrier": barrier,
     "wide": wide,
     "edges": edges,
+    "one_group/workload": one_group_workload,
 }
 
 # Cases that stop inside a batch, which the model's check by plain arithmetic
@@ -458,7 +464,8 @@ def main():
 
     if arguments.check and not arguments.names and arguments.out.is_dir():
         for folder in sorted(arguments.out.iterdir()):
-            if folder.is_dir() and folder.name not in ALL_CASES:
+            case_sets = {name.split("/")[0] for name in ALL_CASES}
+            if folder.is_dir() and folder.name not in case_sets:
                 print(f"error: {folder} is not a case of the model", file=sys.stderr)
                 failures += 1
 

@@ -207,7 +207,8 @@ module qe_divider
   logic [1:0]       start_now;
   logic [1:0]       kind_in_pass;
   logic [1:0]       order_ok;
-  logic [1:0]       group_ok;
+  logic [1:0]       trail_start;
+  logic [1:0]       trailing;
   logic [1:0]       all_issued;
   logic [1:0]       all_written;
   logic [1:0]       issued_done;
@@ -219,12 +220,12 @@ module qe_divider
     assign linear_mode[h]  = (kind_q[h] != CHUNK_QUOTIENT);
     assign kind_in_pass[h] = linear_mode[h] ? linear_pass : quotient_pass;
     assign order_ok[h]     = !((state_q[1-h] == HALF_LOADED) && !running[1-h] && (older_q == 1'(1-h)));
-    assign group_ok[h]     = linear_mode[h] || !running[1-h] || linear_mode[1-h] || (group_q[1-h] != group_q[h]);
+    assign trail_start[h]  = !linear_mode[h] && running[1-h] && !linear_mode[1-h] && (group_q[1-h] == group_q[h]);
   end
 
   // One start a cycle keeps the load order of the count unambiguous.
-  assign start_now[0] = !pass_enter && kind_in_pass[0] && (state_q[0] == HALF_LOADED) && !running[0] && !uncounted[0] && order_ok[0] && group_ok[0];
-  assign start_now[1] = !pass_enter && kind_in_pass[1] && (state_q[1] == HALF_LOADED) && !running[1] && !uncounted[1] && order_ok[1] && group_ok[1] && !start_now[0];
+  assign start_now[0] = !pass_enter && kind_in_pass[0] && (state_q[0] == HALF_LOADED) && !running[0] && !uncounted[0] && order_ok[0];
+  assign start_now[1] = !pass_enter && kind_in_pass[1] && (state_q[1] == HALF_LOADED) && !running[1] && !uncounted[1] && order_ok[1] && !start_now[0];
 
   // Chunks count towards range_issued in load order, oldest first.
   assign count_pop      = uncounted[count_head] && issued_done[count_head];
@@ -233,6 +234,7 @@ module qe_divider
   always_ff @(posedge clk) begin
     if (rst) begin
       running    <= '0;
+      trailing   <= '0;
       uncounted  <= '0;
       count_head <= 1'b0;
       half_start <= '0;
@@ -241,6 +243,8 @@ module qe_divider
       half_start <= start_now;
       half_done  <= running & chunk_done;
       running    <= (running & ~chunk_done) | start_now;
+      for (int h = 0; h < 2; h++)
+        trailing[h] <= start_now[h] ? trail_start[h] : (trailing[h] && !chunk_done[1-h]);
       uncounted  <= uncounted_left | start_now;
       if (uncounted_left == 2'b01)
         count_head <= 1'b0;
@@ -312,18 +316,26 @@ module qe_divider
         for (int e = 0; e < 4; e++) begin
           logic [6:0] step;
           logic [6:0] next_step;
+          logic [6:0] leader_next;
           logic       active;
           logic       idle;
           logic       previous_ok;
+          logic       leader_ok;
 
           step        = issued[h][k][e];
           next_step   = (3'(e) == stages - 3'd1) ? merge_step : issued[h][k][(e+1) % 4];
+          leader_next = (3'(e) == stages - 3'd1) ? issued[1-h][k][MERGE_ENGINE] : issued[1-h][k][(e+1) % 4];
           active      = !(last_range[h] && (step + 7'(e) >= STEPS));
           idle        = (written[h][k][e] == step);
           previous_ok = (e == 0) || (written[h][k][(e+3) % 4] > step);
 
+          // A chunk that trails a chunk of the same group in the other half
+          // writes a carry only after the leader's last write of it and the
+          // leader's next stage or merge product has read it.
+          leader_ok   = !trailing[h] || (written[1-h][k][e] == STEPS && leader_next == STEPS);
+
           if (running[h] && !linear_mode[h] && step < STEPS) begin
-            ready[h][e][k] = active && idle && previous_ok && (next_step >= step);
+            ready[h][e][k] = active && idle && previous_ok && leader_ok && (next_step >= step);
             skip[h][k][e]  = !active && idle;
           end
         end
