@@ -240,10 +240,11 @@ position 0, and the issue rules of the stage engines.
        packets for other instances waited behind the next own packet; a local
        result slot delayed a forwarded result packet to 5 cycles.
      - Clearing happens after reset and after each batch; a forwarded packet
-       that finds a credit launches ahead of a local slot, and the two take
-       turns when both wait for a credit.
+       that finds a credit launches ahead of a local slot, except that once
+       one has passed a waiting slot the next credit goes to the slot.
      - ``chain`` (latency of forwarded packets on both chains), and the chain
-       unit bench. Pass.
+       unit bench (latency, local slots, slot turns with scarce and with
+       paced credits). Pass.
    * - R23
      - medium
      - An instance whose ingress buffer is full is reset alone: its upstream
@@ -527,3 +528,72 @@ and tracks, and the drop estimate of the plan on the new grid (4.7 to
        free (334 of 1,667 on M4 and 222 of 1,094 on M6 in the new
        outline) and stops if too few are free.
      - The pin script's track count and the router's violation count.
+
+Findings on the chunk start and the slot turns
+----------------------------------------------
+
+Two rules changed after release 2.0: a quotient chunk may run beside one of
+the same group and trails it (plan, Quotient pass), and a local result and
+forwarded packets take the result chain's credits in turn (interface
+specification, Credits). One reader with only the requirements, the plan
+and the interface specification worked the carries, the ring, the halves'
+reports and the credit loop through both rules. The cases that passed
+include every read and overwrite of a carry at the chunk boundary for one-
+to four-point sets, short groups, the ring windows of both chunks, the
+range count, and the 4-cycle latency and credit timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - high
+     - P = 4, one lane. The leader completes and its half is loaded again
+       before the trailing chunk has issued step 0 of one stage. That stage
+       then waits on the new chunk's engines, which wait on it in turn, and
+       the quotient pass never ends.
+     - Trailing ends when the leader completes, when every step 0
+       condition already holds; the plan says so. The sequencer clears its
+       trailing flag in that cycle.
+     - ``one_group/workload`` (eight chunks, each half loaded again while
+       the other runs) and ``single``. Pass. The exact order of the case,
+       with one lane, was not built on the bench.
+   * - A2
+     - low
+     - In the last range stage k issues 64 - k jobs, and a missing
+       polynomial's engines issue none, so a chunk whose engines must
+       issue 64 steps never completes.
+     - The plan counts idle steps as passed, as the sequencer does.
+     - ``single``, ``shapes``, ``triple`` (short groups, last ranges). Pass.
+   * - A3
+     - low
+     - An h chunk with group field 0 beside a linearization chunk of group
+       0 would trail it and wait for carries that the linearization pass
+       never writes.
+     - Only a quotient chunk trails a quotient chunk; the plan says so.
+     - Every linearization pass of the bench runs. Pass.
+   * - B1
+     - medium
+     - Credits come back one every two cycles, each in the cycle that a
+       forwarded packet reaches the head, so a credit is never free while
+       only the slot waits, and the local result waits as long as that
+       traffic lasts.
+     - The turn no longer needs a cycle with no credit: once a forwarded
+       packet launches past a waiting slot, the next credit goes to the
+       slot.
+     - Chain unit bench, paced slot turns in four phases: phases 1 and 3
+       failed before (4 of 8 local packets in 200 cycles against 100
+       forwarded), all pass now.
+   * - B2
+     - low
+     - After a downstream stall, eight forwarded packets launch in a row
+       past a waiting slot, and in steady state the slot gets about one
+       cycle in nine, not every other credit.
+     - The same fix as B1.
+     - Chain unit bench, local slots: a local packet is on the east pins
+       at most 8 cycles after it was taken (259 before). Pass.

@@ -425,12 +425,12 @@ holds two, the next own packet waits at the head and stalls the chain.
 On the result chain, the east end asks the west end for a slot when it has a
 packet to send. The west end reserves a credit, launches an empty slot into
 the spine, and the packet fills the slot at the east port register. A slot
-takes a cycle in which no forwarded packet can launch. When a slot and a
-forwarded packet both wait for a credit, they take the credits in turn, so a
-forwarded packet that finds a credit still leaves in 4 cycles.
+takes a cycle in which no forwarded packet can launch. Once a forwarded packet
+has launched while a slot waits, the next credit goes to the slot, so the two
+take the credits in turn.
 
-Forwarding takes exactly 4 cycles whenever the packet finds a credit and no
-own packet waiting at the head ahead of it. Own packets fill the command queue
+Forwarding takes exactly 4 cycles whenever the packet finds a credit that is
+not a waiting slot's turn, and no own packet waiting at the head ahead of it. Own packets fill the command queue
 only when the row source breaks a rule of the Batch section (a chunk without a
 report, an early ``LPOWER``, a ``BATCH`` during a batch, an own packet during a
 clear).

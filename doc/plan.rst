@@ -235,13 +235,14 @@ of position i adds gamma^p q to h at position i - m, and is issued only when
 that position's window is in the ring (fewer than four windows ahead of the
 oldest one not yet emitted).
 
-A loaded half starts once every chunk loaded before it has started. A chunk
-that starts while the other half runs a chunk of the same group trails it:
-each of its stage engines issues step 0 only after the leading chunk's engine
-of the same stage has written step 63 and the engine after it has issued
-step 63, which carries the rules above from one chunk to the next. A chunk
-is complete, and reported free, when every engine has issued its 64 steps and
-every stage result is written.
+A loaded half starts once every chunk loaded before it has started. A
+quotient chunk that starts while the other half runs a quotient chunk of the
+same group trails it: each of its stage engines issues step 0 only after the
+leading chunk's engine of the same stage has written step 63 and the engine
+after it has issued step 63, which carries the rules above from one chunk to
+the next. Trailing ends when the leading chunk completes, before its half can
+be loaded again. A chunk is complete, and reported free, when every engine
+has passed its 64 steps, issued or idle, and every stage result is written.
 
 Linearization pass
 ~~~~~~~~~~~~~~~~~~

@@ -140,7 +140,6 @@ module qe_res_chain
   logic         slot_wanted;
   logic         credit_free;
   logic         slot_turn;
-  logic         slot_won;
   logic [COUNT_BITS-1:0] credits;
 
   always_comb begin
@@ -154,10 +153,10 @@ module qe_res_chain
 
   assign head_valid  = west_packet || !buffer_empty;
 
-  // A slot takes a cycle in which no forwarded packet can launch. When both
-  // wait for a credit, they take turns: slot_turn gives the next credit to
-  // the slot unless the slot took the last one that a forwarded packet also
-  // waited for. A forwarded packet that finds a credit still launches at once.
+  // A slot takes a cycle in which no forwarded packet can launch. Once a
+  // forwarded packet has launched past a waiting slot, slot_turn gives the
+  // next credit to the slot, so the two take turns even when every credit
+  // arrives in step with a forwarded packet.
   assign slot_launch = slot_wanted && credit_free && (!head_valid || slot_turn);
   assign head_launch = head_valid && credit_free && !slot_turn;
   assign unload      = head_launch && !buffer_empty;
@@ -251,12 +250,10 @@ module qe_res_chain
       ask_spine   <= 1'b0;
       slot_wanted <= 1'b0;
       slot_turn   <= 1'b0;
-      slot_won    <= 1'b0;
     end else begin
       ask_spine   <= slot_ask;
       slot_wanted <= (slot_wanted && !slot_launch) || ask_spine;
-      slot_turn   <= (slot_turn && !slot_launch) || (slot_wanted && head_valid && !credit_free && !slot_won);
-      slot_won    <= (slot_won && !head_launch) || (slot_launch && head_valid);
+      slot_turn   <= (slot_turn && !slot_launch) || (slot_wanted && head_launch);
     end
   end
 

@@ -1012,6 +1012,56 @@ module qe_chain_tb;
     $display("random mix: %0d packets with own and terminator stalls delivered in order", count);
   endtask
 
+  bit pacing = 0;
+
+  // The source sends one result packet every two cycles and the terminator
+  // frees one entry every two cycles, so that every credit can meet a
+  // forwarded packet at the head of the last node in the cycle it is free.
+  task automatic test_slot_turns_paced(input int phase);
+    localparam int LOCALS = 8;
+    int forwarded_before;
+    int local_before;
+    int forwarded;
+    int waited;
+    source_gap[RES] <= 2;
+    sink_withhold[RES] <= 1'b1;
+    pacing = 1;
+    fork
+      begin
+        repeat (phase) @(negedge clk);
+        while (pacing) begin
+          sink_release[RES] <= 1;
+          @(negedge clk);
+          sink_release[RES] <= 0;
+          @(negedge clk);
+        end
+      end
+    join_none
+    for (int n = 0; n < 240; n++)
+      push(0, '0, 1, header_of(PKT_HCOEF, 4'd7, 8'(n)));
+    forwarded_before = delivered[RES][0];
+    local_before     = delivered[RES][NODES];
+    for (int n = 0; n < LOCALS; n++)
+      push_local(NODES - 1, header_of(PKT_HCOEF, 4'(NODES - 1), 8'(n)));
+    waited = 0;
+    while (delivered[RES][NODES] - local_before < LOCALS && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    forwarded = delivered[RES][0] - forwarded_before;
+    if (delivered[RES][NODES] - local_before != LOCALS)
+      fail($sformatf("paced slot turns, phase %0d: %0d of %0d local packets left in %0d cycles while %0d forwarded packets did",
+                     phase, delivered[RES][NODES] - local_before, LOCALS, waited, forwarded));
+    pacing = 0;
+    sink_withhold[RES] <= 1'b0;
+    source_gap[RES] <= 1;
+    wait_quiet("paced slot turns");
+    check_drained("paced slot turns");
+    check_credits("paced slot turns", 1);
+    $display("paced slot turns, phase %0d: %0d local packets left in %0d cycles against %0d forwarded packets",
+             phase, LOCALS, waited, forwarded);
+  endtask
+
   // SEQUENCE
   initial begin
     int offsets [NODES];
@@ -1044,6 +1094,8 @@ module qe_chain_tb;
     wait_quiet("enumeration");
     test_local_slots();
     test_slot_turns();
+    for (int phase = 0; phase < 4; phase++)
+      test_slot_turns_paced(phase);
     test_random_mix(2000);
 
     if (errors == 0 && sink_errors[CMD] == 0 && sink_errors[RES] == 0) begin
