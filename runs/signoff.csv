@@ -1,19 +1,19 @@
 name,figure,value
 glasgow_qe,bench_cycles_per_coefficient,204
 glasgow_qe,bench_lanes,2
-glasgow_qe,cell_area_um2,19345.3
+glasgow_qe,cell_area_um2,19410.8
 glasgow_qe,core_area_um2,47660
 glasgow_qe,die_area_um2,49362
 glasgow_qe,excepted_endpoints,0
 glasgow_qe,exceptions,1
-glasgow_qe,hold_slack_ns,0.009787
+glasgow_qe,hold_slack_ns,0.009325
 glasgow_qe,period_ns,0.69
-glasgow_qe,power_mw,70.0002
+glasgow_qe,power_mw,69.5591
 glasgow_qe,quotient_lane_cycles_per_coefficient,408
-glasgow_qe,setup_slack_ns,0.01724
-glasgow_qe,synth_cells,81073
-glasgow_qe,timed_endpoints,179016
-glasgow_qe,wire_length_um,1.19652e+06
+glasgow_qe,setup_slack_ns,0.020582
+glasgow_qe,synth_cells,81619
+glasgow_qe,timed_endpoints,179031
+glasgow_qe,wire_length_um,1.18185e+06
 qe_pair,bench_cycles,194166
 qe_pair,cell_area_um2,0.69984
 qe_pair,core_area_um2,4185.04
