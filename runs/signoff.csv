@@ -20,10 +20,10 @@ qe_pair,core_area_um2,4185.04
 qe_pair,die_area_um2,103016
 qe_pair,excepted_endpoints,0
 qe_pair,exceptions,1
-qe_pair,hold_slack_ns,0.005556
+qe_pair,hold_slack_ns,0.003402
 qe_pair,period_ns,0.69
 qe_pair,power_mw,139.878
-qe_pair,setup_slack_ns,0.022321
+qe_pair,setup_slack_ns,0.011769
 qe_pair,synth_cells,3
 qe_pair,timed_endpoints,3340
 qe_pair,wire_length_um,631.332
