@@ -6,10 +6,11 @@ instances that abut, each row on two west-to-east stream chains. These notes
 give what the chip must provide for a row and what it receives with the
 block. The ports and the packet protocol are specified in the interface
 specification, and the design plan gives the inside. These notes describe
-release 2.0. Its figures that depend on the layout (clock arrivals, pin
-coordinates, drop, timing) come from the release 2.0 run, one ``make
-signoff THREADS=8`` on a fresh clone of commit 803f393 (layout u3b, pair
-q18), with release 1.2's beside them.
+release 2.1, which keeps release 2.0's outline, pins, abstract and grid.
+Its figures that depend on the layout (clock arrivals, drop, timing) come
+from the release 2.1 run, one ``make signoff THREADS=8`` on a fresh clone
+of commit 40eb399 (layout v1b, pair q20), with release 2.0's beside them;
+sections that name release 2.0 alone describe what release 2.1 kept.
 
 A row of eight blocks is 8 x 198.72 = 1,589.76 um long. Each row stands on
 a tap strip of 10.8 um, so the rows repeat every 248.40 + 10.8 = 259.2 um,
@@ -86,20 +87,20 @@ pins, with equal wires on M2 to M4.
 
    * - corner
      - pin transition (ps)
-     - mean arrival, early / midpoint / late (ps), release 2.0
-     - the same, release 1.2
+     - mean arrival, early / midpoint / late (ps), release 2.1
+     - the same, release 2.0
    * - SS
      - 96 (release 1.2: 99)
+     - 309.4 / 335.0 / 360.6
      - 310.2 / 335.4 / 360.7
-     - 306.1 / 331.4 / 356.7
    * - TT
      - 88 (92)
+     - 236.8 / 256.0 / 275.2
      - 236.3 / 255.0 / 273.7
-     - 234.9 / 253.8 / 272.7
    * - FF
      - 86 (89)
+     - 194.7 / 210.2 / 225.6
      - 193.6 / 208.5 / 223.4
-     - 193.3 / 208.7 / 224.0
 
 The pin transitions are those that the pair's tap gives the ``clk`` pins
 after routing, and the views and their mean arrivals are measured with
@@ -108,7 +109,9 @@ release 1.x's 99, 92 and 89 ps (pair q16) its pins read means of 95.6, 88.3
 and 86.1 ps, so the views were written again at 96, 88 and 86 ps. The pair
 laid out with those (q17, and q18 in the release run) reads 93.0 to 98.1 ps
 at SS, 85.8 to 90.7 ps at TT and 83.6 to 88.5 ps at FF, early to late, whose
-means lie within 0.4 ps of the figures above. Release 1.2's views used
+means lie within 0.4 ps of the figures above; release 2.1's pair (q20)
+reads 92.6 to 97.7 ps at SS, 85.4 to 90.3 ps at TT and 83.2 to 88.1 ps at
+FF, whose means lie within 0.9 ps of them. Release 1.2's views used
 99, 92 and 89 ps from pair layout q9. The arrivals are the means of the early and
 late clock arrival at the block's registers, as the timer takes them in
 hold and setup checks, and their midpoint; ``glasgow_qe_arrival.tcl`` hands
@@ -124,25 +127,26 @@ edge at ``clk``:
 
    * - sinks
      - target (ps)
+     - release 2.1, layout v1b (ps)
      - release 2.0, layout u3b (ps)
-     - release 1.2, layout r13b (ps)
-   * - port registers (1,110; 1,109 in release 1.2)
+   * - port registers (1,108; 1,110 in release 2.0)
      - 300 to 380
+     - 329.3 to 352.8
      - 328.8 to 346.3
-     - 323.2 to 343.0
    * - memory clock pins (16)
      - at most 380
+     - 315.7 to 349.8
      - 303.7 to 330.4
-     - 309.7 to 347.3
-   * - other registers (33,698; 33,699 in release 1.2)
+   * - other registers (33,703; 33,698 in release 2.0)
      - at most 380
+     - 328.6 to 354.2
      - 328.2 to 348.0
-     - 322.0 to 349.7
 
-In release 2.0 the skew is 44.3 ps over all 34,824 sinks and 17.5 ps over
-the port registers, against 60 ps (release 1.2: 40.0 and 19.8 ps). The
-memories now come before the registers, so that their inputs need fewer
-hold buffers. The tree is balanced once routed by threshold voltage
+In release 2.1 the skew is 38.6 ps over all 34,827 sinks and 23.5 ps over
+the port registers, against 60 ps (release 2.0: 44.3 and 17.5 ps). The
+memory clock rules of release 2.0 put the memories before the registers
+where the tree's levels allow it, so that their inputs need fewer hold
+buffers; in release 2.1's tree one level up was too early for 14 of the 16. The tree is balanced once routed by threshold voltage
 swaps of its buffers, so its leaves mix LVT, RVT and SLVT cells; the trunk
 and the clock gates are LVT (design plan, Clock tree).
 
@@ -163,6 +167,12 @@ the pair, whose tap gives both ``clk`` pins the same arrival:
    * - paths between the instances
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
+   * - west-to-east links (554), release 2.1 (pair q20)
+     - 23.9
+     - 87.2
+   * - credit returns (2, east to west), release 2.1 (pair q20)
+     - 152.4
+     - 126.1
    * - all 556, release 2.0 (pair q18)
      - 68.3
      - 92.9
@@ -176,15 +186,15 @@ the pair, whose tap gives both ``clk`` pins the same arrival:
      - 20.9
      - 136.1
 
-The chain links run west to east and the two credit returns east to west.
-A downstream instance clocked later than its upstream neighbor therefore
-loses hold slack on the chain links and setup slack on the credit returns,
-and one clocked earlier loses the opposite. The table gives the worst slack
-over all paths and not by direction, so the tap must keep every instance's
-``clk`` within 20 ps before and 60 ps after its upstream neighbor's at every
-corner, which release 2.0's 68.3 ps of setup and 92.9 ps of hold slack
-cover in both directions. We aim the row's tap at the pair's equal wires,
-within 10 ps.
+The chain and scan links run west to east and the two credit returns east
+to west. A downstream instance clocked later than its upstream neighbor
+therefore loses hold slack on the west-to-east links and setup slack on the
+credit returns, and one clocked earlier loses the opposite. The tap must
+keep every instance's ``clk`` within 20 ps before and 60 ps after its
+upstream neighbor's at every corner. Release 2.1's figures cover that
+window in both directions, with 3.9 ps of setup left on the west-to-east
+links when the downstream clock is 20 ps early. We aim the row's tap at the
+pair's equal wires, within 10 ps.
 
 Reset
 -----
@@ -202,9 +212,10 @@ Reset
      - 345 ps of input delay from the mean clock arrival, counted at the
        row's tap. The pair's tap buffer and its wire took 77 ps of it at SS
        in release 1.0's pair (q3), and the block's layout keeps 80 ps more
-       on the reset path for them. Release 2.0's run did not measure the
+       on the reset path for them. Release 2.1's run did not measure the
        tap's share alone; flat, the tap's paths to both ``rst`` pins keep
-       23.7 ps of setup slack at SS (pair q18).
+       11.8 ps of setup slack at SS (pair q20; 23.7 ps in release 2.0's
+       pair q18).
    * - timing at the pins
      - With ``rst`` first high in cycle A and first low again in cycle U,
        outputs are quiet from cycle A+3 to U+2, a packet or credit on the
@@ -267,22 +278,22 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
    :header-rows: 1
 
    * - figure
+     - release 2.1
      - release 2.0
-     - release 1.2
    * - block power (workload at TT)
+     - 69.56 mW
      - 70.00 mW
-     - 69.82 mW (release 1.0: 102.1 mW with the memories so counted)
    * - block current at 0.7 V
+     - 99 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
      - 100 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
-     - 100 mA on each rail, about 1.4 W/mm2 over release 1.x's outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
        block's M7, against 1%
+     - 0.619% on VDD and 0.521% on VSS
      - 0.477% on VDD and 0.455% on VSS
-     - 0.532% on VDD and 0.521% on VSS
    * - drop in the chip grid, over the pair with both blocks at their
        power, against 1%
+     - 0.436% on VDD and 0.756% on VSS (pair q20)
      - 0.44% on VDD and 0.76% on VSS (pair q18)
-     - 0.497% on VDD and 0.703% on VSS (pair q14)
 
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
 each rail over its full height. It needs from the chip a grid on M8 and M9
@@ -323,9 +334,9 @@ of 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
 chip has no track there; a row's clock, reset and scan enable must reach
 its tap strip from the row's end, below M8.
 
-The chip grid's share is 1% per rail. With both blocks at release 2.0's
-70.00 mW the drop check read 0.44% on VDD and 0.76% on VSS on release
-2.0's grid (pair q18). Release 1.x's grid had
+The chip grid's share is 1% per rail. With both blocks at release 2.1's
+69.56 mW the drop check read 0.436% on VDD and 0.756% on VSS on release 2.0's grid (pair
+q20), and 0.44% and 0.76% at release 2.0's 70.00 mW (pair q18). Release 1.x's grid had
 0.96 um straps, M8 every 2.928 um and M9 every 3.159 um for each rail, on
 a row pitch of 263.52 um, with a bump every 50.544 um across and 52.704 um
 up. With both blocks at release 1.2's 69.82 mW the drop check read 0.497%
@@ -456,12 +467,12 @@ derate reaches the setup and hold arcs only.
 What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pair, which stands for the chip's row, was not signed off in release
-1.2 or in release 2.0 (``SIGNOFF OPEN qe_pair: 25 passed``, pair q18).
-Each open item is a ``tool:`` row of ``signoff/pending``. Its drop met the
-chip grid's 1% from release 1.1 on, once the memories counted at their
-stated power and the block's power fell (0.44% on VDD and 0.76% on VSS in
-release 2.0, pair q18; 0.497% and 0.703% in release 1.2, pair q14).
+The pair, which stands for the chip's row, was not signed off in releases
+1.2 to 2.1 (``SIGNOFF OPEN qe_pair: 26 passed`` in release 2.1, pair q20). Each open item is a ``tool:`` row of
+``signoff/pending``. Its drop met the chip grid's 1% from release 1.1 on,
+once the memories counted at their stated power and the block's power fell
+(0.436% on VDD and 0.756% on VSS in release 2.1, pair q20; 0.44% and 0.76% in release 2.0,
+pair q18).
 
 .. list-table::
    :header-rows: 1
@@ -479,12 +490,6 @@ release 2.0, pair q18; 0.497% and 0.703% in release 1.2, pair q14).
    * - buffers at the pair's ports
      - The ports are the blocks' pins, buffered inside each block.
      - the block's own electrical check
-   * - n-wells of the pair
-     - The command's LVS fails the n-well piece of each instance that holds
-       the block's only ``BUFx12_ASAP7_75t_L``, the master of the pair's
-       tap buffers, though the piece holds its taps.
-     - ``make pair-wells``: every n-well piece of the pair's GDS holds a
-       tap
 
 The pair
 --------
@@ -563,8 +568,9 @@ its own ports inside.
 Moving a chip from release 1.x to 2.0
 -------------------------------------
 
-Releases 1.1 and 1.2 drop into a chip laid out on release 1.0's abstract.
-Release 2.0 does not: its outline is 198.72 x 248.40 um in place of
+Releases 1.1 and 1.2 drop into a chip laid out on release 1.0's abstract,
+and release 2.1 into one laid out on release 2.0's. Release 2.0 does not
+drop into a release 1.x chip: its outline is 198.72 x 248.40 um in place of
 202.176 x 252.72 um, and a chip laid out on release 1.x's abstract must
 change the following:
 
@@ -619,6 +625,5 @@ stays on its west twin's layer and track, ``clk``, ``rst`` and ``scan_en``
 stay on M5 at the south edge near the southwest corner, and the chain and
 scan pins stay in a band centred on the die's height. Their positions follow
 from the new edge lengths, so a chip must take them from release 2.0's
-abstract, not from 1.x's. The views' figures (pin coordinates, clock
-arrivals, timing arcs, drop) come from the release 2.0 run, which has not
-been made.
+abstract, not from 1.x's. Release 2.1 keeps release 2.0's abstract and
+drops into a chip laid out on it, with its own GDS and Liberty models.

@@ -7,6 +7,105 @@ release run, one ``make signoff THREADS=8`` on a fresh clone of the release
 commit with the locked limits beside it, and ``make handoff`` on the same
 build. The newest release comes first.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's outline, floorplan, clock rules and flow,
+and mends three faults (run record "Release 2.1: slot turns, trailing
+chunks and the strict proof"):
+
+- A local result and forwarded packets that wait for the result chain's
+  credits take them in turn. Once a forwarded packet has launched while a
+  slot waits, the next credit goes to the slot (interface specification,
+  Credits). In release 2.0 a slot launched only in a cycle with no
+  forwarded packet at the head, so steady traffic from the west behind late
+  credits held an instance's results back for as long as it lasted.
+- A quotient chunk may start while the other half still runs a chunk of
+  the same group, and trails it stage by stage (design plan, Quotient
+  pass). A batch of one group (P of 1 to 4) ran at 223.47 cycles a
+  coefficient with two lanes in release 2.0; the new case
+  ``one_group/workload`` reads 204.00 in steady state, and ``make sim``
+  fails above 408 / LANES.
+- The equivalence proof of the synthesized netlist against the RTL runs
+  at the checker's strict default for x of the reference.
+
+The netlist changed, so the block was laid out again with release 2.0's
+flow and settings. The figures below come from the release run, one ``make
+signoff THREADS=8`` on a fresh clone of commit 40eb399 in 2 h 37 min (layout
+v1b, the same layout as v1; pair run q20), and ``make handoff LAYOUT_RUN=v1b`` on the
+same build, which passed with commit 40eb399 and a clean tree in its
+manifest.
+
+- The block ``glasgow_qe`` is signed off: ``SIGNOFF PASS glasgow_qe: 29
+  passed``. The project's checks passed: the clock tree check, the hold
+  buffer count, the abstract against release 2.0's table, ``SCAN PASS``,
+  ``RESET PASS``, ``PAIR FLAT PASS`` and ``WELLS PASS`` (2,342 n-well
+  pieces, each with a tap).
+- The pair is not signed off: ``SIGNOFF OPEN qe_pair: 26 passed; open:
+  parasitics, electrical, sdc``, three ``tool:`` rows of
+  ``signoff/pending``. Its n-well item passed, since the new netlist holds
+  no ``BUFx12_ASAP7_75t_L``, and its pending row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - power at TT, cell area
+     - 69.56 mW, 19,411 um2
+     - 70.00 mW, 19,345 um2
+   * - setup at SS, hold at FF (sign-off, both modes)
+     - +20.6 ps, +9.3 ps
+     - +17.2 ps, +9.8 ps
+   * - insertion at SS: port registers, other registers, memories
+     - 329.3 to 352.8, 328.6 to 354.2, 315.7 to 349.8 ps
+     - 328.8 to 346.3, 328.2 to 348.0, 303.7 to 330.4 ps
+   * - skew over all sinks
+     - 38.6 ps
+     - 44.3 ps
+   * - hold buffers, on memory inputs
+     - 7,497, 1,909
+     - 5,721, 1,092
+   * - SLVT share of cells
+     - 3.3%
+     - 3.4%
+   * - drop in the block, VDD and VSS
+     - 0.619% / 0.521%
+     - 0.477%, 0.455%
+   * - drop in the chip grid, VDD and VSS
+     - 0.436%, 0.756%
+     - 0.44%, 0.76%
+   * - pair with the views: setup at SS, hold at FF
+     - +11.8 ps, +3.4 ps
+     - +22.3 ps, +5.6 ps
+   * - pair flat: hold at FF between the instances, on the outer inputs
+     - +87.2 ps, +3.0 ps
+     - +92.9 ps, +6.0 ps
+   * - models against flat timing, largest difference
+     - 4.1 ps
+     - 5.2 ps
+
+Weaknesses that stand in release 2.1:
+
+- The clock tree of the new netlist hangs 14 of the 16 memories where its
+  estimate puts them (327.6 to 373.2 ps), since one level further up would
+  bring them before 322 ps. They routed at 315.7 to 349.8 ps, later than in
+  release 2.0, and their inputs took 1,909 hold buffers against the aim of
+  1,500, and the block 7,497 against 7,000. The memory clock rules were not
+  changed in this release.
+- The pair's outer inputs keep +3.4 ps of hold at FF with the views and
+  +3.0 ps flat, under the aim of +5 ps (release 2.0: +5.6 and +6.0 ps). The
+  worst are west chain inputs such as ``cmd_in_payload[182]``, where the
+  model's hold time of 147 to 149 ps meets the input's early delay of
+  165 ps. The flat setup slack between the instances fell from +68.3 to
+  +23.9 ps, on result-chain header links.
+- The one-group case's bench figure reads 204.43, since its window opens
+  at the completion of a chunk that trailed none; the check reads the
+  steady window from the next chunk on (run record, Trailing chunks).
+- The weaknesses of release 2.0 below stand, except the global router's
+  overflow, which fell from 2,332 to 314 tracks on the new layout.
+
 Release 2.0
 -----------
 

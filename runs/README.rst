@@ -917,6 +917,50 @@ are no sign-off figures.
      - 0
      - die 397.4 x 259.2
      - r24_release_2_0.rst
+   * - v1
+     - 1989fb6, the test command's run
+     - routed, GDS, views, checks, equivalence, pair layout and early sign-off; the block's record run on its build
+     - 103,255 placed
+     - +13.0 (+20.6 sign-off)
+     - 0
+     - +11.2 (+9.3 sign-off)
+     - 314 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r25_release_2_1.rst
+   * - q19
+     - 1989fb6, the test command's run, pair with the views of v1
+     - pair routed, GDS, early sign-off; the pair's record run on its build
+     - 3 buffers, 2 blocks
+     - +11.8 (record run, views)
+     - 0
+     - +3.4 at FF (record run, views)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r25_release_2_1.rst
+   * - v1b
+     - 40eb399, fresh clone, release run of 2.1
+     - routed, GDS, views, whole sign-off (SIGNOFF PASS), project checks, hand-off
+     - 103,255 placed
+     - +13.0 (+20.6 sign-off)
+     - 0
+     - +11.2 (+9.3 sign-off)
+     - 314 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r25_release_2_1.rst
+   * - q20
+     - 40eb399, fresh clone, release run of 2.1, pair with the views of v1b
+     - pair routed, GDS, whole sign-off (SIGNOFF OPEN, three pending items), flat timing
+     - 3 buffers, 2 blocks
+     - +11.8 (sign-off, views; +23.9 flat between the instances)
+     - 0
+     - +3.4 at FF (sign-off, views; +87.2 flat between the instances, +3.0 on the outer inputs)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r25_release_2_1.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
