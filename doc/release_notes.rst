@@ -598,6 +598,12 @@ the read-only lock beside the clone, and passed every time:
        trim guard check's comparison with the unchanged input
      - 19 min 8 s
      - nothing
+   * - 2.1
+     - af1378f, release 2.1's documents on the release commit 40eb399,
+       with the pair's n-well row removed, on a new machine of the same
+       kind
+     - 23 min 2 s
+     - nothing
 
 .. list-table::
    :header-rows: 1
