@@ -518,6 +518,13 @@ unit:
 		echo "$$bench: $$last"; \
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+	@for p in 1 4; do \
+		$(SIMULATE) -f tests/unit/qe_divider.f --top qe_divider_tb --seed 1 --threads $(THREADS) \
+			--cache $(BUILD)/unit/cache +p=$$p +start_at_done > $(BUILD)/unit/qe_divider_start_at_done_p$$p.log 2>&1; \
+		status=$$?; last=$$(tail -1 $(BUILD)/unit/qe_divider_start_at_done_p$$p.log); \
+		echo "qe_divider, P = $$p, starts in completion cycles: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
 
 # TOP BENCH IN FOUR STATES
 BENCH_FILES := tb/qe_tb_source.sv tb/qe_tb_sink.sv tb/glasgow_qe_tb.sv

@@ -21,6 +21,7 @@ module qe_divider_tb;
   logic [255:0]           neg_zt;
   logic [255:0]           z_value;
   half_state_t [1:0]      half_state;
+  half_state_t [1:0]      half_state_in;
   logic [1:0][1:0]        half_kind;
   logic [1:0][2:0]        half_group;
   logic [1:0][15:0]       half_range;
@@ -86,7 +87,7 @@ module qe_divider_tb;
     .points,
     .powers,
     .neg_zt,
-    .half_state,
+    .half_state     (half_state_in),
     .half_kind,
     .half_group,
     .half_range,
@@ -306,6 +307,10 @@ module qe_divider_tb;
   } chunk_t;
 
   chunk_t       chunk_list [$];
+  bit           start_at_done;
+  bit           hold_load;
+  bit           release_now;
+  int           done_cycle_starts;
   int           load_sequence [2];
   int           next_sequence;
   int           fill_half;
@@ -347,6 +352,27 @@ module qe_divider_tb;
       return random_element();
     return coefficient[p][position];
   endfunction
+
+  // With +start_at_done, every second quotient chunk that finds the other half
+  // running a chunk of its group is held when filled, and reaches the sequencer
+  // as loaded in the cycle before that chunk's completion pulse, so that it
+  // starts in the very cycle of the pulse.
+  always_comb begin
+    int other;
+    hold_load   = 1'b0;
+    release_now = 1'b0;
+    if (fill_half >= 0) begin
+      other       = 1 - fill_half;
+      hold_load   = start_at_done && (fill_entry == fill_entries) && (next_sequence % 2 == 1) &&
+                    (half_kind[fill_half] == CHUNK_QUOTIENT) && (half_kind[other] == CHUNK_QUOTIENT) &&
+                    (half_group[other] == half_group[fill_half]) && u_divider.running[other];
+      release_now = u_divider.all_issued[other] && u_divider.all_written[other] &&
+                    u_divider.running[other] && !u_divider.start_now[other] && !u_divider.chunk_done[other];
+    end
+    half_state_in = half_state;
+    if (hold_load && release_now)
+      half_state_in[fill_half] = HALF_LOADED;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -396,10 +422,12 @@ module qe_divider_tb;
           end
         end
       end else if (fill_entry == fill_entries) begin
-        half_state[fill_half]    <= HALF_LOADED;
-        load_sequence[fill_half] <= next_sequence;
-        next_sequence            <= next_sequence + 1;
-        fill_half                <= -1;
+        if (!hold_load || release_now) begin
+          half_state[fill_half]    <= HALF_LOADED;
+          load_sequence[fill_half] <= next_sequence;
+          next_sequence            <= next_sequence + 1;
+          fill_half                <= -1;
+        end
       end else if ($urandom_range(0, 1) == 0) begin
         tb_coef_we[fill_half] <= 1'b1;
         tb_coef_addr          <= 8'(fill_entry);
@@ -495,14 +523,35 @@ module qe_divider_tb;
   end
 
   // PROTOCOL CHECKS
+  // Progress is a completed chunk or an accepted packet; the sink's own stalls
+  // do not count against it.
+  localparam int PROGRESS_CYCLES = 150000;
+
   bit limit_reached;
+  int idle_cycles;
   always @(posedge clk) begin
     if (rst) begin
-      cycle            <= 0;
-      qpass_done_count <= 0;
-      limit_reached    <= 1'b0;
+      cycle             <= 0;
+      qpass_done_count  <= 0;
+      limit_reached     <= 1'b0;
+      idle_cycles       <= 0;
+      done_cycle_starts <= 0;
     end else begin
       cycle <= cycle + 1;
+      for (int h = 0; h < 2; h++)
+        if (u_divider.start_now[h] && u_divider.chunk_done[1-h] && !u_divider.linear_mode[h] &&
+            !u_divider.linear_mode[1-h] && (u_divider.group_q[h] == u_divider.group_q[1-h]))
+          done_cycle_starts <= done_cycle_starts + 1;
+      if ((|half_done) || (local_valid && local_ready) || stall > 0 || phase == PH_IDLE)
+        idle_cycles <= 0;
+      else
+        idle_cycles <= idle_cycles + 1;
+      if (idle_cycles > PROGRESS_CYCLES) begin
+        $display("ERROR: no progress in %0d cycles at cycle %0d, phase %0d, %0d chunks done, %0d HCOEF, %0d WCOEF",
+                 PROGRESS_CYCLES, cycle, phase, chunks_done, h_count, w_count);
+        $display("BENCH FAIL");
+        $fatal(1, "no progress");
+      end
       if (acc_issue && ({1'b0, acc_window} == {1'b0, window_emitted} + 17'd3))
         limit_reached <= 1'b1;
       if (acc_issue && ({1'b0, acc_window} >= {1'b0, window_emitted} + 17'd4)) begin
@@ -559,6 +608,7 @@ module qe_divider_tb;
       nb = 2;
     if (!$value$plusargs("p=%d", p_count))
       p_count = 6;
+    start_at_done = $test$plusargs("start_at_done");
     void'($urandom(seed));
 
     phase       = PH_IDLE;
@@ -664,6 +714,11 @@ module qe_divider_tb;
     end
     $display("linearization pass done at cycle %0d, %0d WCOEF", cycle, w_count);
     $display("accumulate window limit reached: %0d", limit_reached);
+    $display("starts in a completion cycle of the same group: %0d", done_cycle_starts);
+    if (start_at_done && done_cycle_starts < 2 * nb - 1) begin
+      $display("ERROR: %0d starts in a completion cycle, expected at least %0d", done_cycle_starts, 2 * nb - 1);
+      errors++;
+    end
     if (nb > 1 && !limit_reached) begin
       $display("ERROR: the accumulate window limit was never reached");
       errors++;
