@@ -559,8 +559,12 @@ range count, and the 4-cycle latency and credit timing.
        the quotient pass never ends.
      - Trailing ends when the leader completes, when every step 0
        condition already holds; the plan says so. The sequencer clears its
-       trailing flag in that cycle.
-     - ``one_group/workload`` (eight chunks, each half loaded again while
+       trailing flag in that cycle, also for a chunk that starts in it.
+     - Divider unit bench, starts in a completion cycle (P = 1 and P = 4,
+       every second chunk starting in the cycle in which the other half's
+       chunk of its group completes): no progress after the first chunk
+       before the flag was cleared at such a start, pass now.
+       ``one_group/workload`` (eight chunks, each half loaded again while
        the other runs) and ``single``. Pass. The exact order of the case,
        with one lane, was not built on the bench.
    * - A2

@@ -237,10 +237,10 @@ oldest one not yet emitted).
 
 A loaded half starts once every chunk loaded before it has started. A
 quotient chunk that starts while the other half runs a quotient chunk of the
-same group trails it: each of its stage engines issues step 0 only after the
-leading chunk's engine of the same stage has written step 63 and the engine
-after it has issued step 63, which carries the rules above from one chunk to
-the next. Trailing ends when the leading chunk completes, before its half can
+same group, other than in the cycle in which that chunk completes, trails
+it: each of its stage engines issues step 0 only after the leading chunk's
+engine of the same stage has written step 63 and the engine after it has
+issued step 63, which carries the rules above from one chunk to the next. Trailing ends when the leading chunk completes, before its half can
 be loaded again. A chunk is complete, and reported free, when every engine
 has passed its 64 steps, issued or idle, and every stage result is written.
 

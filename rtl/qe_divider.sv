@@ -244,7 +244,7 @@ module qe_divider
       half_done  <= running & chunk_done;
       running    <= (running & ~chunk_done) | start_now;
       for (int h = 0; h < 2; h++)
-        trailing[h] <= start_now[h] ? trail_start[h] : (trailing[h] && !chunk_done[1-h]);
+        trailing[h] <= (start_now[h] ? trail_start[h] : trailing[h]) && !chunk_done[1-h];
       uncounted  <= uncounted_left | start_now;
       if (uncounted_left == 2'b01)
         count_head <= 1'b0;
