@@ -10,8 +10,8 @@
 # r21), so the margin that repair keeps for routing is not needed here.
 # Chains behind an input port keep HOLD_TRIM_PORT_MARGIN instead, since the
 # abutted pair times those inputs tighter than the block does. The nets that
-# change are routed again, and every end below HOLD_TRIM_MARGIN then gets
-# hold buffers again.
+# change are routed again, and every end below HOLD_TRIM_MARGIN, or below
+# HOLD_TRIM_PORT_MARGIN behind a chain input, then gets hold buffers again.
 # The slack and the delays are measured at each corner in a session of its
 # own (TRIM_STEP measure, with that corner's libraries alone), and the
 # removals are made in a session with both (TRIM_STEP apply).
@@ -253,6 +253,13 @@ extract $::env(SPEF)
 # balance, they held sign-off's hold at FF to 3.8 ps (layout r13).
 set floor $::env(HOLD_TRIM_MARGIN)
 set repaired 0
+
+# Ends behind a chain input are repaired to the port margin. Layout w1 left
+# some at the general floor, and pair q21 then timed one at -0.4 ps flat.
+# For the repair alone their minimum input delay comes earlier by the
+# difference of the margins.
+set port_lowering [expr {$::env(HOLD_TRIM_PORT_MARGIN) - $floor}]
+set_input_delay {*}$outside -min [expr {$neighbor_early_launch - $port_lowering}] $chain_inputs
 set removed_slack [worst min]
 puts [format "Hold trim: after the removals, worst hold slack %.1f ps" $removed_slack]
 if {$removed_slack < $floor} {
@@ -279,6 +286,7 @@ if {$removed_slack < $floor} {
     route_again [net_names_of $added {A Y}]
     extract $::env(SPEF)
 }
+set_input_delay {*}$outside -min $neighbor_early_launch $chain_inputs
 filler_placement $fillers
 check_placement
 

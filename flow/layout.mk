@@ -55,9 +55,11 @@ export CLOCK_SKEW = 48
 # Hold slack in ps that a chain of hold buffers keeps after the trim on the
 # routed layout, and what is kept in hand for the change in load and slew.
 export HOLD_TRIM_MARGIN = 11
-# Chains behind an input port keep more: pair layout q16 timed the west
-# instance's outer inputs at 4.9 ps of hold at FF, flat.
-export HOLD_TRIM_PORT_MARGIN = 14
+# Ends behind an input port keep more, and are repaired to it: pair layout
+# q16 timed the west instance's outer inputs at 4.9 ps of hold at FF, flat,
+# and pair q21 at -0.4 ps on an end that the repair had left at the
+# general floor.
+export HOLD_TRIM_PORT_MARGIN = 18
 export HOLD_TRIM_GUARD = 2
 
 # ROUTING
