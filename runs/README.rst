@@ -961,6 +961,50 @@ are no sign-off figures.
      - 0
      - die 397.4 x 259.2
      - r25_release_2_1.rst
+   * - w1
+     - 0e95626, the test command's run
+     - routed, GDS, views, checks, equivalence, pair layout and early sign-off
+     - 81,372 synthesized
+     - +34.7
+     - 0
+     - +11.1
+     - 2,043 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r26_release_2_2.rst
+   * - q21
+     - 0e95626, the test command's run, pair with the views of w1
+     - pair routed, GDS, early sign-off, flat timing (PAIR FLAT FAIL)
+     - 3 buffers, 2 blocks
+     - +41.4 flat between the instances
+     - 0
+     - -0.39 at FF flat on an outer input (+0.58 with the views)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r26_release_2_2.rst
+   * - w2
+     - tree before be69ecf, from the clock tree on
+     - routed, GDS, views, checks; the block's record run on its build
+     - 102,892 placed
+     - +34.4 (+45.5 sign-off)
+     - 0
+     - +11.8 (+9.7 sign-off)
+     - 2,043 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r26_release_2_2.rst
+   * - q22
+     - tree before be69ecf, pair with the views of w2
+     - pair routed, GDS, flat timing (PAIR FLAT PASS); the pair's record run on its build
+     - 3 buffers, 2 blocks
+     - +25.2 (record run, views; +27.8 flat between the instances)
+     - 0
+     - +7.3 at FF (record run, views; +7.2 flat on the outer inputs)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r26_release_2_2.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and
