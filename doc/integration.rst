@@ -6,11 +6,12 @@ instances that abut, each row on two west-to-east stream chains. These notes
 give what the chip must provide for a row and what it receives with the
 block. The ports and the packet protocol are specified in the interface
 specification, and the design plan gives the inside. These notes describe
-release 2.1, which keeps release 2.0's outline, pins, abstract and grid.
+release 2.2, which keeps release 2.0's outline, pins, abstract and grid.
 Its figures that depend on the layout (clock arrivals, drop, timing) come
-from the release 2.1 run, one ``make signoff THREADS=8`` on a fresh clone
-of commit 40eb399 (layout v1b, pair q20), with release 2.0's beside them;
-sections that name release 2.0 alone describe what release 2.1 kept.
+from the release 2.2 run, one ``make signoff THREADS=8`` on a fresh clone
+of commit a2177ca (layout w2b, pair q23), with release 2.1's beside them;
+sections that name an earlier release alone describe what release 2.2
+kept.
 
 A row of eight blocks is 8 x 198.72 = 1,589.76 um long. Each row stands on
 a tap strip of 10.8 um, so the rows repeat every 248.40 + 10.8 = 259.2 um,
@@ -87,20 +88,20 @@ pins, with equal wires on M2 to M4.
 
    * - corner
      - pin transition (ps)
-     - mean arrival, early / midpoint / late (ps), release 2.1
-     - the same, release 2.0
+     - mean arrival, early / midpoint / late (ps), release 2.2
+     - the same, release 2.1
    * - SS
      - 96 (release 1.2: 99)
+     - 322.1 / 348.2 / 374.3
      - 309.4 / 335.0 / 360.6
-     - 310.2 / 335.4 / 360.7
    * - TT
      - 88 (92)
+     - 245.7 / 264.9 / 284.1
      - 236.8 / 256.0 / 275.2
-     - 236.3 / 255.0 / 273.7
    * - FF
      - 86 (89)
+     - 201.3 / 216.7 / 232.1
      - 194.7 / 210.2 / 225.6
-     - 193.6 / 208.5 / 223.4
 
 The pin transitions are those that the pair's tap gives the ``clk`` pins
 after routing, and the views and their mean arrivals are measured with
@@ -109,9 +110,8 @@ release 1.x's 99, 92 and 89 ps (pair q16) its pins read means of 95.6, 88.3
 and 86.1 ps, so the views were written again at 96, 88 and 86 ps. The pair
 laid out with those (q17, and q18 in the release run) reads 93.0 to 98.1 ps
 at SS, 85.8 to 90.7 ps at TT and 83.6 to 88.5 ps at FF, early to late, whose
-means lie within 0.4 ps of the figures above; release 2.1's pair (q20)
-reads 92.6 to 97.7 ps at SS, 85.4 to 90.3 ps at TT and 83.2 to 88.1 ps at
-FF, whose means lie within 0.9 ps of them. Release 1.2's views used
+means lie within 0.4 ps of the figures above; release 2.2's pair (q23)
+reads the same figures. Release 1.2's views used
 99, 92 and 89 ps from pair layout q9. The arrivals are the means of the early and
 late clock arrival at the block's registers, as the timer takes them in
 hold and setup checks, and their midpoint; ``glasgow_qe_arrival.tcl`` hands
@@ -127,26 +127,28 @@ edge at ``clk``:
 
    * - sinks
      - target (ps)
+     - release 2.2, layout w2b (ps)
      - release 2.1, layout v1b (ps)
-     - release 2.0, layout u3b (ps)
-   * - port registers (1,108; 1,110 in release 2.0)
+   * - port registers (1,107; 1,108 in release 2.1)
      - 300 to 380
+     - 341.6 to 356.9
      - 329.3 to 352.8
-     - 328.8 to 346.3
    * - memory clock pins (16)
      - at most 380
+     - 317.8 to 375.1
      - 315.7 to 349.8
-     - 303.7 to 330.4
-   * - other registers (33,703; 33,698 in release 2.0)
+   * - other registers (33,704; 33,703 in release 2.1)
      - at most 380
+     - 341.9 to 364.8
      - 328.6 to 354.2
-     - 328.2 to 348.0
 
-In release 2.1 the skew is 38.6 ps over all 34,827 sinks and 23.5 ps over
-the port registers, against 60 ps (release 2.0: 44.3 and 17.5 ps). The
+In release 2.2 the skew is 57.3 ps over all 34,827 sinks and 15.3 ps over
+the port registers, against 60 ps (release 2.1: 38.6 and 23.5 ps). The
 memory clock rules of release 2.0 put the memories before the registers
 where the tree's levels allow it, so that their inputs need fewer hold
-buffers; in release 2.1's tree one level up was too early for 14 of the 16. The tree is balanced once routed by threshold voltage
+buffers. In release 2.2's tree 13 of the 16 went one level up; the state
+memory ``g_state[1]`` stayed, since one level up was too early, and at
+375.1 ps it sets the skew. The tree is balanced once routed by threshold voltage
 swaps of its buffers, so its leaves mix LVT, RVT and SLVT cells; the trunk
 and the clock gates are LVT (design plan, Clock tree).
 
@@ -167,6 +169,12 @@ the pair, whose tap gives both ``clk`` pins the same arrival:
    * - paths between the instances
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
+   * - west-to-east links (554), release 2.2 (pair q23)
+     - 27.8
+     - 91.5
+   * - credit returns (2, east to west), release 2.2 (pair q23)
+     - 112.2
+     - 123.8
    * - west-to-east links (554), release 2.1 (pair q20)
      - 23.9
      - 87.2
@@ -191,9 +199,9 @@ to west. A downstream instance clocked later than its upstream neighbor
 therefore loses hold slack on the west-to-east links and setup slack on the
 credit returns, and one clocked earlier loses the opposite. The tap must
 keep every instance's ``clk`` within 20 ps before and 60 ps after its
-upstream neighbor's at every corner. Release 2.1's figures cover that
-window in both directions, with 3.9 ps of setup left on the west-to-east
-links when the downstream clock is 20 ps early. We aim the row's tap at the
+upstream neighbor's at every corner. Release 2.2's figures cover that
+window in both directions, with 7.8 ps of setup left on the
+west-to-east links when the downstream clock is 20 ps early. We aim the row's tap at the
 pair's equal wires, within 10 ps.
 
 Reset
@@ -212,10 +220,10 @@ Reset
      - 345 ps of input delay from the mean clock arrival, counted at the
        row's tap. The pair's tap buffer and its wire took 77 ps of it at SS
        in release 1.0's pair (q3), and the block's layout keeps 80 ps more
-       on the reset path for them. Release 2.1's run did not measure the
+       on the reset path for them. Release 2.2's run did not measure the
        tap's share alone; flat, the tap's paths to both ``rst`` pins keep
-       11.8 ps of setup slack at SS (pair q20; 23.7 ps in release 2.0's
-       pair q18).
+       25.0 ps of setup slack at SS (pair q23; 11.8 ps in release 2.1's
+       pair q20).
    * - timing at the pins
      - With ``rst`` first high in cycle A and first low again in cycle U,
        outputs are quiet from cycle A+3 to U+2, a packet or credit on the
@@ -278,22 +286,22 @@ release 1.0's layout then draws 102.1 mW in place of 166.5 mW.
    :header-rows: 1
 
    * - figure
+     - release 2.2
      - release 2.1
-     - release 2.0
    * - block power (workload at TT)
+     - 70.03 mW
      - 69.56 mW
-     - 70.00 mW
    * - block current at 0.7 V
-     - 99 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
      - 100 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
+     - 99 mA on each rail, about 1.4 W/mm2 over release 2.0's outline
    * - drop inside the block, sources where the chip grid's M8 crosses the
        block's M7, against 1%
+     - 0.439% on VDD and 0.461% on VSS
      - 0.619% on VDD and 0.521% on VSS
-     - 0.477% on VDD and 0.455% on VSS
    * - drop in the chip grid, over the pair with both blocks at their
        power, against 1%
+     - 0.439% on VDD and 0.761% on VSS (pair q23)
      - 0.436% on VDD and 0.756% on VSS (pair q20)
-     - 0.44% on VDD and 0.76% on VSS (pair q18)
 
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um for
 each rail over its full height. It needs from the chip a grid on M8 and M9
@@ -334,9 +342,10 @@ of 1 um and more need 1 um. The grid fills M8 and M9 over the blocks, so the
 chip has no track there; a row's clock, reset and scan enable must reach
 its tap strip from the row's end, below M8.
 
-The chip grid's share is 1% per rail. With both blocks at release 2.1's
-69.56 mW the drop check read 0.436% on VDD and 0.756% on VSS on release 2.0's grid (pair
-q20), and 0.44% and 0.76% at release 2.0's 70.00 mW (pair q18). Release 1.x's grid had
+The chip grid's share is 1% per rail. With both blocks at release 2.2's
+70.03 mW the drop check read 0.439% on VDD and 0.761% on VSS on release 2.0's grid (pair
+q23), 0.436% and 0.756% at release 2.1's 69.56 mW (pair q20), and 0.44% and
+0.76% at release 2.0's 70.00 mW (pair q18). Release 1.x's grid had
 0.96 um straps, M8 every 2.928 um and M9 every 3.159 um for each rail, on
 a row pitch of 263.52 um, with a bump every 50.544 um across and 52.704 um
 up. With both blocks at release 1.2's 69.82 mW the drop check read 0.497%
@@ -468,11 +477,11 @@ What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pair, which stands for the chip's row, was not signed off in releases
-1.2 to 2.1 (``SIGNOFF OPEN qe_pair: 26 passed`` in release 2.1, pair q20). Each open item is a ``tool:`` row of
-``signoff/pending``. Its drop met the chip grid's 1% from release 1.1 on,
-once the memories counted at their stated power and the block's power fell
-(0.436% on VDD and 0.756% on VSS in release 2.1, pair q20; 0.44% and 0.76% in release 2.0,
-pair q18).
+1.2 to 2.2 (``SIGNOFF OPEN qe_pair: 26 passed`` in release 2.2, pair q23). Each open item
+is a ``tool:`` row of ``signoff/pending``. Its drop met the chip grid's 1%
+from release 1.1 on, once the memories counted at their stated power and
+the block's power fell (0.439% on VDD and 0.761% on VSS in release 2.2, pair q23;
+0.436% and 0.756% in release 2.1, pair q20).
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +578,7 @@ Moving a chip from release 1.x to 2.0
 -------------------------------------
 
 Releases 1.1 and 1.2 drop into a chip laid out on release 1.0's abstract,
-and release 2.1 into one laid out on release 2.0's. Release 2.0 does not
+and releases 2.1 and 2.2 into one laid out on release 2.0's. Release 2.0 does not
 drop into a release 1.x chip: its outline is 198.72 x 248.40 um in place of
 202.176 x 252.72 um, and a chip laid out on release 1.x's abstract must
 change the following:

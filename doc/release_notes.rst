@@ -7,6 +7,101 @@ release run, one ``make signoff THREADS=8`` on a fresh clone of the release
 commit with the locked limits beside it, and ``make handoff`` on the same
 build. The newest release comes first.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's outline, floorplan, clock rules and RTL
+but for one mend (run record "Release 2.2: a chunk that starts as its
+leader completes"):
+
+- A quotient chunk that starts in the cycle in which the other half's
+  chunk of its group completes no longer trails that chunk (design plan,
+  Quotient pass). In release 2.1 it did, and once the other half was
+  loaded again each half waited for the other, so the quotient pass never
+  ended. A row source that answers a half's report late, or serves several
+  instances, could meet that cycle in any batch whose halves hold chunks of
+  one group. The divider's unit bench now starts chunks in that cycle at
+  P = 1 and P = 4.
+
+The netlist changed, so the block was laid out again with release 2.1's
+flow. The new layout's pair missed hold on one outer input flat
+(-0.39 ps), so the hold trim now repairs the ends behind the chain inputs
+to its port margin, raised from 14 to 18 ps, and not only to the general
+floor of 11 ps. The figures below come from the release run, one ``make
+signoff THREADS=8`` on a fresh clone of commit a2177ca in 3 h 2 min (layout
+w2b, the same layout as w2; pair run q23), and ``make handoff
+LAYOUT_RUN=w2b`` on the same build, which passed with commit a2177ca and a clean tree in its manifest.
+
+- The block ``glasgow_qe`` is signed off: ``SIGNOFF PASS glasgow_qe: 29
+  passed``. The project's checks passed: the clock tree check, the hold
+  buffer count, the abstract against release 2.0's table, ``SCAN PASS``,
+  ``RESET PASS``, ``PAIR FLAT PASS`` and ``WELLS PASS`` (2,342 n-well
+  pieces, each with a tap).
+- The pair is not signed off: ``SIGNOFF OPEN qe_pair: 26 passed; open:
+  parasitics, electrical, sdc``, the three ``tool:`` rows of
+  ``signoff/pending``, tried again with the same causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.1
+   * - power at TT, cell area
+     - 70.03 mW, 19,442 um2
+     - 69.56 mW, 19,411 um2
+   * - setup at SS, hold at FF (sign-off, both modes)
+     - +45.5 ps, +9.7 ps
+     - +20.6 ps, +9.3 ps
+   * - insertion at SS: port registers, other registers, memories
+     - 341.6 to 356.9, 341.9 to 364.8, 317.8 to 375.1 ps
+     - 329.3 to 352.8, 328.6 to 354.2, 315.7 to 349.8 ps
+   * - skew over all sinks
+     - 57.3 ps
+     - 38.6 ps
+   * - hold buffers, on memory inputs
+     - 5,969, 1,384
+     - 7,497, 1,909
+   * - SLVT share of cells
+     - 4.0%
+     - 3.3%
+   * - drop in the block, VDD and VSS
+     - 0.439% / 0.461%
+     - 0.619% / 0.521%
+   * - drop in the chip grid, VDD and VSS
+     - 0.439% / 0.761%
+     - 0.436%, 0.756%
+   * - pair with the views: setup at SS, hold at FF
+     - +25.2 ps, +7.3 ps
+     - +11.8 ps, +3.4 ps
+   * - pair flat: hold at FF between the instances, on the outer inputs
+     - +91.5 ps, +7.2 ps
+     - +87.2 ps, +3.0 ps
+   * - models against flat timing, largest difference
+     - 3.1 ps
+     - 4.1 ps
+
+Weaknesses that stand in release 2.2:
+
+- The clock tree's estimate put the state memory ``g_state[1]`` at
+  387.3 ps, and one level further up would have brought it to 271.9 ps,
+  so it stayed; it routed at 375.1 ps, 4.9 ps inside the 380 ps cap and
+  past the aim of 370 ps, and it sets the skew over all sinks to 57.3 ps
+  against the aim of 50 ps. The memory clock rules were not changed.
+- The global router's overflow rose to 2,043 tracks on the new layout,
+  most of it in the band and the state memories' west side; detailed
+  routing ends with no violation.
+- The flow's hold repair and the sign-off command take the port budgets
+  from different registers near the mean clock arrival, so an end behind
+  an input port reads a few ps less in sign-off than in the flow (+5.1
+  against +6.5 ps on layout w1). The port margin of 18 ps covers that and
+  the pair's tighter timing, by the figures of this one layout.
+- The one-group case's bench figure reads 204.43, as in release 2.1.
+- The exact order of design review A1 with one lane is still not built on
+  the bench.
+- The weaknesses of release 2.0 below stand, except those that release 2.1
+  or 2.2 closed.
+
 Release 2.1
 -----------
 

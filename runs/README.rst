@@ -1005,6 +1005,28 @@ are no sign-off figures.
      - 0
      - die 397.4 x 259.2
      - r26_release_2_2.rst
+   * - w2b
+     - a2177ca, fresh clone, release run of 2.2
+     - routed, GDS, views, whole sign-off (SIGNOFF PASS), project checks, hand-off
+     - 102,892 placed
+     - +34.4 (+45.5 sign-off)
+     - 0
+     - +11.8 (+9.7 sign-off)
+     - 2,043 (router's congestion count)
+     - 0
+     - 195.3 x 244.1
+     - r26_release_2_2.rst
+   * - q23
+     - a2177ca, fresh clone, release run of 2.2, pair with the views of w2b
+     - pair routed, GDS, whole sign-off (SIGNOFF OPEN, three pending items), flat timing
+     - 3 buffers, 2 blocks
+     - +25.2 (sign-off, views; +27.8 flat between the instances)
+     - 0
+     - +7.3 at FF (sign-off, views; +91.5 flat between the instances, +7.2 on the outer inputs)
+     - 0
+     - 0
+     - die 397.4 x 259.2
+     - r26_release_2_2.rst
 
 From c2 on, slacks are after the clock tree and timing repair, on propagated
 clocks, setup at SS and hold at FF; r1 and r2 use extracted parasitics, and

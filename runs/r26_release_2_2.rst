@@ -126,3 +126,89 @@ the clock tree check read the same insertion figures as on w1.
    * - ``make pair-flat``
      - ``PAIR FLAT FAIL``
      - ``PAIR FLAT PASS``
+
+On w2 the sign-off command's record run gave the block +45.5 ps of setup,
++9.7 ps of hold, 70.03 mW and 19,442 um2, and the pair +25.2 ps and
++7.3 ps with the views; runs/signoff.csv holds them (the pair's power stays
+at 139.9 mW, as its record run without the block's report read the block
+model as 0.03 mW). Against release 2.1's v1b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - v1b (release 2.1)
+     - w2b (release 2.2)
+   * - global routing overflow (``make congestion-map``)
+     - 314 tracks
+     - 2,043 tracks; centre 898, band 1,097, state west 889
+   * - setup at SS / hold at FF, sign-off
+     - +20.6 / +9.3 ps
+     - +45.5 / +9.7 ps
+   * - port registers, other registers, memories at SS
+     - 329.3 to 352.8, 328.6 to 354.2, 315.7 to 349.8 ps
+     - 341.6 to 356.9, 341.9 to 364.8, 317.8 to 375.1 ps
+   * - skew over all sinks, over the port registers
+     - 38.6, 23.5 ps
+     - 57.3, 15.3 ps
+   * - hold buffers, on memory inputs
+     - 7,497, 1,909
+     - 5,969, 1,384
+   * - cell area, placed cells
+     - 19,411 um2, 103,255
+     - 19,442 um2, 102,892
+   * - power at TT
+     - 69.56 mW
+     - 70.03 mW
+   * - drop in the block, VDD / VSS
+     - 0.619% / 0.521%
+     - 0.439% / 0.461%
+   * - SLVT share of cells
+     - 3.3%
+     - 4.0%
+
+The clock tree's estimate put 13 of the 16 memories later than 325 ps with
+room one level up, and they moved; the state memory ``g_state[1]`` stayed
+at an estimated 387.3 ps, since one level up was 271.9 ps, and it routed at
+375.1 ps. That memory sets the skew of 57.3 ps and misses the insertion aim
+of 370 ps; the limits of 380 and 60 ps hold. The earlier memories need
+fewer hold buffers on their inputs (1,384). The overflow rise was not
+traced; detailed routing ended with no violation.
+
+The README's picture and ``doc/placed.png`` are of w2b.
+
+Verdicts of the release run
+---------------------------
+
+The release run, one ``make signoff THREADS=8`` on a fresh clone of
+commit a2177ca with the locked limits beside it, took 3 h 2 min, part of
+it beside the test command's run on the same commit::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS glasgow_qe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN qe_pair (not signed off): 26 passed; open: parasitics, electrical, sdc; not applicable: frozen, antenna, rebuilt, goals, faults
+   PAIR FLAT PASS
+   HANDOFF PASS: 10 views and 6 reports in build/handoff, listed in build/handoff/MANIFEST.txt
+
+The block's mutation check left release 2.1's three survivors (29 of 30,
+18 of 20), the pair's its five (26 of 30, 19 of 20: the east divider's
+``next_window_limit`` bit 10, the east merge's final flag, the divider's
+completion without its written counts, the east lane's restart and the
+west lane's ``drain_begin``). The pair's drop is 0.439% on VDD and
+0.761% on VSS with both blocks at 70.03 mW, and its power 140.09 mW lies
+within 2% of the recorded 139.9 mW.
+
+What failed or went unchecked
+-----------------------------
+
+- Layout w1's pair failed ``make pair-flat`` (above); w1 was not signed off.
+- The overflow rise from 314 to 2,043 tracks was not traced.
+- The reference registers of the flow's sessions and the sign-off
+  command's differ, and the 18 ps port margin rests on the figures of one
+  layout, not on a bound.
+- The exact order of design review A1 with one lane was not built on the
+  bench; the divider's unit bench covers the completion-cycle order with
+  its own lane pool.
+- The top-level bench is locked and has no case of its own for a start in
+  a completion cycle.
