@@ -699,6 +699,10 @@ the read-only lock beside the clone, and passed every time:
        kind
      - 23 min 2 s
      - nothing
+   * - 2.2
+     - a2177ca, the release commit of the release run
+     - 32 min 36 s
+     - the release run
 
 .. list-table::
    :header-rows: 1
